@@ -34,3 +34,9 @@ uncertainty_ns = [0.008, 0.028]
 [[goal]]
 figure = "bench_events_per_kcycle"
 min = 500
+
+# Outline at RTL freeze: 10,252.9 um2 of cells and SRAMs at 52% utilization
+# gives a core of 19,717 um2, about 20,400 um2 of die with the row margins.
+[[goal]]
+figure = "die_area_um2"
+max = 20400

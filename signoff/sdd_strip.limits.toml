@@ -70,3 +70,9 @@ max = 14
 [[goal]]
 figure = "bench_events_per_kcycle"
 min = 500
+
+# Outline at RTL freeze: four partition columns of the 52% outline, 3 um
+# channels and the spine, about 215,000 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 215000
