@@ -28,6 +28,60 @@ read_spef $build_dir/6_final.spef
 read_constraints $::env(SDC_FILE)
 
 # ----------------------------------------------------------------------------
+# Forwarded clock arc
+# ----------------------------------------------------------------------------
+# The rising-edge arc gives the rise of the output and the falling-edge arc
+# its fall. Both become one combinational arc with the same tables.
+proc forward_clock_arc {path pin related} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    error "views: no pin $pin in $path"
+  }
+  set depth 0
+  for {set end [string first "\{" $text $start]} {$end < [string length $text]} {incr end} {
+    set char [string index $text $end]
+    if {$char eq "\{"} {
+      incr depth
+    } elseif {$char eq "\}"} {
+      incr depth -1
+      if {$depth == 0} {
+        break
+      }
+    }
+  }
+  set group [string range $text $start $end]
+  set tables [dict create]
+  foreach edge {rising_edge falling_edge} {
+    set pattern [string map [list RELATED $related EDGE $edge] \
+      {timing\(\) \{\s*related_pin : "RELATED";\s*timing_type : EDGE;(.*?)\n      \}}]
+    if {![regexp $pattern $group -> body]} {
+      error "views: no $edge arc from $related on $pin in $path"
+    }
+    foreach table {cell_rise rise_transition cell_fall fall_transition} {
+      set pattern [string map [list TABLE $table] {\n(\s*TABLE\([^\n]*\n[^\n]*\n[^\n]*\n\s*\})}]
+      if {![regexp $pattern $body -> found]} {
+        error "views: no $table in the $edge arc of $pin in $path"
+      }
+      dict set tables $edge $table $found
+    }
+  }
+  regexp {^(.*?capacitance : [^\n]*\n)} $group -> head
+  set arc "      timing() \{\n        related_pin : \"$related\";\n        timing_sense : positive_unate;\n"
+  append arc "        timing_type : combinational;\n"
+  foreach {edge table} {rising_edge cell_rise rising_edge rise_transition falling_edge cell_fall
+                        falling_edge fall_transition} {
+    append arc "[dict get $tables $edge $table]\n"
+  }
+  append arc "      \}\n    \}"
+  set handle [open $path w]
+  puts -nonewline $handle "[string range $text 0 [expr {$start - 1}]]$head$arc[string range $text [expr {$end + 1}] end]"
+  close $handle
+}
+
+# ----------------------------------------------------------------------------
 # Routed timing at this corner
 # ----------------------------------------------------------------------------
 if {!$write_model} {
@@ -54,7 +108,15 @@ if {!$write_model} {
   # --------------------------------------------------------------------------
   # Views
   # --------------------------------------------------------------------------
-  write_timing_model -library_name ${design}_$lower -cell_name $design $view_dir/${design}_$lower.lib
+  # pc_clk is a generated clock on an output port, so the model would make it
+  # a clock pin of its own with no clock reaching it at the top. It is written
+  # without the generated clock, and its two edge arcs from clk are then
+  # merged into one positive-unate arc, through which the top propagates
+  # clk_core to its own generated clock on the strip's pc_clk pin.
+  delete_generated_clock [get_clocks pc_clk]
+  set view $view_dir/${design}_$lower.lib
+  write_timing_model -library_name ${design}_$lower -cell_name $design $view
+  forward_clock_arc $view pc_clk clk
   if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
   }
