@@ -339,30 +339,75 @@ cycle.
 6.2 Ranked list
 ---------------
 
-The list holds ``RANK_DEPTH`` entries (8 as built) sorted by the sum of the
-largest units that each partition has reported for the initiator, the worst
-first. An entry holds valid, S_ID, the eight partition totals, their 35-bit
-sum and the partition and port of the last report.
+The list holds ``RANK_DEPTH`` entries (17 as built), sorted by total with the
+largest first. The fields of an entry are given in the following table.
 
-A candidate from partition q with units u is matched against every entry by
-S_ID. A match sets tot[q] = max(tot[q], u) and moves the entry up past every
-entry with a smaller sum. Without a match, a new entry with tot[q] = u is
-inserted below every entry whose sum is equal or larger. In a full list it
-takes the place of the last entry only if u is larger than that entry's sum.
-Otherwise the candidate is dropped and counted in ``LIST_DROPS``. Among equal
-sums the entry that was ahead stays ahead. A candidate is matched only after
-the previous one has been written, so back-to-back candidates of one
-initiator always see each other.
+=========  ====  ============================================================
+Field      Bits  Content
+=========  ====  ============================================================
+valid      1     Entry in use
+S_ID       24    Initiator
+total      32    Largest units that one partition has reported for it
+part       3     Partition of the report that set the total
+port       2     Port of that report within its partition
+=========  ====  ============================================================
 
-An entry that falls off the end loses its partition totals, and an initiator
-is ranked only by what the partitions have reported to the list. An
-initiator whose totals are each below the last entry's sum therefore enters a
-full list only when one partition's total passes that sum, although its sum
-over partitions may be larger.
+The list takes one candidate every second cycle. In the first cycle the
+candidate's S_ID is matched against every entry and its units u are compared
+with every entry's total. In the second cycle the list shifts and writes.
+The next candidate is matched only after that write, so back-to-back
+candidates of one initiator always see each other. The outcome of a
+candidate is given in the following table.
+
+====================================  ============================================================
+Case                                  Outcome
+====================================  ============================================================
+Match, u > total                      total = u, part and port from the candidate, and the entry
+                                      moves up past every entry whose total is below u
+Match, u <= total                     The entry keeps its fields and its place
+No match, list not full               New entry inserted below every entry whose total is u or more
+No match, full, u > last total        As above, and the last entry falls off the list
+No match, full, u <= last total       Dropped and counted in ``LIST_DROPS``
+====================================  ============================================================
+
+Equal totals keep their order, so among them the entry whose total the list
+took first stays ahead. Candidates that reach the merge in one cycle are
+taken lowest partition index first (section 6.1).
+
+The worst initiators are those with the largest single-partition total: the
+largest units that any one partition has reported for the initiator in a
+candidate that the list has taken since the last core reset or clear. An
+entry's total never falls, so while the list is full the last entry's total
+never falls either. The list therefore holds exactly the ``RANK_DEPTH``
+initiators with the largest such totals among the candidates that it has
+taken, equal totals ranked as above. An initiator that has left the list
+returns only with units above the last entry's total. An initiator starved
+in several partitions ranks by its worst partition, not by the sum.
+Candidates that a partition drops on a full queue never reach the list and
+are counted in that partition's ``DROPPED_CANDIDATES`` (section 8.1).
 
 Every list write loads ``list_upd_valid``, ``list_upd_sid`` and
-``list_upd_rank`` at the same edge. A matched candidate is written even when
-it raises no total, and counts in ``LIST_UPDATES``.
+``list_upd_rank`` at the same edge. A matched candidate counts as a write
+even when it raises nothing, with the entry's unchanged position as its
+rank, and counts in ``LIST_UPDATES``. A dropped candidate loads no trace.
+
+The host reads the list through a snapshot of all entries (section 8.2). A
+write of ``LIST_COMMAND`` acts at one core clock edge E at which no list
+write takes place, after the master accepts the request and before it
+responds. With bit 0 set, every entry is copied into the snapshot at E and
+``LIST_CAPTURES`` counts 1. The snapshot is then the list as left by every
+write whose ``list_upd_valid`` was sampled at or before E, and every read
+returns that one state until the next capture. With bit 1 set, every entry
+becomes invalid at E, while the counters and the snapshot keep their values.
+A clear also keeps the list from taking a candidate in the cycle before E,
+so the first candidate after it is matched against an empty list. With both
+bits set, the snapshot takes the list as it stood before the clear, at the
+same edge. Bits 31:2 are ignored.
+
+A core reset (``rst_n`` or the switch reset) clears the list, the snapshot
+and the list counters. A ring reset alone leaves them as they are. A ring
+reset during a ``LIST_COMMAND`` write lets the command act whole or not at
+all, and the host sees status 1 (section 7.3).
 
 6.3 Latency
 -----------
@@ -383,17 +428,19 @@ Tag compare, victim, new row and total                      E0+4
 SRAM write, crossing test, candidate on ``cand_data``       E0+5
 Merge input buffer                                          E0+6
 Merge selection                                             E0+7
-List match and new sum                                      E0+8
-List compare, shift and write                               E0+9
+List match and total compare, results registered            E0+8
+List shift and write                                        E0+9
 ==========================================================  ========
 
-Without contention the latency is 9 cycles. Every older candidate waiting at
-the merge adds 2 cycles, because the list takes one candidate every second
-cycle. The limit of 14 cycles therefore holds with at most two older
-candidates waiting. When n partitions send a candidate in the same cycle, the
-last is written at 9 + 2(n - 1) cycles, so four or more exceed the limit and
-eight give 23. A final candidate and its newcomer's candidate from one event
-add 2 cycles to the second.
+The total compare sits in the first list cycle beside the S_ID match, so
+the second cycle only shifts and writes. Without contention the latency is 9 cycles. Every older candidate
+waiting at the merge adds 2 cycles, because the list takes one candidate
+every second cycle. The limit of 14 cycles therefore holds with at most two
+older candidates waiting. When n partitions send a candidate in the same
+cycle, the last is written at 9 + 2(n - 1) cycles, so four or more exceed
+the limit and eight give 23. A final candidate and its newcomer's candidate
+from one event add 2 cycles to the second. A clear command adds at most 1
+cycle to the candidates waiting when it acts, and a capture alone adds none.
 
 7 Register Ring
 ===============
@@ -504,8 +551,9 @@ answers status 2, as does a write to a read-only register.
 8.2 Master
 ----------
 
-The master's registers are listed in the following table. Those from 0x10 up
-are read from the top's core domain as in section 7.4.
+The master's registers are listed in the following table. Those from 0x10
+up, and writes of ``LIST_COMMAND``, reach the top's core domain as in section
+7.4.
 
 =========  ======================  ======  ============  ==========================================================
 Address    Name                    Access  Reset         Function
@@ -513,24 +561,28 @@ Address    Name                    Access  Reset         Function
 0x00       PLL_CTRL                RW      0x00000A03    Bit 0 bypass, bit 1 power-down, bits 13:8 multiplier
 0x01       PLL_STATUS              RO      0             Bit 0 lock as used, 1 settling, 2 switch reset, 3 raw lock
 0x02       PLL_SETTLE              RW      1024          Ring cycles for which lock is ignored after a change
-0x03       LIST_SELECT             RW      0             Entry index for the list window
-0x10       LIST_SID                RO      0             Bits 23:0 S_ID, bit 31 valid, of the selected entry
-0x11       LIST_SUM_LO             RO      0             Sum bits 31:0
-0x12       LIST_SUM_HI             RO      0             Bits 2:0 sum 34:32, 6:4 last partition, 9:8 last port
-0x18+q     LIST_TOTAL              RO      0             Largest units reported by partition q
+0x03       LIST_SELECT             RW      0             Bits 4:0, the snapshot entry read at 0x10 to 0x12
+0x04       LIST_COMMAND            WO      none          Bit 0 capture, bit 1 clear (section 6.2); reads 0
+0x10       LIST_SID                RO      0             Bits 23:0 S_ID, bit 31 valid
+0x11       LIST_TOTAL              RO      0             Total in units of 128 cycles
+0x12       LIST_SOURCE             RO      0             Bits 2:0 partition, 5:4 port of the report that set the total
+0x13       LIST_CAPTURES           RO      0             Captures since core reset, wrapping
 0x20       LIST_DROPS              RO      0             Candidates dropped by a full list, saturating
 0x21       LIST_UPDATES            RO      0             List writes, wrapping
 0x22       CAND_TOTAL              RO      0             Candidates received by the merge, wrapping
 =========  ======================  ======  ============  ==========================================================
 
-``LIST_SELECT`` has 5 bits. An index at or beyond ``RANK_DEPTH``, or an
-invalid entry, reads 0 in every field. Reads of one entry by separate
-accesses may come from different list states. ``CAND_TOTAL`` counts the
-candidates loaded into the merge input buffers, up to eight in a cycle.
-``LIST_DROPS`` and ``LIST_UPDATES`` count one cycle after the list write. An
-unknown address, or a write to a read-only register, answers status 2 even
-while the core is in reset. A read of a core register during a core reset or
-a switch reset answers status 1.
+``LIST_SID``, ``LIST_TOTAL`` and ``LIST_SOURCE`` read entry ``LIST_SELECT``
+of the snapshot, 0 being the worst. An index at or beyond ``RANK_DEPTH``, or
+an invalid entry, reads 0 in every field. A write of ``LIST_COMMAND`` is
+answered with status 0 only after the core has acted on it, and a read of it
+returns 0 with status 0. ``CAND_TOTAL`` counts the candidates loaded into the
+merge input buffers, up to eight in a cycle. ``LIST_DROPS`` and
+``LIST_UPDATES`` count one cycle after the list write, ``LIST_CAPTURES`` at
+the capture edge. An unknown address (0x18 to 0x1F among them), or a write
+to a read-only register, answers status 2 even while the core is in reset. A
+read from 0x10 up or a write of ``LIST_COMMAND`` during a core reset or a
+switch reset answers status 1.
 
 8.3 PLL control
 ---------------
@@ -590,7 +642,9 @@ Event                 Core logic                                          Ring l
                       with ``fev_ready`` low
 ``ring_rst_n``        Keeps running with its configuration; an access in  State cleared, a packet in flight is lost and the
 asserted              flight is abandoned without a partial write; the    host sees status 1 if a request was accepted;
-                      PLL is not touched                                  ``ring_req_ready`` stays low until release
+                      PLL is not touched                                  ``ring_req_ready`` stays low until release and
+                                                                          until the master sees its core side up (about
+                                                                          five ring cycles, at most 15)
 ====================  ==================================================  ==================================================
 
 The spine's core logic behaves as the partitions' on ``rst_n`` and on a

@@ -19,7 +19,6 @@ module candidate_merge (
   output logic [2:0]   select_part,
   output logic [1:0]   select_port,
   input  logic         select_take,
-  output logic         idle,
 
   // Candidates received, wrapping
   output logic [31:0]  received
@@ -68,7 +67,6 @@ module candidate_merge (
   logic                        order_any;
 
   assign order_any = |order[0];
-  assign idle      = ~order_any & ~|loaded;
 
   // Lowest stream of a set of arrivals
   function automatic logic [7:0] lowest(logic [7:0] arrivals);

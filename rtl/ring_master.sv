@@ -31,14 +31,16 @@ module ring_master (
   output logic        switch_reset,
   input  logic        lock_ring,
 
-  // Core side of the list window
+  // Core side of the list registers
   input  logic        clk,
   input  logic        core_rst_n,
-  output logic        window_read,
-  output logic [4:0]  window_index,
-  output logic [7:0]  window_address,
-  input  logic        window_valid,
-  input  logic [31:0] window_data,
+  output logic        access_valid,
+  output logic        access_write,
+  output logic [1:0]  access_command,
+  output logic [4:0]  access_index,
+  output logic [7:0]  access_address,
+  input  logic        access_done,
+  input  logic [31:0] access_data,
   input  logic [31:0] cand_total
 );
 
@@ -81,7 +83,10 @@ module ring_master (
   // has no reset of its own and lasts exactly one cycle.
   logic abort;
 
-  assign req_ready  = ready_flag & ring_rst_n;
+  // Requests wait after a ring reset until the core side is seen (warm).
+  logic warm;
+
+  assign req_ready  = ready_flag & ring_rst_n & warm;
   assign accept     = req_valid & req_ready;
 
   always_ff @(posedge ring_clk) begin
@@ -131,14 +136,15 @@ module ring_master (
   logic local_pll_status;
   logic local_settle;
   logic local_select;
+  logic local_command;
   logic local_core;
 
   assign local_pll_ctrl   = request_addr == 8'h00;
   assign local_pll_status = request_addr == 8'h01;
   assign local_settle     = request_addr == 8'h02;
   assign local_select     = request_addr == 8'h03;
-  assign local_core       = (request_addr == 8'h10) | (request_addr == 8'h11) | (request_addr == 8'h12) |
-                            (request_addr[7:3] == 5'b00011) |
+  assign local_command    = request_addr == 8'h04;
+  assign local_core       = (request_addr[7:2] == 6'b000100) |
                             (request_addr == 8'h20) | (request_addr == 8'h21) | (request_addr == 8'h22);
 
   // PLL_CTRL write rules
@@ -269,6 +275,14 @@ module ring_master (
       local_rdata = {16'd0, settle_cycles};
     end else if (local_select) begin
       local_rdata = {27'd0, list_select};
+    end else if (local_command) begin
+      if (request_write) begin
+        if (!core_available) begin
+          local_status = STATUS_ERROR;
+        end else begin
+          core_access = 1'b1;
+        end
+      end
     end else if (local_core) begin
       if (request_write) begin
         local_status = STATUS_NO_REG;
@@ -363,6 +377,8 @@ module ring_master (
   logic         cross_req;
   logic [7:0]   cross_addr;
   logic [4:0]   cross_index;
+  logic         cross_write;
+  logic [1:0]   cross_command;
   logic         ack_seen;
   logic         core_up_ring;
   logic         core_up;
@@ -390,6 +406,23 @@ module ring_master (
     .d     (core_up),
     .q     (core_up_ring)
   );
+
+  // After a ring reset the core side reports itself up through its own
+  // handshake and this side's synchronizer, some five ring cycles. Requests
+  // wait for that, or for 15 cycles, after which a core still in reset
+  // answers status 1 as usual, so a register access right after the release
+  // is never refused.
+  logic [3:0] warm_count;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      warm_count <= 4'd0;
+      warm       <= 1'b0;
+    end else if (!warm) begin
+      warm_count <= warm_count + 4'd1;
+      warm       <= core_up_ring | (warm_count == 4'd14);
+    end
+  end
 
   logic cross_start;
   logic cross_done;
@@ -430,8 +463,10 @@ module ring_master (
 
   always_ff @(posedge ring_clk) begin
     if (cross_start) begin
-      cross_addr  <= request_addr;
-      cross_index <= list_select;
+      cross_addr    <= request_addr;
+      cross_index   <= list_select;
+      cross_write   <= request_write;
+      cross_command <= request_wdata[1:0];
     end
   end
 
@@ -517,7 +552,7 @@ module ring_master (
   typedef enum logic [1:0] {
     CORE_WAIT_LOW,
     CORE_IDLE,
-    CORE_READ,
+    CORE_ACCESS,
     CORE_ACK
   } core_state_t;
 
@@ -526,6 +561,8 @@ module ring_master (
   logic        ring_up_core;
   logic [7:0]  core_addr;
   logic [4:0]  core_index;
+  logic        core_write;
+  logic [1:0]  core_command;
 
   // The request synchronizer resets to 1 as well, so after a core reset the
   // core waits for a request level that is really low.
@@ -549,7 +586,7 @@ module ring_master (
   logic core_answer;
 
   assign core_capture = (core_state == CORE_IDLE) & ring_up_core & req_seen;
-  assign core_answer  = (core_state == CORE_READ) & ring_up_core & (window_valid | (core_addr == 8'h22));
+  assign core_answer  = (core_state == CORE_ACCESS) & ring_up_core & (access_done | (core_addr == 8'h22));
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -570,10 +607,10 @@ module ring_master (
         end
         CORE_IDLE: begin
           if (core_capture) begin
-            core_state <= CORE_READ;
+            core_state <= CORE_ACCESS;
           end
         end
-        CORE_READ: begin
+        CORE_ACCESS: begin
           if (core_answer) begin
             core_state <= CORE_ACK;
             core_ack   <= 1'b1;
@@ -591,11 +628,15 @@ module ring_master (
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      core_addr  <= '0;
-      core_index <= '0;
+      core_addr    <= '0;
+      core_index   <= '0;
+      core_write   <= 1'b0;
+      core_command <= '0;
     end else if (core_capture) begin
-      core_addr  <= cross_addr;
-      core_index <= cross_index;
+      core_addr    <= cross_addr;
+      core_index   <= cross_index;
+      core_write   <= cross_write;
+      core_command <= cross_command;
     end
   end
 
@@ -603,12 +644,14 @@ module ring_master (
     if (!core_rst_n) begin
       core_rdata <= '0;
     end else if (core_answer) begin
-      core_rdata <= (core_addr == 8'h22) ? cand_total : window_data;
+      core_rdata <= (core_addr == 8'h22) ? cand_total : access_data;
     end
   end
 
-  assign window_read    = (core_state == CORE_READ) & (core_addr != 8'h22);
-  assign window_index   = core_index;
-  assign window_address = core_addr;
+  assign access_valid   = (core_state == CORE_ACCESS) & (core_addr != 8'h22);
+  assign access_write   = core_write;
+  assign access_command = core_command;
+  assign access_index   = core_index;
+  assign access_address = core_addr;
 
 endmodule

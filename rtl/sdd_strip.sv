@@ -3,7 +3,7 @@
 // ============================================================================
 
 module sdd_strip #(
-  parameter int RANK_DEPTH = 8
+  parameter int RANK_DEPTH = 17
 ) (
   // Clocks and resets
   input  logic          ref_clk,
@@ -302,7 +302,6 @@ module sdd_strip #(
   logic [2:0]  select_part;
   logic [1:0]  select_port;
   logic        select_take;
-  logic        merge_idle;
   logic [31:0] cand_total;
 
   candidate_merge u_merge (
@@ -318,15 +317,16 @@ module sdd_strip #(
     .select_part  (select_part),
     .select_port  (select_port),
     .select_take  (select_take),
-    .idle         (merge_idle),
     .received     (cand_total)
   );
 
-  logic        window_read;
-  logic [4:0]  window_index;
-  logic [7:0]  window_address;
-  logic        window_valid;
-  logic [31:0] window_data;
+  logic        access_valid;
+  logic        access_write;
+  logic [1:0]  access_command;
+  logic [4:0]  access_index;
+  logic [7:0]  access_address;
+  logic        access_done;
+  logic [31:0] access_data;
 
   ranked_list #(
     .RANK_DEPTH (RANK_DEPTH)
@@ -340,15 +340,16 @@ module sdd_strip #(
     .cand_part      (select_part),
     .cand_port      (select_port),
     .cand_take      (select_take),
-    .merge_idle     (merge_idle),
     .upd_valid      (list_upd_valid),
     .upd_sid        (list_upd_sid),
     .upd_rank       (list_upd_rank),
-    .window_read    (window_read),
-    .window_index   (window_index),
-    .window_address (window_address),
-    .window_valid   (window_valid),
-    .window_data    (window_data)
+    .access_valid   (access_valid),
+    .access_write   (access_write),
+    .access_command (access_command),
+    .access_index   (access_index),
+    .access_address (access_address),
+    .access_done    (access_done),
+    .access_data    (access_data)
   );
 
   // ==========================================================================
@@ -379,11 +380,13 @@ module sdd_strip #(
     .lock_ring        (lock_ring),
     .clk              (clk),
     .core_rst_n       (core_rst_n),
-    .window_read      (window_read),
-    .window_index     (window_index),
-    .window_address   (window_address),
-    .window_valid     (window_valid),
-    .window_data      (window_data),
+    .access_valid     (access_valid),
+    .access_write     (access_write),
+    .access_command   (access_command),
+    .access_index     (access_index),
+    .access_address   (access_address),
+    .access_done      (access_done),
+    .access_data      (access_data),
     .cand_total       (cand_total)
   );
 

@@ -110,11 +110,6 @@ reason = "chains are stitched on the placed database, and the RTL passes the par
 # Structure
 # ----------------------------------------------------------------------------
 [[allow]]
-what   = "constant_output"
-names  = ["list_upd_rank[3]", "list_upd_rank[4]"]
-reason = "the rank port is sized for 32 entries, and with RANK_DEPTH 8 its top two bits are always 0"
-
-[[allow]]
 what   = "latch"
 names  = ["ring_scan_lockup"]
 reason = "lockup latch (DLLx1) of scan chain 9, added by the flow's scan stitching where the chain leaves the top's ring_clk tree for u_pg0's, whose insertion delay is the larger; it holds the shifted bit until the clock falls"
@@ -165,7 +160,13 @@ reason = "PLL lock, the master's four-phase handshake levels and the core side's
 scheme = "qualified"
 from   = ["u_ring_master.cross_addr", "u_ring_master.cross_index"]
 to     = ["u_ring_master.core_addr", "u_ring_master.core_index"]
-reason = "held by the ring side from before the request rises until the acknowledge is seen; the core side takes them on the synchronized request"
+reason = "address and list index, held by the ring side from before the request rises until the acknowledge is seen; the core side takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_master.cross_write", "u_ring_master.cross_command"]
+to     = ["u_ring_master.core_write", "u_ring_master.core_command"]
+reason = "write flag and LIST_COMMAND bits 1:0, loaded with the address and held the same way until the acknowledge is seen; the core side takes them on the synchronized request, and the list acts on them only after that"
 
 [[crossing]]
 scheme = "qualified"
