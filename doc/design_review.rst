@@ -90,7 +90,8 @@ testbench that holds them (``pg`` for ``sdd_port_group_tb``, ``strip`` for
      - High
      - Each entry keeps the largest total reported by each partition and is
        ranked by their sum. Candidates carry total bits 38:7, which saturate
-       after 517 s.
+       after 517 s. The ranking by the sum was later reversed (section 3),
+       and the candidate units stand.
      - ``strip:rank_sum``; saturation by a model test, because a total
        saturates only after 2^39 cycles, which no bench run reaches
    * - R8
@@ -130,10 +131,11 @@ numbered on from the first review.
        full list whose last entry has a sum of 150, because each candidate is
        judged alone and nothing is remembered.
      - Medium
-     - None in the list. Ranking stays by the sum (R7). The admission rule is
-       stated in the interface (section 6.2) and the case is an accepted
-       limit of a bounded list, listed as open.
-     - ``strip:rank_sum`` checks the stated rule
+     - The list ranks by the largest single-partition total (section 3),
+       which every candidate carries complete. The initiator enters with one
+       report above the last entry's total, and one that stays below ranks
+       below every entry, as the specification states.
+     - ``strip:rank_sum`` (case 2 of section 3)
    * - R11
      - After a core reset the firmware reloads BB_Credit while frames are
        outstanding. A count that is too high clears only at full credit,
@@ -170,3 +172,61 @@ numbered on from the first review.
        power-down or multiplier, and the core is held in reset around every
        change of bypass (interface, section 8.3).
      - ``strip:pll_bringup``
+
+3 Ranked List Change
+====================
+
+The ranked list now ranks by the largest total that one partition has
+reported for an initiator (interface, section 6.2). This reverses the
+ranking of R7, whose candidate units stand. The changed plan was read once
+more, and the cases found are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - The host reads entry 0 and then entry 1 while an initiator from
+       index 12 overtakes entry 1. The read of index 2 returns the old
+       entry 1 again, and one entry's S_ID can be read with another's total.
+     - High
+     - A ``LIST_COMMAND`` write captures the whole list into a snapshot bank
+       at one core clock edge and counts the capture. Every list register
+       reads the snapshot.
+     - ``strip:burst8``, ``strip:workload``, the sweeps checked against the model's list at
+       the capture edge
+   * - R16
+     - All eight partitions send a candidate every slot. Each partition's
+       queue drops candidates, and a dropped final candidate is never sent
+       again, so the list cannot hold the exact top initiators.
+     - Medium
+     - The exactness is stated over the candidates that the list has taken.
+       Drops stay counted at the partition (``DROPPED_CANDIDATES``).
+     - ``strip:burst8`` against a model fed from the merge's output, with the
+       drop counters read
+   * - R17
+     - About 300 cells an entry put the top well under its 16,000-cell
+       estimate at depth 16.
+     - Medium
+     - ``RANK_DEPTH`` is set from the counted cells of the top, 17 (R13).
+     - Synthesis record R13
+   * - R18
+     - Two candidates with equal totals reach the merge out of report order,
+       and the later one takes the last place.
+     - Low
+     - Among equal totals the candidate that the list took first stays
+       ahead, and candidates that reach the merge in one cycle are taken
+       lowest partition index first.
+     - ``strip:rank_sum``
+   * - R19
+     - Once ``RANK_DEPTH`` initiators reach saturated totals no newcomer can
+       enter until a core reset, which also clears the partitions.
+     - Medium
+     - ``LIST_COMMAND`` clears the list alone, and the exactness holds since
+       the last clear.
+     - ``strip:rank_sum``, the first candidate after a clear in mid-traffic

@@ -176,6 +176,14 @@ bring the PLL up through the ring as firmware does, with ``PLL_SETTLE`` at 32
 and a lock time of 300 ns, so that the core runs at 941 ps. ``rank_sum`` and
 ``long_interval`` keep the core on ``ref_clk`` to save simulation time.
 
+The depth of the ranked list is a parameter of ``sdd_strip`` and not a port,
+and a netlist keeps no parameters, so the bench learns it after the first
+clear. Port 0 of every partition sends four candidates of one unit, each of
+its own initiator, so that every one goes to the end of the list. The number
+written before the first one that is not written is the depth, which must lie
+within 8 to 32, and ``LIST_DROPS`` must count the rest. A core reset then
+returns the strip to its state after power-up.
+
 A reference model written from the interface document follows every core
 edge: the credit count, interval, alarm and charge queue of all 32 ports, the
 exchange table, initiator totals and candidates of each partition in
@@ -188,7 +196,8 @@ File                              Content
 ``sdd_strip_tb.sv``               Clocks, design, port and spine processes, clock and ring
                                   checks, register host, runs, watchdog, verdict
 ``strip_model_pkg.sv``            Register map, H3 hashes, credit monitor and charge queue,
-                                  exchange table, totals, candidates, ranked list
+                                  exchange table, totals, candidates, ranked list, snapshot,
+                                  exact top of the candidates taken
 ``strip_port_driver_pkg.sv``      Port controller state and traffic settings
 ``strip_scoreboard_pkg.sv``       Per-edge port and partition steps, grant checks, matching of
                                   the list trace, random and directed stimulus
@@ -209,7 +218,13 @@ the first clear after power-up.
   and carries the rank that the model's list gives. The write falls no
   earlier than E0+9 and no earlier than two cycles after the previous
   candidate that the list took, written or dropped, and exactly then in the
-  directed runs.
+  directed runs outside an overload burst.
+* After every list write the model's list equals, entry by entry with S_ID,
+  total, partition and port, the exact top of every report that the list has
+  taken since the last core reset or clear: the ``RANK_DEPTH`` initiators
+  with the largest single-partition totals, the one whose total was set
+  first ahead among equal totals. The model takes only what the list took,
+  so a candidate that a partition drops never enters it.
 * No candidate reaches the list while an older one still waits, unless the
   list drops the older one. A candidate enters its spine input register at
   E0+6 unless its partition's previous candidate still waits there. The
@@ -224,8 +239,12 @@ the first clear after power-up.
 * While ``rst_n`` is asserted, ``fev_ready``, ``alarm`` and ``list_upd_valid``
   are 0, and they have fallen 1 ps after the assertion.
 
-Register reads and the list window are compared with the model once the
-ports are quiet and no candidate is in flight. Since the PLL's configuration
+Register reads are compared with the model once the ports are quiet and no
+candidate is in flight. The list is read through a capture and a sweep of
+the snapshot, which must equal the model's list in every field, entry
+``RANK_DEPTH`` reading 0, and ``LIST_CAPTURES`` must count the capture. A
+capture while the list moves is judged against every state that the model's
+list held between the request and its response, and must equal one of them. Since the PLL's configuration
 pins are not ports, their rule is checked through ``pc_clk``: a change of
 multiplier or power-down while the PLL clocks the core would change or stop
 ``pc_clk`` outside a change of bypass, and ``PLL_STATUS`` must keep its raw
@@ -245,10 +264,11 @@ the sections of the interface document that they cover.
 Run              Drives                                          Checks beyond the per-edge checks                 Sections
 ===============  ==============================================  ================================================  ==============
 workload         All 32 ports with random exchanges of 24        Intake of each partition over 6,000 cycles of     3 to 6, 8.1,
-                 initiators; per partition two fast ports        steady state, counters of every partition, port   8.2
-                 (BB_CREDIT 8) and two stalling ports            status and longest interval of one port per
-                 (BB_CREDIT 3, stalls of 40 to 340 cycles,       partition, list counters and every list entry
-                 alarm thresholds of 60 to 116 cycles)
+                 initiators; per partition two fast ports        steady state, latency of every list write in      8.2
+                 (BB_CREDIT 8) and two stalling ports            that window, a snapshot captured and swept
+                 (BB_CREDIT 3, stalls of 40 to 340 cycles,       during it, counters of every partition, port
+                 alarm thresholds of 60 to 116 cycles)           status and longest interval of one port per
+                                                                 partition, list counters and every list entry
 pll_bringup      Writes to ``PLL_CTRL`` before power-up, before  Refused writes answer status 1 and change         8.2 to 8.4,
                  lock, while settling, right after a multiplier  nothing, ``PLL_STATUS`` at each step, the settle  9.1, 9.2
                  change, with other fields, during the switch    time of 1024 ring cycles, ``fev_ready`` low from
@@ -262,31 +282,42 @@ pll_bringup      Writes to ``PLL_CTRL`` before power-up, before  Refused writes 
 ring_reset       Random traffic, two writes in flight to         Status 1 at the first ring edge after the         7.2 to 7.4,
                  ``u_pg6`` when ``ring_rst_n`` is asserted, 12   assertion, ready low until release, the lost      8.2, 9.1
                  and 22 ring cycles after acceptance, a read in  write lands whole or not at all, ring registers
-                 the first ring cycle after each release         at reset, ``PLL_CTRL`` and core configuration
-                                                                 kept, core traffic, alarms and clock unchanged,
-                                                                 status 2 and 3
-core_reset       Random traffic with alarms, ``rst_n``           Outputs fall at once, accesses to partitions and  7.4, 8.2,
-                 asserted and released alone, a ring write at    to the list answer status 1 in reset and while    9.1
-                 release, a frame event in the first cycle       clearing and never land, status 2 in reset, the
-                 after the synchronizer; ``rst_n`` asserted 4    ring side keeps ``PLL_CTRL``, list and
-                 to 15 ring cycles after a write to ``u_pg0``    configuration at reset, the held frames taken
-                 was accepted and 0 to 7 after a list read was,  after the clear with empty charge queues, the
-                 a reset of two core cycles 0 to 5 ring cycles   earliest reset of each sweep cutting the access
-                 after a list read was accepted; traffic again   and the latest finding it done with one change
-                                                                 between them, the list read after a short reset
-burst8           One frame in each partition on one edge, each   One acceptance edge for all, latencies 9, 11,     6.1 to 6.3
-                 crossing the threshold                          ..., 23 in partition order, list contents
+                 the first ring cycle after each release, of     at reset, ``PLL_CTRL`` and core configuration
+                 ``ALARM_THRESHOLD`` after the first and of      kept, core traffic, list writes, alarms and
+                 ``LIST_SID`` after the second, with a snapshot  clock unchanged, the snapshot kept and read at
+                 captured in traffic before it                   entry 0, status 2 for the retired list
+                                                                 addresses and the read-only list registers,
+                                                                 status 3
+core_reset       Random traffic with alarms and a snapshot       Outputs fall at once, accesses to partitions and  7.4, 8.2,
+                 captured in it, ``rst_n`` asserted and          to the list answer status 1 in reset and while    9.1
+                 released alone, a ring write at release, a      clearing and never land, status 2 in reset, the
+                 frame event in the first cycle after the        ring side keeps ``PLL_CTRL``, list, snapshot and
+                 synchronizer; ``rst_n`` asserted 4 to 15 ring   configuration at reset, the held frames taken
+                 cycles after a write to ``u_pg0`` was accepted  after the clear with empty charge queues, the
+                 and 0 to 7 after a list read was, a reset of    earliest reset of each sweep cutting the access
+                 two core cycles 0 to 5 ring cycles after a      and the latest finding it done with one change
+                 list read was accepted; traffic again, a core   between them, the list read after a short reset,
+                 reset in it and a capture in the first ring     the capture at release either done on the empty
+                 cycle after its release                         list or refused with status 1 and no effect
+burst8           One frame in each partition on one edge, each   One acceptance edge for all, latencies 9, 11,     6.1 to 6.3,
+                 crossing the threshold; one candidate from      ..., 23 in partition order, list contents; 9      8.1, 8.2
+                 each partition alone; after a core reset, a     cycles from every partition; in the overload,
+                 resident of one unit on every port, then a      the list's writes in the model's order, a
+                 frame on all 32 ports at once whose charge      snapshot captured during it, and drops by count
+                 evicts the resident, so that each partition     (section 2.5)
+                 sends a final and a new candidate in each of
+                 eight cycles
 four_ports       All four ports of partition 5 valid together,   Acceptances two cycles apart in round-robin       5.1, 5.2, 6.3
                  first with four initiators, then with one;      order, latency 9 for each, back-to-back updates
                  32,800 frames of one exchange on port 0         of one entry, counters of partition 0 after the
                                                                  frame count of the exchange's row saturates
-rank_sum         An initiator in partitions 0 and 1 against a    Ranking by the sum, one entry for back-to-back    5.3, 6.2
-                 larger one in partition 2; back-to-back         candidates, a full list that drops an initiator
-                 candidates of one initiator; one initiator in   spread below the last sum and admits it when one
-                 two partitions on one edge; a full list of 8;   partition's total passes that sum, with only
-                 then a report for each entry from every         that total, ``LIST_DROPS``, every partition
-                 partition and a smaller one after a newcomer    total of every entry kept by the smaller
-                 wears the total down                            report
+rank_sum         The cases of section 2.5 in order: ranking by   Ranking by the largest single report, its         5.3, 6.2,
+                 the largest report, back-to-back candidates,    source, writes that raise nothing, order among    8.2
+                 equal totals, a clear in traffic, and after a   equal totals, the snapshot taken with a clear,
+                 core reset the full list of 150 units; then a   the first candidate after it, admission to and
+                 report for eight entries from every partition   return into a full list, ``LIST_DROPS``, every
+                 and a smaller one after a newcomer wears the    entry after each step
+                 partition's total down
 long_interval    One zero-credit interval of 106,290 cycles      Alarm at the reset value of ``ALARM_THRESHOLD``,  3.3, 4.1 to
                  with the reset thresholds; then on all 32       live and sticky alarm, longest interval and       4.3, 5.3,
                  ports credit events of three frames after each  their clears, a candidate of 830 units; a         5.4, 8.1
@@ -311,14 +342,24 @@ merge_order      A totals row worn down by a newcomer, then      ``DROPPED_CHARG
 
 The figures that the runs print are given in the following table.
 
-===============================  ==========  ========================================================
-Line                             Runs        Value
-===============================  ==========  ========================================================
-``FIGURE event_to_rank_cycles``  All         Largest latency of section 6.3 over every event whose
-                                             candidate wrote the list (-1 if none did)
-``FIGURE events_per_kcycle``     workload    Lowest partition's events accepted per 1000 core cycles
-                                             over 6,000 cycles of steady state at 941 ps
-===============================  ==========  ========================================================
+=============================================  ==========  ==========================================================
+Line                                           Runs        Value
+=============================================  ==========  ==========================================================
+``FIGURE event_to_rank_cycles``                All         Largest latency of section 6.3 over every event whose
+                                                           candidate wrote the list (-1 if none did)
+``FIGURE events_per_kcycle``                   workload    Lowest partition's events accepted per 1000 core cycles
+                                                           over 6,000 cycles of steady state at 941 ps
+``FIGURE workload_event_to_rank_max``          workload    Largest latency of the list writes in those 6,000 cycles
+``FIGURE workload_event_to_rank_median``       workload    Median latency of the same writes
+``FIGURE uncontended_event_to_rank_west``      burst8      Largest latency of a candidate from partition 0, 1, 4 or
+                                                           5 alone
+``FIGURE uncontended_event_to_rank_east``      burst8      The same for partitions 2, 3, 6 and 7
+``FIGURE eight_at_once_event_to_rank_cycles``  burst8      Largest latency of the eight candidates of one edge
+``FIGURE overload_event_to_rank_cycles``       burst8      Largest latency of a list write in the overload burst
+``FIGURE burst_partition_drops``               burst8      Candidates of the overload dropped in partition queues
+``FIGURE burst_list_drops``                    burst8      Candidates of the overload dropped by the list
+``FIGURE rank_depth``                          All         ``RANK_DEPTH`` as learnt from the first fill
+=============================================  ==========  ==========================================================
 
 A latency above the specification's limit of 14 cycles does not fail a run.
 It is judged by the sign-off goal on the largest figure.
@@ -353,6 +394,13 @@ predicts the outcome given below.
   credit and outside an interval.
 * A candidate that the list drops takes its two cycles at the list like one
   that it writes, because the list takes one candidate every second cycle.
+* When the oldest waiting candidate of an initiator is one that the list
+  drops and a later one of the same initiator is written, the write belongs
+  to the later one.
+* A capture or clear acts at one edge between the request and the response,
+  which the ports do not show, so a capture in traffic is judged against
+  every list state in that window. Clears are made only while no candidate
+  is on its way to the list.
 
 The saturation of a total needs 2^39 cycles and the candidate flags are not
 visible at the strip's ports, so neither is checked. A partition total of
@@ -360,6 +408,81 @@ visible at the strip's ports, so neither is checked. A partition total of
 23 to 31 of ``LIST_TOTAL`` are never set. The frame count of an exchange row
 is not visible at the ports, so its saturation in ``four_ports`` is reached
 but not checked. Shifting the chains is left to the scan shift simulation.
+
+2.5 Ranked List Cases
+---------------------
+
+The directed cases of the ranked list are given in the following table with
+the run that holds each. Every case ends with a capture and a sweep of every
+entry and ``LIST_DROPS``, ``LIST_UPDATES``, ``CAND_TOTAL`` and
+``LIST_CAPTURES``.
+
+===  ==================================================  ===========  ==========================================
+No.  Case                                                Run          Expected
+===  ==================================================  ===========  ==========================================
+1    A full list whose last total is 150 units, an       rank_sum     Eight drops, a drop for 150, then entry
+     initiator with 100 units in each partition, its                  at the last place with 151 and the
+     report of 150 from one partition and of 151 from                 source of that report
+     another
+2    The entry pushed off by case 1 reports 151 and      rank_sum     Dropped at 151, written at rank
+     152 from two other partitions                                    ``RANK_DEPTH`` - 2 at 152, pushing off
+                                                                      the initiator of case 1
+3    Equal totals from partitions 6 and then 2, three    rank_sum     The one taken first ahead, and in one
+     cycles apart, and from partitions 7 and 1 in one                 cycle the lower partition ahead
+     cycle
+4    Two candidates of one initiator in one partition,   rank_sum     The second matched against the first's
+     and two from partitions 4 and 5 in one cycle                     write, one entry each
+5    A report equal to the total from another            rank_sum     Written at the entry's own rank, total
+     partition, and reports below the totals of eight                 and source unchanged, counted in
+     entries from every partition                                     ``LIST_UPDATES``
+6    A capture during the overload burst, during the     burst8,      The snapshot equals the list at one edge
+     workload's measurement window, before a core        workload,    between request and response, and reads
+     reset and before a ring reset                       core_reset,  that state until the next capture
+                                                         ring_reset
+7    Capture and clear in one write while eight ports    rank_sum     The snapshot holds the list before the
+     send frames, then one candidate of 2 units                       clear, the list holds only the new entry
+                                                                      at rank 0, the counters are kept
+8    A final and a new candidate from every partition    burst8       Drops at the partitions and at the list
+     in each of eight cycles                                          by count, as below
+9    ``rst_n`` alone in traffic with a capture in the    core_reset,  Capture done on the empty list or status
+     first ring cycle after release; ``ring_rst_n``      ring_reset   1 without effect; after the ring reset,
+     alone in traffic with a read of ``LIST_SID`` in                  ``LIST_SELECT`` at 0 and the snapshot
+     the first ring cycle after release                               taken before it read with status 0
+===  ==================================================  ===========  ==========================================
+
+In case 8 the bench cannot see which candidates a full partition queue
+drops, so a candidate of the burst that is never written is counted apart:
+as lost for certain when the list would have written it, and as open when
+the list would have dropped it too. Each partition's ``DROPPED_CANDIDATES``
+must rise by at least its certain count and at most its certain and open
+counts together. The open candidates that the partitions did not drop must
+be exactly the rise of ``LIST_DROPS`` and of ``CAND_TOTAL`` beyond the
+model's. List writes in the burst are checked for rank and order but not for
+their exact edge.
+
+2.6 Power-up from a Random Start
+--------------------------------
+
+Both resets are low from time 0. A reset synchronizer clears at once only on
+a falling edge of its input, and a pin that starts low gives none, so from a
+random start (``+verilator+rand+reset``) every synchronized reset reads as
+released until the first rising edge of its clock. At that edge the
+assertions behind it sample random state and fire. A random ``PLL_CTRL`` can
+also run the core from the PLL at a random multiplier, which puts the first
+core edge as early as 0.1 ns. The failures of the earlier benches fell at
+the first core edge (0.1 ns or 4.7 ns) and at the first ring edge (8.1 ns).
+A falling edge given to the pins at time 0 does not help, because the core
+synchronizers sit behind the switch reset gate, whose output takes no edge
+in the first time step of a Verilator run.
+
+Both benches therefore hold every assertion off from time 0 until both
+clocks have risen twice, which clears every synchronizer, and then turn them
+on. This happens well inside the power-up reset, and a run fails if the
+reset ends first. From then on each assertion is disabled only by the
+synchronized reset of its own domain. An assertion planted to fail after
+release (the arbiter's one-hot check, and the ring node's check) still fired
+after release from every start, at 136 ns and 128 ns in the strip and at
+34 ns in the partition.
 
 3 Results
 =========
@@ -404,14 +527,22 @@ ones (V5, 20 of 20 items). Every run of both benches also passed with
 ``+seed=2`` and ``+seed=3``, run from Verilator builds of the same sources
 outside ``signoff``.
 
-The strip's runs fail on both of its netlists from three of their four
-starts (seeds 1 and 3, all ones) in the sign-off run of R12: an assertion of
-a partition's RTL fires before the bench's reset has acted. The RTL bench,
-started with ``+verilator+rand+reset`` from the same Verilator build, fails
-the same way at 0 ns, 50 ns and 80 ns, inside its 100 ns reset. The bench
-gives its resets as variable initialisers, which a random start does not
-honour from time 0. This is read from three runs and not yet changed; it
-stands as an open item of ``gatesim``.
+The strip's runs failed on both of its netlists from three of their four
+starts in the sign-off run of R12, as section 2.6 describes. With the change
+of section 2.6, every strip run passed on the R12 synthesized and final
+netlists from seeds 1 to 3 and all ones, 18 of 18 items, and every partition
+run on its netlists, 20 of 20 items (R13, placeholder name). Those netlists
+carry the earlier ranked list, so that run used the bench before the list
+change.
+
+On the RTL with the new ranked list (``RANK_DEPTH`` 17), 12 of the 13 bench
+items passed (R13). ``ring_reset`` fails: the read of ``LIST_SID`` in the
+first ring cycle after the release of ``ring_rst_n`` answers status 1, where
+section 9.1 of the interface document requires an access in that cycle to be
+handled normally. The largest latency is now 103 cycles, from the overload
+burst of ``burst8``. The eight candidates of one edge give 23 cycles, the
+workload 13 cycles at most with a median of 9, and a partition alone 9
+cycles on both sides.
 
 The largest latency, 23 cycles in ``burst8``, misses the limit of 14 cycles
 as the interface document derives for eight candidates that meet at the
@@ -518,6 +649,10 @@ stops at the reset gate in front of each synchronizer's second stage.
 The following were not run for this revision:
 
 * The mutant draw at a seed other than the default.
+* Mutants and coverage of the strip on the new ranked list. Sections 3.3 and
+  3.4 give the results on the earlier list.
+* ``gatesim`` of the strip with the new ranked list, which needs netlists of
+  the new RTL.
 
 The four-state run after reset of the own checks passed at both levels in
 R12 (``fourstate-pg``, ``fourstate-strip``).

@@ -7,44 +7,46 @@ from rows import MASK32, saturate, unpack_candidate
 
 PARTITIONS = 8
 RANK_DEPTH = 16
+SELECT_MASK = 0x1F
 
-# Core-side registers of the master
+# Master registers on the core side
+LIST_COMMAND = 0x04
 LIST_SID = 0x10
-LIST_SUM_LO = 0x11
-LIST_SUM_HI = 0x12
-LIST_TOTAL = 0x18
+LIST_TOTAL = 0x11
+LIST_SOURCE = 0x12
+LIST_CAPTURES = 0x13
 LIST_DROPS = 0x20
 LIST_UPDATES = 0x21
 CAND_TOTAL = 0x22
 
+COMMAND_CAPTURE = 0x1
+COMMAND_CLEAR = 0x2
+
 
 class Entry:
-    __slots__ = ("sid", "totals", "last_partition", "last_port")
+    __slots__ = ("sid", "total", "partition", "port")
 
-    def __init__(self, sid):
+    def __init__(self, sid, total, partition, port):
         self.sid = sid
-        self.totals = [0] * PARTITIONS
-        self.last_partition = 0
-        self.last_port = 0
+        self.total = total
+        self.partition = partition
+        self.port = port
 
-    @property
-    def total_sum(self):
-        return sum(self.totals)
+    def fields(self):
+        return self.sid, self.total, self.partition, self.port
 
 
 class Match:
     __slots__ = ("candidate", "partition", "sid", "unit_count", "port",
-                 "index", "totals")
+                 "index")
 
-    def __init__(self, candidate, partition, sid, unit_count, port, index,
-                 totals):
+    def __init__(self, candidate, partition, sid, unit_count, port, index):
         self.candidate = candidate
         self.partition = partition
         self.sid = sid
         self.unit_count = unit_count
         self.port = port
         self.index = index
-        self.totals = totals
 
 
 class Spine:
@@ -66,6 +68,8 @@ class Spine:
         self.list_upd_valid = False
         self.list_upd_sid = 0
         self.list_upd_rank = 0
+        self.snapshot = []
+        self.list_captures = 0
         self.list_drops = 0
         self.list_updates = 0
         self.cand_total = 0
@@ -130,37 +134,38 @@ class Spine:
     def _match(self, partition, candidate):
         sid, unit_count, port, _ = unpack_candidate(candidate.data)
         index = None
-        totals = [0] * PARTITIONS
         for position, entry in enumerate(self.entries):
             if entry.sid == sid:
                 index = position
-                totals = list(entry.totals)
                 break
-        totals[partition] = max(totals[partition], unit_count)
-        return Match(candidate, partition, sid, unit_count, port, index,
-                     totals)
+        return Match(candidate, partition, sid, unit_count, port, index)
 
     def _write(self, match):
         entries = self.entries
         if match.index is not None:
             entry = entries.pop(match.index)
             position = match.index
-            new_sum = sum(match.totals)
-            while position > 0 and entries[position - 1].total_sum < new_sum:
-                position -= 1
+
+            # A report that raises nothing is still written in place
+            if match.unit_count > entry.total:
+                entry.total = match.unit_count
+                entry.partition = match.partition
+                entry.port = match.port
+                while (position > 0
+                       and entries[position - 1].total < entry.total):
+                    position -= 1
         else:
-            entry = Entry(match.sid)
+            if (len(entries) >= self.rank_depth
+                    and match.unit_count <= entries[-1].total):
+                self.list_drops = saturate(self.list_drops + 1, MASK32)
+                self.drop_log.append((self.edge_count, match.candidate))
+                return
+            entry = Entry(match.sid, match.unit_count, match.partition,
+                          match.port)
             position = sum(1 for other in entries
-                           if other.total_sum >= match.unit_count)
+                           if other.total >= match.unit_count)
             if len(entries) >= self.rank_depth:
-                if match.unit_count <= entries[-1].total_sum:
-                    self.list_drops = saturate(self.list_drops + 1, MASK32)
-                    self.drop_log.append((self.edge_count, match.candidate))
-                    return
                 entries.pop()
-        entry.totals = match.totals
-        entry.last_partition = match.partition
-        entry.last_port = match.port
         entries.insert(position, entry)
 
         self.list_upd_valid = True
@@ -174,30 +179,43 @@ class Spine:
     # Registers
     # ------------------------------------------------------------------------
 
+    def select(self, index):
+        """LIST_SELECT, a ring-side register."""
+        self.list_select = index & SELECT_MASK
+
+    def write_register(self, address, value):
+        """Core-side write, acting between two edges."""
+        if self.in_reset:
+            return STATUS_ERROR
+        if address != LIST_COMMAND:
+            return STATUS_NO_REGISTER
+        if value & COMMAND_CAPTURE:
+            self.snapshot = [entry.fields() for entry in self.entries]
+            self.list_captures = (self.list_captures + 1) & MASK32
+        if value & COMMAND_CLEAR:
+            self.entries = []
+        return STATUS_DONE
+
     def read_register(self, address):
         if self.in_reset:
             return STATUS_ERROR, 0
-        entry = None
-        if self.list_select < len(self.entries):
-            entry = self.entries[self.list_select]
-        if address == LIST_SID:
-            return STATUS_DONE, (entry.sid | 1 << 31) if entry else 0
-        if address == LIST_SUM_LO:
-            return STATUS_DONE, entry.total_sum & MASK32 if entry else 0
-        if address == LIST_SUM_HI:
-            if entry is None:
+        fields = None
+        if self.list_select < len(self.snapshot):
+            fields = self.snapshot[self.list_select]
+        if address == LIST_COMMAND:
+            return STATUS_DONE, 0
+        if address in (LIST_SID, LIST_TOTAL, LIST_SOURCE):
+            if fields is None:
                 return STATUS_DONE, 0
-            return STATUS_DONE, (entry.total_sum >> 32
-                                 | entry.last_partition << 4
-                                 | entry.last_port << 8)
-        if LIST_TOTAL <= address < LIST_TOTAL + PARTITIONS:
-            if entry is None:
-                return STATUS_DONE, 0
-            return STATUS_DONE, entry.totals[address - LIST_TOTAL]
+            sid, total, partition, port = fields
+            return STATUS_DONE, {LIST_SID:    sid | 1 << 31,
+                                 LIST_TOTAL:  total,
+                                 LIST_SOURCE: partition | port << 4}[address]
         values = {
-            LIST_DROPS:   self.list_drops,
-            LIST_UPDATES: self.list_updates,
-            CAND_TOTAL:   self.cand_total,
+            LIST_CAPTURES: self.list_captures,
+            LIST_DROPS:    self.list_drops,
+            LIST_UPDATES:  self.list_updates,
+            CAND_TOTAL:    self.cand_total,
         }
         if address in values:
             return STATUS_DONE, values[address]
@@ -217,4 +235,7 @@ class Spine:
         self.edge_count += edges
 
     def ranking(self):
-        return [(entry.sid, entry.total_sum) for entry in self.entries]
+        return [(entry.sid, entry.total) for entry in self.entries]
+
+    def listing(self):
+        return [entry.fields() for entry in self.entries]

@@ -150,8 +150,8 @@ class DesignReviewTest(unittest.TestCase):
                           in candidates(group)],
                          [(resident, 15), (newcomer, 14)])
 
-    def test_ranking_by_sum_of_partition_totals(self):
-        """R7: ranking by the sum of partition totals"""
+    def test_ranking_by_largest_single_report(self):
+        """R7, plan change: ranking by the largest single-partition total"""
         strip = Strip()
         bench = Bench(strip)
         first, second = 0x0A0001, 0x0B0002
@@ -161,9 +161,10 @@ class DesignReviewTest(unittest.TestCase):
             bench.open_port(port)
             bench.send_after_wait(port, wait, key(sid, did=port))
             bench.drain()
-        self.assertEqual(strip.spine.ranking(),
-                         [(first, 2 * (600000 >> 7)), (second, 900000 >> 7)])
-        self.assertEqual(strip.spine.list_upd_rank, 0)
+        self.assertEqual(strip.spine.listing(),
+                         [(second, 900000 >> 7, 2, 0),
+                          (first, 600000 >> 7, 0, 0)])
+        self.assertEqual(strip.spine.list_upd_rank, 1)
 
     def test_units_saturate(self):
         """R7: candidate units saturate only at 2^39 cycles"""
@@ -181,36 +182,41 @@ class DesignReviewTest(unittest.TestCase):
                          (1, 0x600, TOTAL_MAX))
 
     def test_full_list_admission(self):
-        """R10: admission to a full list"""
+        """R10, plan change: an initiator starved a little in every partition"""
         bench = SpineBench()
         for index in range(16):
-            bench.offer(index % 8, 0x100 + index, 150 + index)
+            bench.offer(index % 8, 0x100 + index, 165 - index)
         bench.tick(40)
         spine = bench.spine
-        self.assertEqual(len(spine.ranking()), 16)
-
-        # Equal to the last sum is dropped, larger takes the last place
-        bench.offer(0, 0x200, 150)
-        bench.tick(6)
-        self.assertEqual(spine.read_register(LIST_DROPS)[1], 1)
-        bench.offer(0, 0x201, 151)
-        bench.tick(6)
-        self.assertEqual(spine.ranking()[-1], (0x201, 151))
-        self.assertNotIn(0x100, [sid for sid, _ in spine.ranking()])
+        self.assertEqual(spine.ranking()[-1], (0x10F, 150))
 
         # 100 units in each of eight partitions stay out
         for partition in range(8):
             bench.offer(partition, 0x300, 100)
         bench.tick(24)
-        self.assertEqual(spine.read_register(LIST_DROPS)[1], 9)
+        self.assertEqual(spine.read_register(LIST_DROPS)[1], 8)
         self.assertNotIn(0x300, [sid for sid, _ in spine.ranking()])
 
-        # One report above the last sum enters without the earlier ones
-        bench.offer(2, 0x300, 160)
+        # Equal to the last total stays out, one above it takes the last place
+        bench.offer(5, 0x300, 150)
         bench.tick(6)
-        self.assertIn((0x300, 160), spine.ranking())
-        entry = [entry for entry in spine.entries if entry.sid == 0x300][0]
-        self.assertEqual(entry.totals, [0, 0, 160, 0, 0, 0, 0, 0])
+        self.assertEqual(spine.read_register(LIST_DROPS)[1], 9)
+        bench.offer(2, 0x300, 151, port=3)
+        bench.tick(6)
+        self.assertEqual(spine.listing()[-2:], [(0x10E, 151, 6, 0),
+                                                (0x300, 151, 2, 3)])
+        self.assertNotIn(0x10F, [sid for sid, _ in spine.ranking()])
+
+        # The entry pushed off returns only above the last total, and
+        # pushes off the newcomer that took its place
+        bench.offer(7, 0x10F, 151)
+        bench.tick(6)
+        self.assertNotIn(0x10F, [sid for sid, _ in spine.ranking()])
+        bench.offer(7, 0x10F, 152)
+        bench.tick(6)
+        self.assertEqual(spine.ranking()[-2:], [(0x10F, 152), (0x10E, 151)])
+        self.assertNotIn(0x300, [sid for sid, _ in spine.ranking()])
+        self.assertEqual(spine.read_register(LIST_DROPS)[1], 10)
 
     def test_count_valid_flag_after_reset(self):
         """R11: no interval until BB_CREDIT is written after a reset"""

@@ -9,18 +9,12 @@ module pg_bench_control
 (
   input  logic clk,
   input  logic ring_clk,
-  output logic rst_n,
-  output logic ring_rst_n,
-  output logic cand_ready
+  output logic rst_n = 1'b0,
+  output logic ring_rst_n = 1'b0,
+  output logic cand_ready = 1'b1
 );
 
   real quarter_ns = 0.235;
-
-  initial begin
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    cand_ready = 1'b1;
-  end
 
   function automatic void set_period(input real period_ns);
     quarter_ns = period_ns / 4.0;
@@ -52,6 +46,8 @@ module pg_bench_control
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     ring_cycles(3);
+    if (!sdd_port_group_tb.assertions_armed)
+      fail("assertions still held off at the end of the power-up reset");
     ring_rst_n = 1'b1;
     cycles(8);
     rst_n = 1'b1;

@@ -110,6 +110,23 @@ module sdd_port_group_tb;
   pg_traffic_tests u_traffic ();
   pg_control_tests u_control ();
 
+  // Assertions under the power-up reset
+  // Reset synchronizers clear at once only on a falling edge, and the pins
+  // start low, so from a random start a synchronized reset reads as released
+  // until the first edge of its clock. Assertions are held off until both
+  // clocks have risen twice, and from then on each one's own reset disables it.
+  bit assertions_armed = 0;
+
+  initial begin
+    $assertoff;
+    fork
+      repeat (2) @(posedge ring_clk);
+      repeat (2) @(posedge clk);
+    join
+    $asserton;
+    assertions_armed = 1;
+  end
+
   // ==========================================================================
   // Clocks
   // ==========================================================================

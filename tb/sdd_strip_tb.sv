@@ -104,6 +104,23 @@ module sdd_strip_tb;
     .scan_out        (scan_out)
   );
 
+  // Assertions under the power-up reset
+  // Reset synchronizers clear at once only on a falling edge, and the pins
+  // start low, so from a random start a synchronized reset reads as released
+  // until the first edge of its clock. Assertions are held off until both
+  // clocks have risen twice, and from then on each one's own reset disables it.
+  bit assertions_armed = 0;
+
+  initial begin
+    $assertoff;
+    fork
+      repeat (2) @(posedge ring_clk);
+      repeat (2) @(posedge pc_clk[0]);
+    join
+    $asserton;
+    assertions_armed = 1;
+  end
+
   // ==========================================================================
   // Scoreboard
   // ==========================================================================
@@ -445,6 +462,8 @@ module sdd_strip_tb;
     ring_rst_n = 1'b0;
     sb.core_state = CORE_UNKNOWN;
     #(100.0);
+    if (!assertions_armed)
+      fail("assertions still held off at the end of the power-up reset");
     ring_rst_n = 1'b1;
     #(13.3);
     rst_n = 1'b1;
@@ -465,6 +484,8 @@ module sdd_strip_tb;
     sb.grants_from = core_cycle;
     sb.core_state = CORE_ACTIVE;
     clock_checks = 1;
+    if (!sb.depth_known)
+      learn_list_depth();
   endtask
 
   task automatic wait_lock(real limit_ns);
@@ -541,6 +562,8 @@ module sdd_strip_tb;
   // Register and list checks
   // ==========================================================================
 
+  localparam logic [7:0] LIST_FIELDS [3] = '{REG_LIST_SID, REG_LIST_TOTAL, REG_LIST_SOURCE};
+
   task automatic check_partition_counters(int q);
     int hop;
     int unsigned errors_expected;
@@ -568,29 +591,142 @@ module sdd_strip_tb;
     reg_check(HOP_MASTER, REG_LIST_UPDATES, sb.list_model.updates, "LIST_UPDATES");
     reg_check(HOP_MASTER, REG_CAND_TOTAL, sb.list_model.candidates, "CAND_TOTAL");
     reg_check(HOP_MASTER, REG_LIST_DROPS, sb.list_model.drops, "LIST_DROPS");
+    reg_check(HOP_MASTER, REG_LIST_CAPTURES, sb.list_model.captures, "LIST_CAPTURES");
   endtask
 
-  // Reads through the list window; the list must be quiet
-  task automatic check_list_entries(int count, int totals_of = 0);
-    strip_list_entry e;
-    logic [31:0]     high;
+  // Capture of a quiet list, then a sweep of the snapshot
+  task automatic check_list_entries(int count);
+    reg_write(HOP_MASTER, REG_LIST_COMMAND, COMMAND_CAPTURE, STATUS_DONE, "LIST_COMMAND capture");
+    sb.list_model.capture();
+    check_snapshot(count);
+  endtask
+
+  task automatic check_snapshot(int count);
     for (int i = 0; i < count; i++) begin
       reg_write(HOP_MASTER, REG_LIST_SELECT, 32'(i), STATUS_DONE, "LIST_SELECT");
-      if (i >= sb.list_model.entries.size()) begin
-        reg_check(HOP_MASTER, REG_LIST_SID, 32'd0, $sformatf("LIST_SID[%0d]", i));
-        reg_check(HOP_MASTER, REG_LIST_SUM_LO, 32'd0, $sformatf("LIST_SUM_LO[%0d]", i));
-        reg_check(HOP_MASTER, REG_LIST_SUM_HI, 32'd0, $sformatf("LIST_SUM_HI[%0d]", i));
-        continue;
-      end
-      e = sb.list_model.entries[i];
-      high = {22'd0, 2'(e.last_port), 1'b0, 3'(e.last_partition), 1'b0, e.sum[34:32]};
-      reg_check(HOP_MASTER, REG_LIST_SID, {8'h80, e.sid}, $sformatf("LIST_SID[%0d]", i));
-      reg_check(HOP_MASTER, REG_LIST_SUM_LO, e.sum[31:0], $sformatf("LIST_SUM_LO[%0d]", i));
-      reg_check(HOP_MASTER, REG_LIST_SUM_HI, high, $sformatf("LIST_SUM_HI[%0d]", i), 32'h0000_0377);
-      if (i < totals_of)
-        for (int q = 0; q < 8; q++)
-          reg_check(HOP_MASTER, REG_LIST_TOTAL + 8'(q), e.total[q], $sformatf("LIST_TOTAL[%0d][%0d]", i, q));
+      reg_check(HOP_MASTER, REG_LIST_SID, strip_list_model::field(sb.list_model.snapshot, i, REG_LIST_SID),
+                $sformatf("LIST_SID[%0d]", i));
+      reg_check(HOP_MASTER, REG_LIST_TOTAL, strip_list_model::field(sb.list_model.snapshot, i, REG_LIST_TOTAL),
+                $sformatf("LIST_TOTAL[%0d]", i));
+      reg_check(HOP_MASTER, REG_LIST_SOURCE, strip_list_model::field(sb.list_model.snapshot, i, REG_LIST_SOURCE),
+                $sformatf("LIST_SOURCE[%0d]", i));
     end
+    reg_check(HOP_MASTER, REG_LIST_CAPTURES, sb.list_model.captures, "LIST_CAPTURES");
+  endtask
+
+  // Capture while the list moves. The snapshot must equal the model's list
+  // as it stood at one edge between the request and its response.
+  task automatic sweep_in_traffic(string what, bit clear = 0);
+    longint      from_edge;
+    longint      to_edge;
+    logic [31:0] read_value [$];
+    logic [1:0]  status;
+    logic [31:0] data;
+    int          depth;
+    int          matched;
+    string       image;
+    depth = sb.list_model.depth;
+    from_edge = core_cycle - 1;
+    reg_write(HOP_MASTER, REG_LIST_COMMAND, clear ? (COMMAND_CAPTURE | COMMAND_CLEAR) : COMMAND_CAPTURE,
+              STATUS_DONE, $sformatf("LIST_COMMAND in %s", what));
+    to_edge = core_cycle + 2;
+    for (int i = 0; i <= depth; i++) begin
+      reg_write(HOP_MASTER, REG_LIST_SELECT, 32'(i), STATUS_DONE, "LIST_SELECT");
+      foreach (LIST_FIELDS[f]) begin
+        reg_read(HOP_MASTER, LIST_FIELDS[f], data, status);
+        if (status !== STATUS_DONE)
+          fail($sformatf("%s: snapshot read of entry %0d address %02h answered status %0d", what, i, LIST_FIELDS[f], status));
+        read_value.push_back(data);
+      end
+    end
+    matched = -1;
+    foreach (sb.list_model.states[k]) begin
+      strip_list_state state;
+      bit              same;
+      state = sb.list_model.states[k];
+      if (state.at_edge > to_edge)
+        break;
+      if (k + 1 < sb.list_model.states.size() && sb.list_model.states[k + 1].at_edge <= from_edge)
+        continue;
+      same = 1;
+      for (int i = 0; i <= depth; i++)
+        foreach (LIST_FIELDS[f])
+          if (read_value[3 * i + f] !== strip_list_model::field(state.entries, i, LIST_FIELDS[f]))
+            same = 0;
+      if (same)
+        matched = k;
+    end
+    if (matched < 0) begin
+      image = "";
+      for (int i = 0; i < depth && read_value[3 * i] != 0; i++)
+        image = {image, $sformatf(" %06h/%0d/%02h", read_value[3 * i][23:0], read_value[3 * i + 1], read_value[3 * i + 2])};
+      fail($sformatf("%s: snapshot taken between edges %0d and %0d matches no list state of the model:%s",
+                     what, from_edge, to_edge, image));
+      sb.list_model.capture();
+    end else begin
+      sb.list_model.snapshot = sb.list_model.copy_list(sb.list_model.states[matched].entries);
+      sb.list_model.captures++;
+      note($sformatf("%s: snapshot of %0d entries matches the list after edge %0d (capture between %0d and %0d)",
+                     what, sb.list_model.snapshot.size(), sb.list_model.states[matched].at_edge, from_edge, to_edge));
+    end
+    reg_check(HOP_MASTER, REG_LIST_CAPTURES, sb.list_model.captures, "LIST_CAPTURES");
+  endtask
+
+  // Capture and clear in one write, on a quiet list
+  task automatic capture_and_clear(string what);
+    reg_write(HOP_MASTER, REG_LIST_COMMAND, COMMAND_CAPTURE | COMMAND_CLEAR, STATUS_DONE, what);
+    sb.list_model.capture();
+    sb.list_model.clear(core_cycle);
+  endtask
+
+  // List depth from its first fill. Every partition's port 0 sends four
+  // candidates of one unit, each of its own initiator, so each goes to the
+  // end of the list until the list is full and then is dropped. A core reset
+  // then returns the strip to its state after power-up.
+  task automatic learn_list_depth();
+    logic [23:0] sid;
+    longint      start;
+    longint      release_edge;
+    int          depth;
+    sb.depth_probe = 1;
+    sb.list_model.depth = MAX_DEPTH;
+    for (int q = 0; q < 8; q++) begin
+      set_thresholds(q, 32'd1, 5'd0);
+      load_credit(4*q, 1);
+    end
+    start = core_cycle + 10;
+    for (int round = 0; round < 4; round++)
+      for (int q = 0; q < 8; q++) begin
+        sid = sb.fresh_sid();
+        sb.plan_candidate(4*q, sid, 1, start + 150 * round + 2 * q);
+      end
+    run_plan();
+    core_wait(80);
+    drain_candidates();
+    if (!sb.depth_known) begin
+      sb.list_model.depth = sb.list_model.entries.size();
+      sb.depth_known = 1;
+    end
+    depth = sb.list_model.depth;
+    sb.depth_probe = 0;
+    check_list_counters();
+    if (sb.list_model.drops != 32 - depth)
+      fail($sformatf("bench: %0d list drops predicted for a depth of %0d", sb.list_model.drops, depth));
+    note($sformatf("ranked list holds %0d entries", depth));
+    $display("FIGURE rank_depth %0d", depth);
+
+    sb.core_state = CORE_RESET;
+    rst_n = 1'b0;
+    ring_wait(3);
+    @(posedge pc_clk[0]);
+    #(core_period * 0.25);
+    rst_n = 1'b1;
+    release_edge = core_cycle + 1;
+    sb.reset_models();
+    sb.initiator_pool.delete();
+    sb.grants_from = release_edge + 256;
+    sb.core_state = CORE_ACTIVE;
+    wait_partitions_cleared();
   endtask
 
   task automatic drain_candidates(int limit = 2000);
@@ -608,24 +744,30 @@ module sdd_strip_tb;
   // Random traffic
   // ==========================================================================
 
-  task automatic stop_random_traffic(int limit = 4000);
+  task automatic stop_random_traffic(int limit = 4000, logic [31:0] ports = '1);
     int  waited;
     bit  all_idle;
     for (int p = 0; p < PORTS; p++)
-      sb.drivers[p].stopping = 1;
+      if (ports[p])
+        sb.drivers[p].stopping = 1;
     waited = 0;
     do begin
       core_wait(1);
       waited++;
       all_idle = 1;
       for (int p = 0; p < PORTS; p++)
-        if (!sb.drivers[p].idle())
+        if (ports[p] && !sb.drivers[p].idle())
           all_idle = 0;
     end while (!all_idle && waited < limit);
     if (!all_idle)
-      fail("ports did not go idle after traffic stopped");
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p] && !sb.drivers[p].idle())
+          fail($sformatf("port %0d did not go idle after traffic stopped: backlog %0d, presented %b, count %0d of %0d",
+                         p, sb.drivers[p].backlog.size(), sb.drivers[p].presented, sb.drivers[p].model.count,
+                         sb.drivers[p].model.bb_credit));
     for (int p = 0; p < PORTS; p++)
-      sb.drivers[p].random_mode = 0;
+      if (ports[p])
+        sb.drivers[p].random_mode = 0;
     core_wait(4);
   endtask
 
@@ -660,7 +802,16 @@ module sdd_strip_tb;
     core_wait(300);
     sb.window_start = core_cycle + 2;
     sb.window_end = sb.window_start + cycles;
-    core_wait(cycles + 4);
+    sb.collect_latency = 1;
+    fork
+      core_wait(cycles + 4);
+      begin
+        core_wait(cycles / 3);
+        sweep_in_traffic("workload");
+      end
+    join
+    sb.collect_latency = 0;
+    report_workload_latency();
     lowest = 1000000;
     for (int q = 0; q < 8; q++) begin
       int rate;
@@ -677,7 +828,7 @@ module sdd_strip_tb;
     for (int q = 0; q < 8; q++)
       check_port(4*q + 3);
     check_list_counters();
-    check_list_entries(LIST_DEPTH + 1, 1);
+    check_list_entries(sb.list_model.depth + 1);
     evictions = 0;
     alarmed = 0;
     for (int q = 0; q < 8; q++)
@@ -689,6 +840,21 @@ module sdd_strip_tb;
   endtask
 
   // --------------------------------------------------------------------------
+
+  // Largest and median latency of the list writes in the sustained workload
+  task automatic report_workload_latency();
+    int sorted [$];
+    sorted = sb.latencies;
+    sorted.sort();
+    if (sorted.size() == 0) begin
+      fail("workload: no list write in the measurement window");
+      return;
+    end
+    note($sformatf("workload: %0d list writes, latency %0d to %0d cycles, median %0d",
+                   sorted.size(), sorted[0], sorted[sorted.size() - 1], sorted[sorted.size() / 2]));
+    $display("FIGURE workload_event_to_rank_max %0d", sorted[sorted.size() - 1]);
+    $display("FIGURE workload_event_to_rank_median %0d", sorted[sorted.size() / 2]);
+  endtask
 
   task automatic run_burst8();
     logic [23:0] sid [8];
@@ -732,10 +898,135 @@ module sdd_strip_tb;
         fail($sformatf("burst: partition %0d accepted at edge %0d, partition 0 at %0d", q, accepted[q], accepted[0]));
     check_burst_latencies(sid, accepted);
     check_list_counters();
-    check_list_entries(9, 8);
+    check_list_entries(9);
+
+    uncontended_latencies();
+    core_reset_quiet();
+    configure_directed_ports();
+    sustained_burst();
+  endtask
+
+  // One candidate from each partition alone, 400 cycles apart
+  task automatic uncontended_latencies();
+    logic [23:0] sid [8];
+    longint      start;
+    int          latency;
+    int          worst [2];
+    for (int q = 0; q < 8; q++) begin
+      load_credit(4*q + 2, 1);
+      sid[q] = sb.fresh_sid();
+    end
+    start = core_cycle + 10;
+    for (int q = 0; q < 8; q++)
+      sb.plan_candidate(4*q + 2, sid[q], 2, start + 400 * q);
+    run_plan();
+    core_wait(40);
+    drain_candidates();
+    worst = '{-1, -1};
+    for (int q = 0; q < 8; q++) begin
+      int side;
+      side = (q % 4 >= 2) ? 1 : 0;
+      latency = sb.latency_of(sid[q], sb.drivers[4*q + 2].last_accept_edge);
+      note($sformatf("uncontended: partition %0d (%s) latency %0d", q, side ? "east" : "west", latency));
+      if (latency != 9)
+        fail($sformatf("uncontended: partition %0d latency %0d, expected 9", q, latency));
+      if (latency > worst[side])
+        worst[side] = latency;
+    end
+    $display("FIGURE uncontended_event_to_rank_west %0d", worst[0]);
+    $display("FIGURE uncontended_event_to_rank_east %0d", worst[1]);
+    check_list_counters();
+  endtask
+
+  // Every port's frame evicts a resident above the threshold, so each
+  // partition sends a final and a new candidate in every cycle for eight
+  // cycles. The list drains one every second cycle, so partition queues
+  // overflow. The scoreboard takes what the list wrote, and the drops are
+  // checked by count: those at the partitions against DROPPED_CANDIDATES,
+  // those at the list against LIST_DROPS and CAND_TOTAL. A snapshot taken
+  // during the burst must match the list at one edge.
+  task automatic sustained_burst();
+    logic [23:0] resident [PORTS];
+    logic [23:0] newcomer [PORTS];
+    longint      start;
+    longint      at;
+    int unsigned dropped_before [8];
+    int unsigned dropped_now [8];
+    int unsigned dropped_sum;
+    int unsigned vanished;
+    int unsigned list_dropped;
+    logic [31:0] data;
+    logic [1:0]  status;
+
+    // Residents of one unit, eight cycles apart
+    start = core_cycle + 10;
+    for (int p = 0; p < PORTS; p++) begin
+      resident[p] = sb.fresh_sid();
+      newcomer[p] = sb.sid_on_row(totals_row(resident[p]), resident[p]);
+      sb.plan_candidate(p, resident[p], 1, start + 8 * p);
+    end
+    run_plan();
+    core_wait(40);
+    drain_candidates();
+    check_list_counters();
+
+    // Every port at once, with charges of three to five units
+    for (int q = 0; q < 8; q++) begin
+      dropped_before[q] = sb.partitions[q].dropped_candidates;
+      sb.vanished_certain[q] = 0;
+      sb.vanished_ambiguous[q] = 0;
+    end
+    at = start + 8 * (PORTS - 1) + 140 + 400;
+    for (int p = 0; p < PORTS; p++)
+      sb.plan_charge(p, at, sb.frame_of(newcomer[p], 24'h0A0000 + 24'(p), 16'h0BB0));
+    sb.burst_window = 1;
+    fork
+      run_plan();
+      begin
+        while (core_cycle < at + 10)
+          core_wait(1);
+        sweep_in_traffic("candidate burst");
+      end
+    join
+    core_wait(600);
+    drain_candidates();
+    sb.burst_window = 0;
+
+    // Drops by count
+    dropped_sum = 0;
+    vanished = 0;
+    for (int q = 0; q < 8; q++) begin
+      reg_read(partition_hop(q), REG_DROPPED_CANDIDATES, data, status);
+      dropped_now[q] = data - dropped_before[q];
+      if (status !== STATUS_DONE || dropped_now[q] < sb.vanished_certain[q]
+          || dropped_now[q] > sb.vanished_certain[q] + sb.vanished_ambiguous[q])
+        fail($sformatf("burst: DROPPED_CANDIDATES[%0d] rose by %0d, status %0d, expected %0d to %0d",
+                       q, dropped_now[q], status, sb.vanished_certain[q],
+                       sb.vanished_certain[q] + sb.vanished_ambiguous[q]));
+      note($sformatf("burst: partition %0d dropped %0d candidates, %0d not written for certain, %0d the list may have dropped",
+                     q, dropped_now[q], sb.vanished_certain[q], sb.vanished_ambiguous[q]));
+      dropped_sum += dropped_now[q];
+      vanished += sb.vanished_certain[q] + sb.vanished_ambiguous[q];
+      sb.partitions[q].dropped_candidates = data;
+    end
+    list_dropped = vanished - dropped_sum;
+    sb.list_model.drops += list_dropped;
+    sb.list_model.candidates += list_dropped;
+    note($sformatf("burst: %0d candidates dropped in partition queues, %0d by the list", dropped_sum, list_dropped));
+    $display("FIGURE overload_event_to_rank_cycles %0d", sb.burst_max_latency);
+    $display("FIGURE burst_partition_drops %0d", dropped_sum);
+    $display("FIGURE burst_list_drops %0d", list_dropped);
+    if (dropped_sum == 0)
+      fail("burst: no partition queue overflowed");
+    check_list_counters();
+    check_list_entries(sb.list_model.depth + 1);
+    for (int q = 0; q < 8; q++)
+      check_partition_counters(q);
   endtask
 
   task automatic check_burst_latencies(logic [23:0] sid [8], longint accepted [8]);
+    int largest;
+    largest = -1;
     for (int q = 0; q < 8; q++) begin
       int latency;
       latency = sb.latency_of(sid[q], accepted[q]);
@@ -743,7 +1034,10 @@ module sdd_strip_tb;
         fail($sformatf("burst: partition %0d latency %0d, expected %0d", q, latency, 9 + 2 * q));
       else
         note($sformatf("burst: partition %0d latency %0d", q, latency));
+      if (latency > largest)
+        largest = latency;
     end
+    $display("FIGURE eight_at_once_event_to_rank_cycles %0d", largest);
   endtask
 
   // --------------------------------------------------------------------------
@@ -802,7 +1096,7 @@ module sdd_strip_tb;
     check_four(sid, edges, start);
     check_partition_counters(Q);
     check_list_counters();
-    check_list_entries(6, 5);
+    check_list_entries(6);
 
     // One exchange on port 0 for more frames than its row counts
     load_credit(0, 8);
@@ -864,27 +1158,30 @@ module sdd_strip_tb;
     logic [23:0] b;
     logic [23:0] c;
     logic [23:0] d;
-    logic [23:0] x;
-    logic [23:0] filler [LIST_DEPTH - 4];
+    logic [23:0] e;
+    logic [23:0] f;
+    logic [23:0] g;
+    logic [23:0] h;
+    logic [23:0] first_after_clear;
     longint      start;
     power_up();
     first_access_after_power_up();
     if (use_pll)
       bring_up_pll(32, 300);
     sb.exact_timing = 1;
-    for (int q = 0; q < 8; q++)
-      set_thresholds(q, 32'd1, 5'd0);
-    for (int p = 0; p < PORTS; p++)
-      load_credit(p, 1);
+    configure_directed_ports();
     a = sb.fresh_sid();
     b = sb.fresh_sid();
     c = sb.fresh_sid();
     d = sb.fresh_sid();
-    x = sb.fresh_sid();
-    for (int i = 0; i < LIST_DEPTH - 4; i++)
-      filler[i] = sb.fresh_sid();
+    e = sb.fresh_sid();
+    f = sb.fresh_sid();
+    g = sb.fresh_sid();
+    h = sb.fresh_sid();
+    first_after_clear = sb.fresh_sid();
 
-    // A starved in partitions 0 and 1 against B starved more in 2
+    // A with 12 units in partitions 0 and 1 against B with 19 in partition 2.
+    // The second report of A equals its total and raises nothing.
     start = core_cycle + 10;
     sb.plan_candidate(8, b, 19, start);
     sb.plan_candidate(0, a, 12, start + 7 * 128 + 40);
@@ -892,66 +1189,179 @@ module sdd_strip_tb;
     run_plan();
     core_wait(40);
     drain_candidates();
-    if (sb.list_model.entries.size() != 2 || sb.list_model.entries[0].sid != a)
-      fail("rank by sum: initiator over two partitions is not first");
-    check_list_entries(3, 2);
+    if (sb.list_model.entries.size() != 2 || sb.list_model.entries[0].sid != b || sb.list_model.entries[1].partition != 0)
+      fail("bench: largest single report does not rank first, or an equal report moved the source");
+    check_list_entries(3);
 
-    // Back-to-back candidates of C in one partition, D from two partitions at once
+    // Back-to-back candidates of C in one partition, and of D from two
+    // partitions in one cycle, the second one larger
     start = core_cycle + 10;
     sb.plan_candidate(12, c, 10, start);
     sb.plan_candidate(13, c, 3, start + 7 * 128);
-    sb.plan_candidate(16, d, 10, start + 1);
-    sb.plan_candidate(20, d, 10, start + 1);
+    sb.plan_candidate(16, d, 10, start + 128);
+    sb.plan_candidate(20, d, 11, start);
     run_plan();
     core_wait(40);
     drain_candidates();
-    check_list_entries(5, 4);
+    check_list_entries(5);
 
-    // Fill the list with entries of 10 units
+    // Equal totals: E before F, which comes from a lower partition three
+    // cycles later, and G and H in one cycle, where H's lower partition goes first
     start = core_cycle + 10;
-    for (int i = 0; i < LIST_DEPTH - 4; i++)
-      sb.plan_candidate(1 + 2 * i, filler[i], 10, start + 3 * i);
-    run_plan();
-    core_wait(60);
-    drain_candidates();
-
-    // X below the last entry in two partitions, then above it in a third
-    start = core_cycle + 10;
-    sb.plan_candidate(2, x, 6, start);
-    sb.plan_candidate(6, x, 6, start + 40);
-    sb.plan_candidate(10, x, 11, start + 80);
-    run_plan();
-    core_wait(60);
-    drain_candidates();
-    check_list_counters();
-    if (sb.list_model.drops != 2)
-      fail($sformatf("bench: predicted %0d list drops, planned 2", sb.list_model.drops));
-    check_list_entries(LIST_DEPTH + 1, 6);
-
-    // X again from partition 0 moves up by its new sum
-    start = core_cycle + 10;
-    sb.plan_candidate(2, x, 1, start);
+    sb.plan_candidate(25, e, 9, start);
+    sb.plan_candidate(9, f, 9, start + 3);
+    sb.plan_candidate(29, g, 8, start + 200);
+    sb.plan_candidate(5, h, 8, start + 200);
     run_plan();
     core_wait(40);
     drain_candidates();
-    check_list_entries(6, 6);
+    if (sb.list_model.find(e) > sb.list_model.find(f) || sb.list_model.find(h) > sb.list_model.find(g))
+      fail("bench: equal totals out of the order taken");
+    check_list_entries(9);
     check_list_counters();
-    for (int q = 0; q < 8; q++)
-      check_partition_counters(q);
 
+    // Clear while frame events flow on eight ports, then the first candidate
+    clear_in_traffic(first_after_clear);
+
+    // Fresh partitions for the full list
+    core_reset_quiet();
+    configure_directed_ports();
+    full_list_admission();
     smaller_reports();
   endtask
 
-  // Every entry of the full list takes a report from every partition, then a
-  // smaller one after a newcomer has worn its total down. The smaller report
-  // is written to the list but leaves the entry's total and sum unchanged.
+  // Threshold of one unit and BB_CREDIT 1 on every port
+  task automatic configure_directed_ports();
+    for (int q = 0; q < 8; q++)
+      set_thresholds(q, 32'd1, 5'd0);
+    for (int p = 0; p < PORTS; p++)
+      load_credit(p, 1);
+  endtask
+
+  // Core reset of a quiet strip, released after three ring cycles
+  task automatic core_reset_quiet();
+    longint release_edge;
+    sb.core_state = CORE_RESET;
+    rst_n = 1'b0;
+    ring_wait(3);
+    @(posedge pc_clk[0]);
+    #(core_period * 0.25);
+    rst_n = 1'b1;
+    release_edge = core_cycle + 1;
+    sb.reset_models();
+    sb.initiator_pool.delete();
+    sb.grants_from = release_edge + 256;
+    sb.core_state = CORE_ACTIVE;
+    wait_partitions_cleared();
+  endtask
+
+  // Ports 2 of every partition keep sending frames on a BB_CREDIT of 100,
+  // which never runs out, so no charge and no candidate comes from them.
+  // The snapshot taken with the clear is read while they run.
+  task automatic clear_in_traffic(logic [23:0] sid);
+    int listed;
+    listed = sb.list_model.entries.size();
+    for (int q = 0; q < 8; q++) begin
+      load_credit(4*q + 2, 100);
+      sb.start_random_port(4*q + 2, 0);
+    end
+    core_wait(200);
+    capture_and_clear("LIST_COMMAND capture and clear in traffic");
+    sb.plan_candidate(1, sid, 2, core_cycle + 10);
+    run_plan();
+    core_wait(40);
+    drain_candidates();
+    if (sb.list_model.entries.size() != 1 || sb.list_model.entries[0].sid != sid)
+      fail("bench: the first candidate after the clear is not alone in the list");
+    check_snapshot(listed + 1);
+    stop_random_traffic(4000, 32'h4444_4444);
+    for (int q = 0; q < 8; q++)
+      load_credit(4*q + 2, 1);
+    check_list_entries(2);
+    check_list_counters();
+  endtask
+
+  // A full list whose last total is 150 units. An initiator with 100 units
+  // in each of the eight partitions stays out, as does its report of 150,
+  // and its report of 151 takes the last place. The entry pushed off stays
+  // out with 151 and returns with 152.
+  task automatic full_list_admission();
+    int          depth;
+    int          fill_ports [$];
+    int          drops_before;
+    logic [23:0] fill [$];
+    logic [23:0] x;
+    longint      start;
+    longint      fill_end;
+    longint      x_start;
+    longint      x_151;
+    depth = sb.list_model.depth;
+    for (int p = 0; p < PORTS; p++)
+      if (p % 4 != 3 && p != 2 && p != 6)
+        fill_ports.push_back(p);
+    for (int k = 0; k < depth; k++)
+      fill.push_back(sb.fresh_sid());
+    x = sb.fresh_sid();
+    drops_before = sb.list_model.drops;
+
+    // Entry k has 150 + depth - 1 - k units, a second round on a port when
+    // the list is deeper than the free ports
+    start = core_cycle + 10;
+    fill_end = start;
+    for (int k = 0; k < depth; k++) begin
+      int     port;
+      int     units;
+      longint at;
+      port = fill_ports[k % fill_ports.size()];
+      units = 150 + depth - 1 - k;
+      if (k < fill_ports.size()) begin
+        sb.plan_candidate(port, fill[k], units, start + 2 * k);
+        at = start + 2 * k + 128 * units + 12;
+      end else begin
+        at = start + 2 * (k - fill_ports.size()) + 128 * (150 + depth - 1 - (k - fill_ports.size())) + 12;
+        at += 128 * units + 12;
+        sb.plan_charge(port, at, sb.frame_of(fill[k], 24'h060000 + 24'(port), 16'(k)));
+      end
+      if (at > fill_end)
+        fill_end = at;
+    end
+
+    // Initiator X, then the entry pushed off, from ports of their own
+    x_start = fill_end + 200 - (128 * 100 + 12);
+    for (int q = 0; q < 8; q++)
+      sb.plan_candidate(4*q + 3, x, 100, x_start + 2 * q);
+    sb.plan_charge(7, x_start + 2 + 128 * 100 + 12 + 128 * 50 + 12, sb.frame_of(x, 24'h060007, 16'h0150));
+    x_151 = x_start + 128 * 100 + 12 + 128 * 51 + 12;
+    sb.plan_charge(3, x_151, sb.frame_of(x, 24'h060003, 16'h0151));
+    sb.plan_candidate(2, fill[depth - 1], 151, x_151 + 300 - (128 * 151 + 12));
+    sb.plan_candidate(6, fill[depth - 1], 152, x_151 + 600 - (128 * 152 + 12));
+    run_plan();
+    core_wait(60);
+    drain_candidates();
+
+    if (sb.list_model.drops - drops_before != 10)
+      fail($sformatf("bench: %0d list drops predicted, planned 10", sb.list_model.drops - drops_before));
+    if (sb.list_model.find(x) >= 0 || sb.list_model.find(fill[depth - 1]) != depth - 2)
+      fail("bench: the entry pushed off did not return in place of X");
+    check_list_counters();
+    check_list_entries(depth + 1);
+    for (int q = 0; q < 8; q++)
+      check_partition_counters(q);
+  endtask
+
+  // The first eight entries take a report from every partition, then a
+  // smaller one after a newcomer has worn the partition's total down. A
+  // report below the entry's total is written to the list and changes
+  // neither its total nor its source.
   task automatic smaller_reports();
-    logic [23:0] entry [LIST_DEPTH];
-    logic [23:0] newcomer [LIST_DEPTH];
+    logic [23:0] entry [8];
+    logic [23:0] newcomer [8];
     longint      start;
     longint      at;
     int          port;
-    foreach (sb.list_model.entries[i]) begin
+    int          count;
+    count = sb.list_model.entries.size() < 8 ? sb.list_model.entries.size() : 8;
+    for (int i = 0; i < count; i++) begin
       entry[i] = sb.list_model.entries[i].sid;
       newcomer[i] = sb.sid_on_row(totals_row(entry[i]), entry[i]);
     end
@@ -961,7 +1371,7 @@ module sdd_strip_tb;
         sb.plan_credit(start, p, 0, 1, sb.frame_of(24'hFFFFF0 + 24'(p % 16), 24'h100000, 16'(p)));
 
     // Two entries per port one after the other, with ports 8 cycles apart
-    for (int i = 0; i < sb.list_model.entries.size(); i++)
+    for (int i = 0; i < count; i++)
       for (int q = 0; q < 8; q++) begin
         port = 4*q + i % 4;
         at = start + 8 * port + 2400 * (i / 4);
@@ -976,7 +1386,7 @@ module sdd_strip_tb;
     core_wait(40);
     drain_candidates();
     check_list_counters();
-    check_list_entries(LIST_DEPTH + 1, LIST_DEPTH);
+    check_list_entries(sb.list_model.depth + 1);
     for (int q = 0; q < 8; q++)
       check_partition_counters(q);
   endtask
@@ -1027,7 +1437,7 @@ module sdd_strip_tb;
     latency = sb.latency_of(resident, edge_final);
     if (latency != 9)
       fail($sformatf("final candidate: latency %0d, expected 9", latency));
-    check_list_entries(3, 2);
+    check_list_entries(3);
 
     // One frame per partition on successive edges, partition 7 first
     for (int q = 0; q < 8; q++)
@@ -1039,7 +1449,7 @@ module sdd_strip_tb;
     core_wait(60);
     drain_candidates();
     check_list_counters();
-    check_list_entries(11, 1);
+    check_list_entries(11);
     for (int q = 0; q < 8; q++)
       check_partition_counters(q);
 
@@ -1079,7 +1489,7 @@ module sdd_strip_tb;
       fail($sformatf("bench: %0d candidates of partition 0 predicted dropped, expected 1",
                      sb.partitions[0].dropped_candidates));
     check_list_counters();
-    check_list_entries(LIST_DEPTH + 1, 2);
+    check_list_entries(sb.list_model.depth + 1);
     for (int q = 0; q < 8; q++)
       check_partition_counters(q);
   endtask
@@ -1115,7 +1525,7 @@ module sdd_strip_tb;
     core_wait(40);
     drain_candidates();
     check_list_counters();
-    check_list_entries(3, 2);
+    check_list_entries(3);
   endtask
 
   // Seven partitions send a candidate and the eighth sends six two edges
@@ -1166,7 +1576,7 @@ module sdd_strip_tb;
     core_wait(60);
     drain_candidates();
     check_list_counters();
-    check_list_entries(LIST_DEPTH + 1, 2);
+    check_list_entries(sb.list_model.depth + 1);
     for (int q = 0; q < 8; q++)
       check_partition_counters(q);
   endtask
@@ -1202,7 +1612,7 @@ module sdd_strip_tb;
     sb.request_credit(P, 0, 1, sb.frame_of(sid, 24'h070001, 16'h0004));
     core_wait(40);
     drain_candidates();
-    check_list_entries(2, 1);
+    check_list_entries(2);
     check_partition_counters(P / 4);
 
     // Sticky alarm and longest interval clear on write
@@ -1349,7 +1759,7 @@ module sdd_strip_tb;
     core_wait(40);
     drain_candidates();
     check_list_counters();
-    check_list_entries(LIST_DEPTH + 1, LIST_DEPTH);
+    check_list_entries(sb.list_model.depth + 1);
     for (int q = 0; q < 8; q++)
       check_partition_counters(q);
   endtask
@@ -1448,7 +1858,7 @@ module sdd_strip_tb;
     run_plan();
     core_wait(40);
     drain_candidates();
-    check_list_entries(1, 1);
+    check_list_entries(1);
 
     // Back to bypass, which is always accepted
     switch_clock(32'h0000_0A01, ref_period, "PLL_CTRL set bypass");
@@ -1519,7 +1929,7 @@ module sdd_strip_tb;
 
   // Write to ALARM_THRESHOLD[p] lost in a ring reset asserted delay ring
   // cycles after acceptance, then a read in the first ring cycle after release
-  task automatic lost_write(int delay, int p, logic [31:0] old_value, logic [31:0] new_value);
+  task automatic lost_write(int delay, int p, logic [31:0] old_value, logic [31:0] new_value, bit list_first = 0);
     logic [1:0]  status;
     logic [31:0] data;
     bit          inflight_seen;
@@ -1562,10 +1972,12 @@ module sdd_strip_tb;
     ring_rst_n = 1'b1;
     note("ring_rst_n released");
 
-    // Read in the first ring cycle after release; the lost write answers first
+    // Read in the first ring cycle after release; the lost write answers
+    // first. LIST_SELECT is back at 0, and the snapshot is kept.
     ring_req_valid = 1'b1;
     ring_req_write = 1'b0;
-    ring_req_addr = REG_ALARM_THRESHOLD + 8'(p % 4);
+    ring_req_hop = list_first ? HOP_MASTER : partition_hop(p / 4);
+    ring_req_addr = list_first ? REG_LIST_SID : REG_ALARM_THRESHOLD + 8'(p % 4);
     ring_req_wdata = 32'd0;
     waited = 0;
     while (ring_req_ready !== 1'b1 && waited < 200) begin
@@ -1596,6 +2008,13 @@ module sdd_strip_tb;
     end
     status = ring_rsp_status;
     data = ring_rsp_rdata;
+    if (list_first) begin
+      if (status !== STATUS_DONE || data !== strip_list_model::field(sb.list_model.snapshot, 0, REG_LIST_SID))
+        fail($sformatf("LIST_SID in the first access after the ring reset: status %0d, %08h, expected %08h",
+                       status, data, strip_list_model::field(sb.list_model.snapshot, 0, REG_LIST_SID)));
+      @(negedge ring_clk);
+      reg_read(partition_hop(p / 4), REG_ALARM_THRESHOLD + 8'(p % 4), data, status);
+    end
     if (status !== STATUS_DONE)
       fail($sformatf("first access after the ring reset answered status %0d", status));
     else if (data !== old_value && data !== new_value)
@@ -1626,11 +2045,14 @@ module sdd_strip_tb;
     set_alarm_threshold(25, old_value);
     core_wait(500);
 
-    // Ring resets while writes travel to u_pg6
+    // Ring resets while writes travel to u_pg6. The list runs on, and the
+    // first access after the second reset reads the snapshot taken before.
     lost_write(12, 25, old_value, new_value);
     core_wait(200);
     set_alarm_threshold(24, old_value);
-    lost_write(22, 24, old_value, new_value);
+    sweep_in_traffic("traffic before a ring reset");
+    reg_write(HOP_MASTER, REG_LIST_SELECT, 32'd5, STATUS_DONE, "LIST_SELECT");
+    lost_write(22, 24, old_value, new_value, 1);
 
     // Ring registers back at reset, PLL_CTRL and the core configuration kept
     reg_check(HOP_MASTER, REG_PLL_CTRL, 32'h0000_0A00, "PLL_CTRL after ring reset");
@@ -1651,7 +2073,13 @@ module sdd_strip_tb;
     reg_check(partition_hop(1), 8'h18, 32'd0, "unmapped partition address", 32'd0, STATUS_NO_REG);
     reg_write(partition_hop(7), REG_ID, 32'd1, STATUS_NO_REG, "ID");
     reg_write(partition_hop(2), REG_EVENTS_ACCEPTED, 32'd1, STATUS_NO_REG, "EVENTS_ACCEPTED");
-    reg_check(HOP_MASTER, 8'h04, 32'd0, "unmapped master address", 32'd0, STATUS_NO_REG);
+    reg_check(HOP_MASTER, 8'h05, 32'd0, "unmapped master address", 32'd0, STATUS_NO_REG);
+    reg_check(HOP_MASTER, REG_LIST_COMMAND, 32'd0, "LIST_COMMAND read");
+    for (int k = 0; k < 8; k++)
+      reg_check(HOP_MASTER, 8'h18 + 8'(k), 32'd0, "retired LIST_TOTAL address", 32'd0, STATUS_NO_REG);
+    reg_check(HOP_MASTER, 8'h14, 32'd0, "unmapped list address", 32'd0, STATUS_NO_REG);
+    reg_write(HOP_MASTER, REG_LIST_SID, 32'd1, STATUS_NO_REG, "LIST_SID");
+    reg_write(HOP_MASTER, REG_LIST_CAPTURES, 32'd1, STATUS_NO_REG, "LIST_CAPTURES");
     reg_write(HOP_MASTER, REG_PLL_STATUS, 32'd1, STATUS_NO_REG, "PLL_STATUS");
     reg_write(HOP_MASTER, REG_LIST_UPDATES, 32'd1, STATUS_NO_REG, "LIST_UPDATES");
     reg_check(9, REG_ID, 32'd0, "hop 9", 32'd0, STATUS_NO_NODE);
@@ -1662,7 +2090,7 @@ module sdd_strip_tb;
     for (int q = 0; q < 8; q++)
       check_partition_counters(q);
     check_list_counters();
-    check_list_entries(4, 1);
+    check_list_entries(4);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1740,7 +2168,9 @@ module sdd_strip_tb;
     bring_up_pll(32, 300);
     sb.make_initiators(16);
     configure_random_traffic(32'd3, 5'd2);
-    core_wait(1500);
+    core_wait(1200);
+    sweep_in_traffic("traffic before a core reset");
+    core_wait(100);
     #(core_period * 0.25);
     if (alarm === 32'd0)
       note("no alarm was high when the core reset was asserted");
@@ -1763,6 +2193,8 @@ module sdd_strip_tb;
     reg_check(HOP_MASTER, REG_PLL_CTRL, 32'h0000_0A00, "PLL_CTRL in core reset");
     reg_check(HOP_MASTER, 8'h05, 32'd0, "unmapped master address in core reset", 32'd0, STATUS_NO_REG);
     reg_write(HOP_MASTER, REG_CAND_TOTAL, 32'd1, STATUS_NO_REG, "CAND_TOTAL in core reset");
+    reg_write(HOP_MASTER, REG_LIST_COMMAND, COMMAND_CAPTURE, STATUS_ERROR, "LIST_COMMAND in core reset");
+    reg_check(HOP_MASTER, REG_LIST_SID, 32'd0, "LIST_SID in core reset", 32'hFFFF_FFFF, STATUS_ERROR);
     ring_wait(3);
 
     // Ring write at release, frame event in the first cycle after the
@@ -1797,6 +2229,7 @@ module sdd_strip_tb;
     reg_check(partition_hop(5), REG_ALARM_THRESHOLD + 8'd3, RESET_ALARM_THRESHOLD, "ALARM_THRESHOLD[23]");
     reg_check(partition_hop(2), REG_PORT_STATUS + 8'd1, 32'd0, "PORT_STATUS[9]", 32'h0001_FFFF);
     check_list_counters();
+    check_snapshot(2);
     check_list_entries(2);
     for (int q = 0; q < 8; q++)
       reg_check(partition_hop(q), REG_EVENTS_ACCEPTED, sb.partitions[q].events_accepted,
@@ -1813,7 +2246,10 @@ module sdd_strip_tb;
       reset_in_access(HOP_MASTER, REG_LIST_UPDATES, 0, delay, status, 1);
     end
 
-    // Traffic again
+    // Traffic again, then a core reset with a list capture at its release
+    configure_random_traffic(32'd3, 5'd2);
+    core_wait(800);
+    list_capture_at_core_release();
     configure_random_traffic(32'd3, 5'd2);
     core_wait(800);
     stop_random_traffic();
@@ -1821,7 +2257,35 @@ module sdd_strip_tb;
     for (int q = 0; q < 8; q++)
       check_partition_counters(q);
     check_list_counters();
-    check_list_entries(3, 1);
+    check_list_entries(3);
+  endtask
+
+  // Core reset in mid-traffic, and a capture request in the first ring
+  // cycle after the release. It completes with status 0 after the core side
+  // is up, taking the empty list, or with status 1 and no effect.
+  task automatic list_capture_at_core_release();
+    #(core_period * 0.25);
+    sb.core_state = CORE_RESET;
+    rst_n = 1'b0;
+    for (int p = 0; p < PORTS; p++)
+      sb.drivers[p].random_mode = 0;
+    sb.reset_models();
+    ring_wait(4);
+    @(negedge ring_clk);
+    #(2.1);
+    rst_n = 1'b1;
+    sb.grants_from = core_cycle + 257;
+    sb.core_state = CORE_ACTIVE;
+    reg_op(1, HOP_MASTER, REG_LIST_COMMAND, COMMAND_CAPTURE, 32'd0, 0, STATUS_DONE, 0,
+           "LIST_COMMAND in the first cycle after core reset", 1);
+    note($sformatf("capture in the first ring cycle after core reset answered status %0d", got_status));
+    if (got_status === STATUS_DONE)
+      sb.list_model.capture();
+    else if (got_status !== STATUS_ERROR)
+      fail($sformatf("capture in the first ring cycle after core reset answered status %0d", got_status));
+    reg_check(HOP_MASTER, REG_LIST_CAPTURES, sb.list_model.captures, "LIST_CAPTURES after a capture at release");
+    check_snapshot(2);
+    wait_partitions_cleared();
   endtask
 
   // ==========================================================================

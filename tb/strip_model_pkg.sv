@@ -10,7 +10,7 @@ package strip_model_pkg;
 
   localparam int PORTS      = 32;
   localparam int PARTITIONS = 8;
-  localparam int LIST_DEPTH = 8;
+  localparam int MAX_DEPTH  = 32;
   localparam int QUEUE_SIZE = 4;
 
   localparam logic [7:0] REG_BB_CREDIT          = 8'h00;
@@ -30,10 +30,11 @@ package strip_model_pkg;
   localparam logic [7:0] REG_PLL_STATUS         = 8'h01;
   localparam logic [7:0] REG_PLL_SETTLE         = 8'h02;
   localparam logic [7:0] REG_LIST_SELECT        = 8'h03;
+  localparam logic [7:0] REG_LIST_COMMAND       = 8'h04;
   localparam logic [7:0] REG_LIST_SID           = 8'h10;
-  localparam logic [7:0] REG_LIST_SUM_LO        = 8'h11;
-  localparam logic [7:0] REG_LIST_SUM_HI        = 8'h12;
-  localparam logic [7:0] REG_LIST_TOTAL         = 8'h18;
+  localparam logic [7:0] REG_LIST_TOTAL         = 8'h11;
+  localparam logic [7:0] REG_LIST_SOURCE        = 8'h12;
+  localparam logic [7:0] REG_LIST_CAPTURES      = 8'h13;
   localparam logic [7:0] REG_LIST_DROPS         = 8'h20;
   localparam logic [7:0] REG_LIST_UPDATES       = 8'h21;
   localparam logic [7:0] REG_CAND_TOTAL         = 8'h22;
@@ -46,6 +47,9 @@ package strip_model_pkg;
   localparam logic [31:0] RESET_PLL_SETTLE      = 32'd1024;
 
   localparam logic [3:0] HOP_MASTER = 4'd8;
+
+  localparam logic [31:0] COMMAND_CAPTURE = 32'h1;
+  localparam logic [31:0] COMMAND_CLEAR   = 32'h2;
 
   localparam logic [1:0] STATUS_DONE     = 2'd0;
   localparam logic [1:0] STATUS_ERROR    = 2'd1;
@@ -117,6 +121,8 @@ package strip_model_pkg;
     int          serial;
     bit          done;
     bit          dropped;
+    bit          may_vanish;
+    bit          vanished;
     longint      seen_edge;
     strip_candidate previous;
   endclass
@@ -422,89 +428,208 @@ package strip_model_pkg;
 
   class strip_list_entry;
     logic [23:0] sid;
-    logic [31:0] total [8];
-    logic [34:0] sum;
-    int          last_partition;
-    int          last_port;
+    logic [31:0] total;
+    int          partition;
+    int          port;
+    int          set_order;
 
-    function void resum();
-      sum = 0;
-      for (int q = 0; q < 8; q++)
-        sum = sum + {3'd0, total[q]};
+    function strip_list_entry copy();
+      strip_list_entry e;
+      e = new();
+      e.sid = sid;
+      e.total = total;
+      e.partition = partition;
+      e.port = port;
+      e.set_order = set_order;
+      return e;
+    endfunction
+
+    function string image();
+      return $sformatf("%06h/%0d/p%0d.%0d", sid, total, partition, port);
     endfunction
   endclass
 
+  typedef strip_list_entry strip_list_t [$];
+
+  // One state of the list, as left by the write at edge
+  class strip_list_state;
+    longint      at_edge;
+    strip_list_t entries;
+  endclass
+
   class strip_list_model;
-    strip_list_entry entries [$];
+    int              depth;
+    strip_list_t     entries;
+    strip_list_t     snapshot;
     int unsigned     drops;
     int unsigned     updates;
     int unsigned     candidates;
+    int unsigned     captures;
+    int              takes;
+
+    // Largest report of every initiator taken since reset or clear
+    strip_list_entry best [logic [23:0]];
+
+    // Recent states, for checks of a capture whose edge lies in a window
+    strip_list_state states [$];
 
     function new();
+      depth = MAX_DEPTH;
       reset();
     endfunction
 
     function void reset();
       entries.delete();
+      snapshot.delete();
+      best.delete();
       drops = 0;
       updates = 0;
       candidates = 0;
+      captures = 0;
+      takes = 0;
+      states.delete();
+      record(0);
+    endfunction
+
+    function strip_list_t copy_list(strip_list_t from);
+      strip_list_t result;
+      foreach (from[i])
+        result.push_back(from[i].copy());
+      return result;
+    endfunction
+
+    function void record(longint at_edge);
+      strip_list_state state;
+      state = new();
+      state.at_edge = at_edge;
+      state.entries = copy_list(entries);
+      states.push_back(state);
+      while (states.size() > 256)
+        void'(states.pop_front());
+    endfunction
+
+    function int find(logic [23:0] sid);
+      foreach (entries[i])
+        if (entries[i].sid == sid)
+          return i;
+      return -1;
     endfunction
 
     // Returns the new rank, or -1 for a drop
-    function int apply(int partition, logic [23:0] sid, logic [31:0] units, int port);
+    function int apply(int partition, logic [23:0] sid, logic [31:0] units, int port, longint at_edge = 0);
       strip_list_entry e;
       int              found;
       int              position;
       candidates++;
-      found = -1;
-      foreach (entries[i])
-        if (entries[i].sid == sid)
-          found = i;
+      takes++;
+      note_best(partition, sid, units, port);
+      found = find(sid);
       if (found >= 0) begin
         e = entries[found];
         entries.delete(found);
-        if (units > e.total[partition])
-          e.total[partition] = units;
-        e.resum();
-        e.last_partition = partition;
-        e.last_port = port;
         position = found;
-        while (position > 0 && entries[position - 1].sum < e.sum)
-          position--;
+
+        // A report that raises nothing is written in place
+        if (units > e.total) begin
+          e.total = units;
+          e.partition = partition;
+          e.port = port;
+          e.set_order = takes;
+          while (position > 0 && entries[position - 1].total < e.total)
+            position--;
+        end
         entries.insert(position, e);
         updates++;
+        record(at_edge);
         return position;
       end
-      if (entries.size() >= LIST_DEPTH && {3'd0, units} <= entries[LIST_DEPTH - 1].sum) begin
+      if (entries.size() >= depth && units <= entries[depth - 1].total) begin
         if (drops != 32'hFFFF_FFFF)
           drops++;
         return -1;
       end
       e = new();
       e.sid = sid;
-      for (int q = 0; q < 8; q++)
-        e.total[q] = 0;
-      e.total[partition] = units;
-      e.resum();
-      e.last_partition = partition;
-      e.last_port = port;
+      e.total = units;
+      e.partition = partition;
+      e.port = port;
+      e.set_order = takes;
       position = 0;
-      while (position < entries.size() && entries[position].sum >= e.sum)
+      while (position < entries.size() && entries[position].total >= e.total)
         position++;
       entries.insert(position, e);
-      if (entries.size() > LIST_DEPTH)
+      if (entries.size() > depth)
         void'(entries.pop_back());
       updates++;
+      record(at_edge);
       return position;
+    endfunction
+
+    function void note_best(int partition, logic [23:0] sid, logic [31:0] units, int port);
+      strip_list_entry e;
+      if (best.exists(sid) && units <= best[sid].total)
+        return;
+      e = new();
+      e.sid = sid;
+      e.total = units;
+      e.partition = partition;
+      e.port = port;
+      e.set_order = takes;
+      best[sid] = e;
     endfunction
 
     // A candidate that the list would drop, without applying it
     function bit would_drop(logic [23:0] sid, logic [31:0] units);
-      foreach (entries[i])
-        if (entries[i].sid == sid)
-          return 0;
-      return entries.size() >= LIST_DEPTH && {3'd0, units} <= entries[LIST_DEPTH - 1].sum;
+      if (find(sid) >= 0)
+        return 0;
+      return entries.size() >= depth && units <= entries[depth - 1].total;
+    endfunction
+
+    // The depth initiators with the largest reports taken, first taken first among equals
+    function strip_list_t exact_top();
+      strip_list_t all;
+      foreach (best[sid])
+        all.push_back(best[sid]);
+      all.sort() with ({~item.total, 32'(item.set_order)});
+      while (all.size() > depth)
+        void'(all.pop_back());
+      return all;
+    endfunction
+
+    // Empty string when the list equals the exact top
+    function string exact_mismatch();
+      strip_list_t top;
+      top = exact_top();
+      if (top.size() != entries.size())
+        return $sformatf("list holds %0d entries, exact top %0d", entries.size(), top.size());
+      foreach (top[i])
+        if (top[i].sid != entries[i].sid || top[i].total != entries[i].total
+            || top[i].partition != entries[i].partition || top[i].port != entries[i].port)
+          return $sformatf("entry %0d is %s, exact top has %s", i, entries[i].image(), top[i].image());
+      return "";
+    endfunction
+
+    function void capture();
+      snapshot = copy_list(entries);
+      captures++;
+    endfunction
+
+    function void clear(longint at_edge = 0);
+      entries.delete();
+      best.delete();
+      record(at_edge);
+    endfunction
+
+    // Register fields of one entry of a list, zero beyond its end
+    static function logic [31:0] field(strip_list_t from, int index, logic [7:0] address);
+      if (index >= from.size())
+        return 32'd0;
+      case (address)
+        REG_LIST_SID:    return {8'h80, from[index].sid};
+        REG_LIST_TOTAL:  return from[index].total;
+        REG_LIST_SOURCE: return 32'(from[index].partition) | (32'(from[index].port) << 4);
+        default:         return 32'd0;
+      endcase
     endfunction
   endclass
 

@@ -44,6 +44,22 @@ package strip_scoreboard_pkg;
     int                   max_latency;
     int                   list_writes_seen;
 
+    // List depth, learnt from the first fill of the list after power-up
+    bit                   depth_known;
+    bit                   depth_probe;
+
+    // Candidates of a burst may be lost in a full partition queue. Those not
+    // written are counted apart, as ambiguous when the list would have
+    // dropped them too.
+    bit                   burst_window;
+    int unsigned          vanished_certain   [8];
+    int unsigned          vanished_ambiguous [8];
+
+    // Latencies of list writes, kept while collecting
+    bit                   collect_latency;
+    int                   latencies [$];
+    int                   burst_max_latency;
+
     longint               window_start;
     longint               window_end;
     int unsigned          window_count [8];
@@ -72,6 +88,15 @@ package strip_scoreboard_pkg;
       exact_timing = 0;
       max_latency = -1;
       list_writes_seen = 0;
+      depth_known = 0;
+      depth_probe = 0;
+      burst_window = 0;
+      collect_latency = 0;
+      burst_max_latency = -1;
+      foreach (vanished_certain[q]) begin
+        vanished_certain[q] = 0;
+        vanished_ambiguous[q] = 0;
+      end
       window_start = -1;
       window_end = -1;
     endfunction
@@ -234,6 +259,7 @@ package strip_scoreboard_pkg;
           partitions[q].accept(d.current[71:8], charge, p % 4, now + 1, pending);
           for (int k = first_new; k < pending.size(); k++) begin
             pending[k].serial = candidate_serial;
+            pending[k].may_vanish = burst_window;
             candidate_serial++;
             if (queue_drops.exists(pending[k].sid)) begin
               pending[k].done = 1;
@@ -342,7 +368,7 @@ package strip_scoreboard_pkg;
     // A dropped candidate takes its two cycles at the list like a written one
     function void drop_candidate(strip_candidate c, longint seen);
       int rank;
-      rank = list_model.apply(c.partition, c.sid, c.units, c.port);
+      rank = list_model.apply(c.partition, c.sid, c.units, c.port, seen);
       if (rank >= 0)
         fail($sformatf("bench: candidate %06h of partition %0d was predicted dropped", c.sid, c.partition));
       last_list_slot += 2;
@@ -350,6 +376,18 @@ package strip_scoreboard_pkg;
         last_list_slot = c.gen_edge + 5;
       c.done = 1;
       c.dropped = 1;
+      c.seen_edge = seen;
+    endfunction
+
+    // Burst candidate lost in its partition's queue, or dropped by the list
+    function void vanish(strip_candidate c, longint seen);
+      if (list_model.would_drop(c.sid, c.units))
+        vanished_ambiguous[c.partition]++;
+      else
+        vanished_certain[c.partition]++;
+      c.done = 1;
+      c.dropped = 1;
+      c.vanished = 1;
       c.seen_edge = seen;
     endfunction
 
@@ -377,11 +415,26 @@ package strip_scoreboard_pkg;
       int             predicted;
       int             latency;
       longint         earliest;
+      // An older candidate of the same initiator that the list drops is
+      // passed over, since the write belongs to a later one
       target = null;
       foreach (pending[i])
         if (!pending[i].done && pending[i].sid == sid && pending[i].gen_edge + 5 <= seen)
           if (target == null || before_in_merge(pending[i], target))
             target = pending[i];
+      if (target != null && list_model.would_drop(sid, target.units)) begin
+        strip_candidate later;
+        later = null;
+        foreach (pending[i])
+          if (!pending[i].done && pending[i] != target && pending[i].sid == sid && pending[i].gen_edge + 5 <= seen
+              && !list_model.would_drop(sid, pending[i].units))
+            if (later == null || before_in_merge(pending[i], later))
+              later = pending[i];
+        if (later != null) begin
+          drop_candidate(target, seen);
+          target = later;
+        end
+      end
       if (target == null) begin
         fail($sformatf("list update of S_ID %06h rank %0d at edge %0d has no candidate", sid, rank, seen));
         return;
@@ -396,7 +449,9 @@ package strip_scoreboard_pkg;
               first = pending[i];
         if (first == null)
           break;
-        if (list_model.would_drop(first.sid, first.units)) begin
+        if (first.may_vanish && first.partition == target.partition) begin
+          vanish(first, seen);
+        end else if (list_model.would_drop(first.sid, first.units)) begin
           drop_candidate(first, seen);
         end else begin
           fail($sformatf("list wrote %06h (partition %0d, accepted %0d) before older %06h (partition %0d, accepted %0d)",
@@ -408,16 +463,19 @@ package strip_scoreboard_pkg;
 
       if (trace)
         note($sformatf("list write %06h rank %0d seen %0d", sid, rank, seen));
-      predicted = list_model.apply(target.partition, target.sid, target.units, target.port);
+      predicted = list_model.apply(target.partition, target.sid, target.units, target.port, seen);
       if (predicted < 0)
         fail($sformatf("list wrote %06h from partition %0d, predicted a drop", sid, target.partition));
       else if (predicted != int'(rank))
         fail($sformatf("list update of %06h (partition %0d, units %0d) at rank %0d, predicted %0d",
                        sid, target.partition, target.units, rank, predicted));
+      check_exact($sformatf("list write of %06h at edge %0d", sid, seen));
+
+      // A candidate lost in a burst frees no list slot, so the slot is not exact then
       earliest = target.gen_edge + 5;
       if (last_list_slot + 2 > earliest)
         earliest = last_list_slot + 2;
-      if (seen < earliest || (exact_timing && seen != earliest))
+      if (seen < earliest || (exact_timing && !burst_window && seen != earliest))
         fail($sformatf("list update of %06h (partition %0d, accepted %0d) seen at edge %0d, expected %0d",
                        sid, target.partition, target.accept_edge, seen, earliest));
       target.done = 1;
@@ -426,6 +484,10 @@ package strip_scoreboard_pkg;
       latency = int'(seen - target.accept_edge - 1);
       if (latency > max_latency)
         max_latency = latency;
+      if (collect_latency)
+        latencies.push_back(latency);
+      if (burst_window && latency > burst_max_latency)
+        burst_max_latency = latency;
       list_writes_seen++;
       purge_pending();
     endfunction
@@ -440,7 +502,12 @@ package strip_scoreboard_pkg;
               first = pending[i];
         if (first == null)
           return;
-        if (seen >= first.gen_edge + 40 && list_model.would_drop(first.sid, first.units)) begin
+        if (depth_probe && !depth_known && seen >= first.gen_edge + 40) begin
+          learn_depth();
+        end
+        if (first.may_vanish && seen >= first.gen_edge + 400) begin
+          vanish(first, seen);
+        end else if (!first.may_vanish && seen >= first.gen_edge + 40 && list_model.would_drop(first.sid, first.units)) begin
           drop_candidate(first, seen);
         end else if (seen >= first.gen_edge + 400) begin
           fail($sformatf("candidate %06h of partition %0d accepted at %0d never reached the list",
@@ -471,6 +538,23 @@ package strip_scoreboard_pkg;
         list_write_seen(upd_sid, upd_rank, seen);
       end
       expire_pending(seen);
+    endfunction
+
+    // The list is full when a candidate of the probe goes unwritten
+    function void learn_depth();
+      int depth;
+      depth = list_model.entries.size();
+      if (depth < 8 || depth > MAX_DEPTH)
+        fail($sformatf("list stopped taking candidates at %0d entries", depth));
+      list_model.depth = depth;
+      depth_known = 1;
+    endfunction
+
+    function void check_exact(string what);
+      string mismatch;
+      mismatch = list_model.exact_mismatch();
+      if (mismatch != "")
+        fail($sformatf("after the %s, the list model differs from the exact top: %s", what, mismatch));
     endfunction
 
     // Latency of the candidate of one event
