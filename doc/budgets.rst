@@ -62,7 +62,8 @@ Other core-domain ports                            scan_clk    5000   5000
 At the strip, the port controllers use 380 ps of the period up to an event
 or credit input pin and leave 420 ps after an alarm or ``fev_ready`` pin. The
 partition's outer edge lies on the strip's edge, so only the strip's own port
-buffer and a few micrometres of wire stand between the two pins. A BUFx2
+buffer, in the edge band between the two pins (floorplan, section 5.2), and
+under a micrometre of wire stand between them. A BUFx2
 driving about 1.5 fF takes 25 to 30 ps at SS, and the wire adds under 2 ps,
 so 30 ps is added on each side: 410 ps for the inputs and 450 ps for the
 outputs. The partition keeps 503 ps for an input path and 463 ps for an

@@ -24,13 +24,14 @@ comes from its own floorplan and the rest is derived from it below.
 Item                                          Size
 ============================================  ======================
 Partition (abstract of the current build)     209.952 x 94.770 um
-Spine between the partitions' edges           56.700 um
+Spine between the partitions' edges           55.620 um
+Port buffer band on each outer edge           0.810 um
 Channel between partitions in a row           3.888 um
 Strip                                         854.496 x 246.780 um
 PLL                                           40 x 30 um
 PLL keep-out                                  56 x 46 um
-Channel above the keep-out                    5.47 um
-Channel below the keep-out                    5.23 um
+Channel above the keep-out                    4.93 um
+Channel below the keep-out                    4.69 um
 ============================================  ======================
 
 2 Derivation
@@ -39,11 +40,17 @@ Channel below the keep-out                    5.23 um
 2.1 Spine height
 ----------------
 
-The spine must hold the PLL's 30 um side, an 8 um keep-out on both sides and
-a channel of at least 5 um above and below the keep-out, which makes 56 um.
-It is built from 208 rows of 0.27 um (56.16 um) with one empty row between the
-rows and each partition, because the placement checker flags a block whose
-edge touches a row. That gives 56.70 um between the partitions' edges.
+The spine must hold the PLL's 30 um side and an 8 um keep-out on both sides,
+46 um, and channels above and below the keep-out for the signals of section
+3. It is built from 204 rows of 0.27 um (55.08 um) with one empty row between
+the rows and each partition, because the placement checker flags a block
+whose edge touches a row. That gives 55.62 um between the partitions' edges.
+
+The first floorplan had 208 rows and channels of at least 5 um. Four rows
+went to the port buffer bands of section 5.2, so that the outline and the
+partitions' size stay, and the channels are now 4.93 um above and 4.69 um
+below the keep-out. The floorplan stops below 4.6 um. Global routing judges
+whether the channels still carry their signals (R15).
 
 The PLL sits on the row just below the middle of the spine, so the upper
 channel is the wider one. It carries the clock root and the PLL's own nets as
@@ -78,11 +85,14 @@ follows:
 - A hard placement blockage covers it, and the rows that cross it are cut
   back to the sites outside it, so neither cells nor the followpin rails enter.
 - Routing blockages cover it on every signal layer, M1 to M7.
-- On M5, the PLL's pin layer, the band between the PLL's north edge and the
-  keep-out's edge is left open over the span of the eleven signal pins and
-  0.6 um beyond the outer pins' centres. This is the corridor. It is closed on
-  every other layer and ends at the PLL, so a net can enter it only to reach
-  a PLL pin. The PLL's abstract keeps its own M5 obstruction 0.096 um from
+- On M5, the PLL's pin layer, and on M4 below it, the band between the PLL's
+  north edge and the keep-out's edge is left open over the span of the eleven
+  signal pins and 0.6 um beyond the outer pins' centres. This is the
+  corridor. It is closed on every other layer and ends at the PLL, so a net
+  can enter it only to reach a PLL pin. With M5 alone open, the detailed
+  router switched the lock net's track by an M4 jog 0.45 um above its pin,
+  inside the M4 blockage, although the global route had given the net M5 in
+  that column (one short, R12). The PLL's abstract keeps its own M5 obstruction 0.096 um from
   each pin's sides and 0.1 um below it.
 
   Three layouts were tried before this one (R12):
@@ -104,7 +114,7 @@ follows:
 database, or on a DEF with its LEFs. It fails on any cell other than the PLL
 inside the keep-out, on any wire, via or strap of a net that does not connect
 to the PLL, on a missing placement blockage, and on any opening of the routing
-blockages other than the corridor. Signal wires are
+blockages other than the corridor on the pin layer and the layer below it. Signal wires are
 judged once the design is routed. It was seen to fail on a DEF in which one
 flip-flop had been moved into the keep-out.
 
@@ -181,7 +191,27 @@ Group  Ports
 6      ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 =====  =============================================
 
-5.2 Partition spine-edge pins
+5.2 Port buffers
+----------------
+
+Every switching port of the strip has a ``BUFx2_ASAP7_75t_R`` of its own. The
+port-controller pins' 2,568 buffers stand in a row along each outer edge,
+each under its pin and its partition pin, at most 0.162 um off the pin in x,
+and are fixed there by the floorplan. The band is three rows high: an empty
+row toward the partition, for the same reason as beside the spine, the
+buffer row, and an empty row at the die edge, because a cell's rail reaches
+9 nm beyond its outline. The pins are 0.2 um deep, so they stay clear of the
+rail vias. The band rows get their rails from the grid (section 6.1) and are
+then removed, because the legalizer counts rows from the spine's lower edge.
+Neither the buffers nor their two nets are touched by repair, since a repair
+buffer would land in the spine and take the net across the partition twice.
+
+The west-end ports' 133 buffers are placed with the ring master. ``ref_clk``
+and ``ring_clk`` feed the clock tree's own buffers, and the scan stitch
+places the buffers of ``scan_in[8]`` and ``scan_in[9]``, where the top's own
+chains start.
+
+5.3 Partition spine-edge pins
 -----------------------------
 
 The partition's spine-edge pins are placed on the top's M5 tracks by
@@ -206,55 +236,18 @@ own spine-edge pins.
 6 Power
 =======
 
-6.1 Grid
---------
+6.1 Port buffer bands
+---------------------
 
-The core grid is given in the following table. Pitches are those of a
-``VDD`` and ``VSS`` pair.
+The port buffer rows lie outside the core, which is the spine, so each edge
+band is a voltage domain of its own on ``VDD`` and ``VSS``. Its grid has
+followpin rails on M1 and M2 and stacked vias from M2 to M7 under every M7
+strap. ``pdngen`` keeps 72 nm between a domain's M7 straps and the blocks',
+so each band strap is joined to the strap in line with it by a short M7
+piece. The grid and the bumps of the rest of the strip are derived in
+section 7.
 
-=====  ===================================  ========  ========  ==================
-Layer  Where                                Width um  Pitch um  Direction
-=====  ===================================  ========  ========  ==================
-M1-M2  Spine rows                           0.018     0.54      Followpin rails
-M5     Spine                                0.12      2.16      Vertical
-M6     Spine                                0.288     4.32      Horizontal
-M7     Whole strip, onto the blocks' M6     0.544     10.8      Vertical
-M8     Spine and each block                 1.6       10.0      Horizontal
-M9     Whole strip                          1.6       10.0      Vertical
-=====  ===================================  ========  ========  ==================
-
-The partitions bring M1 and M2 rails, M5 and M6 straps and their supply pins
-on M6. The top joins them from M7, with vias spread to a 0.34 by 0.08 um cut
-pitch, and from M8 to M9 at a 0.114 um cut pitch, because the default cut
-arrays break the kit's via spacing.
-
-6.2 Bumps
----------
-
-The chip's bump plan is not given, so each core rail is assumed to have
-flip-chip bumps on a 50 um grid, ``VSS`` offset from ``VDD`` by half a pitch in
-both directions. The grid is centred on the PLL, and the ``VSS`` site over the
-PLL goes to the PLL's own ``VDDPLL`` and ``VSSPLL`` pair, which lies over the
-PLL's M9 supply pins. The M9 pair pitch of 10 um puts a strap of the right net
-under every bump column. Each bump is modelled by feed points spread down the
-straps of its net under its 16 um pad, because a single point a bump
-overstates the drop on the thin M9.
-
-``flow/strip/bump_sources.tcl`` writes the feed points as the ``[power]``
-``sources`` table of the sign-off configuration
-(``build/sdd_strip/sdd_strip.sources.toml``). In the current build it holds
-the counts given in the following table.
-
-==========  =====  ===========
-Net         Bumps  Feed points
-==========  =====  ===========
-``VDD``     68     398
-``VSS``     84     504
-``VDDPLL``  1      18
-``VSSPLL``  1      18
-==========  =====  ===========
-
-6.3 Drop budget
+6.2 Drop budget
 ---------------
 
 The core rail's 2% static drop is shared out as 0.8% inside the partition
@@ -262,3 +255,181 @@ and 1.2% at the top, because the two drops add. The top's share covers the
 bumps, the M9 and M8 mesh, the M7 straps and the vias down to the partitions'
 M6 pins and to the spine rails. The PLL supply is held to the top's 1.2%,
 tighter than its own 2%, because the limit is one figure for each level.
+
+7 Strip Power Grid
+==================
+
+The grid and bump plan are derived from the currents at the sign-off workload, the kit's
+resistances as sign-off reads them and the feed points, and
+``flow/strip/pdn.tcl`` computes every position from the floorplan: the
+partitions' pins, the keep-out and the die.
+
+7.1 Currents
+------------
+
+The static IR check runs at SS (0.63 V, 100 C). A hardened partition enters
+with the power of its own sign-off run, and the solver ties that current to
+the middle of each of the partition's M6 supply pins. Each partition therefore
+draws its whole current from a line through its centre (x = 106.272 um plus
+a multiple of the 213.84 um column pitch), one point on each pin. The loads
+are given in the following table.
+
+=====================  ========  ===========  ===================================
+Load                   Power mW  Current mA   Feed
+=====================  ========  ===========  ===================================
+Partition, each        31.07     49.3         2.90 mA at each of 17 ``VDD`` pins,
+                                              2.74 mA at each of 18 ``VSS`` pins
+Spine cells            3.13      5.0          Spine rails
+``VDD`` and ``VSS``    251.67    399.5        62 ``VDD`` and 78 ``VSS`` bumps
+PLL                    3.0       4.8          Own bump pair, own nets
+=====================  ========  ===========  ===================================
+
+7.2 Resistances
+---------------
+
+Sign-off sets the kit's resistances whatever the database holds. They are
+given in the following table with the figures that follow for the straps and
+via arrays used here. A net's sheet resistance across a layer is that of its
+straps at their pair pitch in um.
+
+=====  ============  ========  ======  =============  ====================================
+Layer  Sheet ohm/sq  Width um  ohm/um  Net ohm/sq     Via array
+=====  ============  ========  ======  =============  ====================================
+M6     0.38          0.288     1.32                   Block pin
+V6     8.2 a cut                                      28 cuts on 0.544 x 0.288: 0.29 ohm
+M7     0.401         0.544     0.74
+V7     8.2 a cut                                      147 cuts on 0.544 x 1.6: 0.056 ohm
+M8     0.401         1.6       0.25    1.35 at 5.4
+V8     6.3 a cut                                      196 cuts on 1.6 x 1.6: 0.032 ohm
+M9     0.401         1.6       0.25    1.39 at 5.556
+=====  ============  ========  ======  =============  ====================================
+
+M7 takes only the widths of its width table, so 0.544 um is its widest strap.
+M8 and M9 stay at 1.6 um, so a pair packs at the 1.0 um wide-metal spacing
+into 5.2 um at least.
+
+7.3 Grid
+--------
+
+The grid is given in the following table. Pitches are those of a ``VDD`` and
+``VSS`` pair.
+
+=====  ======================  ========  ========  ===========================================
+Layer  Where                   Width um  Pitch um  Position
+=====  ======================  ========  ========  ===========================================
+M1-M2  Spine and band rows     0.018     0.54      Followpin rails
+M5     Spine                   0.12      2.16      Vertical
+M6     Spine                   0.288     4.32      Horizontal
+M7     Spine                   0.544     10.8      Vertical
+M7     Each block              0.544     2.16      ``VDD`` centred on the feed line, ``VSS``
+                                                   0.616 um east of it
+M7     Port buffer bands       0.544     10.8      In line with every fifth pair of the block,
+                                                   joined to it
+M8     Spine                   1.6       10.0      Horizontal
+M8     Each block              1.6       5.4       The pins' pitch, each pin at most 1.159 um
+                                                   from a strap of its net
+M9     Whole strip             1.6       5.556     A bump column midway between a pair
+=====  ======================  ========  ========  ===========================================
+
+M6 to M7 vias take a cut pitch of 0.078 um, which keeps the kit's 45 nm cut
+spacing and puts 28 cuts on each crossing of a block pin, against 6 at the
+earlier 0.34 by 0.08 um. M7 to M8 vias are pdngen's arrays, and M8 to M9
+vias take a 0.114 um cut pitch. The spine keeps M8 pairs 10 um apart, because
+a pitch that puts a whole M8 strap into the channels beside the keep-out,
+where M7 is cut, leaves pdngen a channel that it cannot repair (PDN-0179). No
+strap of the core nets enters the keep-out, since pdngen runs with temporary
+obstructions over it on every metal.
+
+7.4 Vias onto the partition pins
+--------------------------------
+
+Each ``VDD`` pin has a via array exactly on its feed point, so its current
+needs only the array (0.29 ohm) in parallel with the pin's run to the vias
+2.16 um to either side, 0.25 ohm in all, or 0.7 mV at 2.90 mA. Each ``VSS``
+pin has its nearest array 0.616 um east (0.81 ohm of pin) and the next one
+1.544 um west (2.04 ohm), 0.74 ohm in all with the arrays beyond, or 2.0 mV at
+2.74 mA. The M8 strap of a net then lies at most 1.159 um from each pin, and
+the V7 array spans the strap, so a pin's current runs at most 0.36 um of M7
+(0.27 ohm) before it reaches M8.
+
+7.5 Bumps
+---------
+
+The chip's bump plan is not given, so each rail is assumed to have bumps on
+a 50 um grid with 16 um pads. ``VDD`` and ``VSS`` share the columns and
+alternate every 25 um down each one. The four feed lines lie 13.84 um apart
+modulo the bump pitch (213.84 = 4 x 50 + 13.84 um), so no column phase serves
+all of them. The phase that keeps the farthest line nearest to a column puts
+the columns at 52.032 um plus multiples of 50 um. The feed lines of
+``u_pg0``, ``u_pg3``, ``u_pg4`` and ``u_pg7`` then lie 4.24 um from a column
+and those of ``u_pg1``, ``u_pg2``, ``u_pg5`` and ``u_pg6`` 18.08 um.
+
+The north and south partitions' pin spans are centred 151.5 um apart, about
+three pitches, so the ``VDD`` rows run through both (y = 48.388 um plus
+multiples of 50 um, within 2.1 um of each centre) and the ``VSS`` rows lie
+halfway between. A site whose pad would come within 9 um of the PLL's own
+pads, the gap between the pads of one column, is left out. The M9 pair pitch
+of 50/9 um puts every column midway between a ``VDD`` and a ``VSS`` strap,
+so each pad covers three whole straps of its net. A bump is modelled by feed
+points that tile those straps under the pad in 1.6 um squares, because the
+pad's via array joins the whole overlap. ``flow/strip/bump_sources.tcl``
+writes them to ``signoff/sdd_strip.sources.toml``, with the counts given in
+the following table.
+
+==========  =====  ===========
+Net         Bumps  Feed points
+==========  =====  ===========
+``VDD``     62     1,836
+``VSS``     78     2,340
+``VDDPLL``  1      100
+``VSSPLL``  1      100
+==========  =====  ===========
+
+7.6 Drop by level
+-----------------
+
+The drop at each level of the worst partition is given in the following table
+as the largest drop on that level within the partition, in mV. The figures
+come from the solver's own current and resistance files: a node's drop is the
+shortest path from a feed point with each resistor weighted by its current
+and resistance, which reproduces the solver's figure at every partition.
+
+================================  ===========  ===========  ===========  ===========
+Level                             R12 ``VDD``  R12 ``VSS``  R14 ``VDD``  R14 ``VSS``
+================================  ===========  ===========  ===========  ===========
+Worst partition                   ``u_pg1``    ``u_pg3``    ``u_pg5``    ``u_pg2``
+Bumps through the M9 mesh         13.87        10.56        5.96         4.72
+M8                                14.03        11.17        6.27         4.98
+M7                                15.36        14.21        6.90         6.15
+Feed point on the M6 pins         24.47        21.79        7.28         7.25
+================================  ===========  ===========  ===========  ===========
+
+In R12 the nearest M7 strap of ``u_pg1`` stood 4.9 um from the feed line with a
+6-cut via, so 9.1 mV built up in the pin alone, and each bump reached its
+mesh through a single M9 strap and one or two M8 crossings. Most of what
+remains lies in the mesh between a bump column and a feed line 18.08 um
+away. The partitions 4.24 um from a column drop 3.2 to 3.8 mV on either net.
+
+7.7 Result
+----------
+
+The static drop of the strip is given in the following table against the
+strip's share of 1.2%. R12 is the sign-off run. R14 is this grid built by
+``flow/strip/pdn.tcl`` on R12's placed database, with its supply wiring
+removed, and judged by R12's own IR scripts with only the database and the
+feed points replaced. The same set-up gives 3.88% and 3.46% on the R12 grid.
+The 1.8 mW of clock tree and hold buffers that are added after placement are
+absent from R14 (249.89 of 251.67 mW).
+
+========  ================  ================  =====
+Net       R12               R14               Limit
+========  ================  ================  =====
+``VDD``   3.88% (24.5 mV)   1.16% (7.28 mV)   1.2%
+``VSS``   3.46% (21.8 mV)   1.15% (7.25 mV)   1.2%
+========  ================  ================  =====
+
+The margin is 0.3 mV, and it rests on the feed-line distance of 18.08 um,
+which only the partitions' column pitch can change. Not yet checked: the
+drop on a routed database in a sign-off run, the kit's DRC on the 0.078 um V6
+arrays and on the 50% M7 density over the blocks, and the band straps'
+connection to the port buffers' rails.

@@ -40,6 +40,7 @@ route-strip:         $(STRIP_BUILD)/6_2_route.odb
 final-strip:         $(STRIP_BUILD)/6_final.odb
 gds-strip:           $(STRIP_BUILD)/6_final.gds
 image-strip:         $(STRIP_BUILD)/routed.png
+eco-strip:           $(STRIP_BUILD)/6_3_eco.odb
 
 # ----------------------------------------------------------------------------
 # Stamps
@@ -143,6 +144,23 @@ $(STRIP_BUILD)/6_2_route.odb: $(STRIP_BUILD)/route.md5
 $(STRIP_BUILD)/6_final.odb $(STRIP_BUILD)/6_final.def $(STRIP_BUILD)/6_final.v $(STRIP_BUILD)/6_final.spef &: \
   $(STRIP_BUILD)/final.md5
 	$(STRIP_ENV) $(PARTITION_ENV) $(STRIP_OPENROAD) -log $(STRIP_BUILD)/6_final.log flow/strip/final.tcl
+
+# Timing ECO on the routed strip, one round a mode, each from the extraction
+# of the round before. It is not yet in the chain to the final database: its
+# shift round added 10,082 hold buffers to R12's database, which did not route
+# within 40 minutes at four threads.
+$(eval $(call stamp,$(STRIP_BUILD)/eco.md5,$(STRIP_BUILD)/6_2_route.odb flow/extract.tcl \
+  flow/strip/eco.tcl sdc/$(STRIP).shift.sdc $(STRIP_TIMING) $(STRIP_COMMON)))
+
+$(STRIP_BUILD)/6_3_eco.odb: $(STRIP_BUILD)/eco.md5
+	$(STRIP_ENV) EXTRACT_INPUT=$(STRIP_BUILD)/6_2_route.odb EXTRACT_OUTPUT=$(STRIP_BUILD)/6_2_route.spef \
+	  $(STRIP_OPENROAD) -log $(STRIP_BUILD)/6_2_route_extract.log flow/extract.tcl
+	$(STRIP_ENV) $(PARTITION_ENV) ECO_MODE=func ECO_INPUT=6_2_route ECO_OUTPUT=6_3_eco_func \
+	  $(STRIP_OPENROAD) -log $(STRIP_BUILD)/6_3_eco_func.log flow/strip/eco.tcl
+	$(STRIP_ENV) EXTRACT_INPUT=$(STRIP_BUILD)/6_3_eco_func.odb EXTRACT_OUTPUT=$(STRIP_BUILD)/6_3_eco_func.spef \
+	  $(STRIP_OPENROAD) -log $(STRIP_BUILD)/6_3_eco_func_extract.log flow/extract.tcl
+	$(STRIP_ENV) $(PARTITION_ENV) ECO_MODE=shift ECO_INPUT=6_3_eco_func ECO_OUTPUT=6_3_eco \
+	  $(STRIP_OPENROAD) -log $(STRIP_BUILD)/6_3_eco.log flow/strip/eco.tcl
 
 # The partitions are streamed from their own GDS, the PLL as its outline.
 $(STRIP_BUILD)/6_final.gds: $(STRIP_BUILD)/gds.md5

@@ -10,9 +10,9 @@
 # there may be no cell but the PLL, and no wire, via or strap of any net that
 # does not connect to the PLL. Its blockages must be in place: a hard
 # placement blockage over all of it, and routing blockages on every signal
-# layer that leave open only the corridor: on the PLL's pin layer, between
-# its pin edge and the keep-out's edge, over the pins' span and the corridor
-# margin beyond the outer pins' centres. With --routed the layout
+# layer that leave open only the corridor: on the PLL's pin layer and the
+# layer below it, between its pin edge and the keep-out's edge, over the
+# pins' span and the corridor margin beyond the outer pins' centres. With --routed the layout
 # must hold signal wires, so that one written before routing cannot pass.
 
 import argparse
@@ -164,14 +164,18 @@ def uncovered(area, boxes):
 if pll.getOrient() != "R0":
     fail(f"{pll.getName()} is placed {pll.getOrient()}, not R0")
 origin_x, origin_y = pll.getLocation()
-# An opening is allowed only in the corridor: on the pin layer, from the pins
-# up to the keep-out's edge, over the pins' span and the margin beyond the
-# outer pins' centres.
+# An opening is allowed only in the corridor: on the pin layer and the layer
+# below it, from the pins up to the keep-out's edge, over the pins' span and
+# the margin beyond the outer pins' centres.
 margin = int(round(args.corridor_margin * dbu))
 centres = [(pin[0] + pin[2]) // 2 for pin in signal_pins]
 corridor = (min(centres) - margin, min(pin[1] for pin in signal_pins) - dbu,
             max(centres) + margin, keepout[3])
-print(f"corridor on {pin_layer}: {show(corridor)}")
+below = [layer for layer in tech.getLayers()
+         if layer.getType() == "ROUTING"
+         and layer.getRoutingLevel() == tech.findLayer(pin_layer).getRoutingLevel() - 1]
+corridor_layers = {pin_layer} | {layer.getName() for layer in below}
+print(f"corridor on {' '.join(sorted(corridor_layers))}: {show(corridor)}")
 open_pieces = 0
 for layer_name in args.signal_layers.split():
     layer = tech.findLayer(layer_name)
@@ -185,7 +189,7 @@ for layer_name in args.signal_layers.split():
             boxes.append((origin_x + box.xMin(), origin_y + box.yMin(),
                           origin_x + box.xMax(), origin_y + box.yMax()))
     for piece in uncovered(keepout, boxes):
-        if layer_name == pin_layer and corridor[0] <= piece[0] and piece[2] <= corridor[2] and \
+        if layer_name in corridor_layers and corridor[0] <= piece[0] and piece[2] <= corridor[2] and \
            corridor[1] <= piece[1] and piece[3] <= corridor[3]:
             open_pieces += 1
         else:

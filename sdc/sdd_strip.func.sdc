@@ -51,7 +51,14 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_*]
 # Functional mode holds the test controls low: no scan shift, PLL bypass under
 # register control, reset synchronizers and clock gates in normal operation.
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+
+# The flow sets flow_scan_timed to leave scan_en free, so that its hold
+# repair sees the chains' shift paths beside the functional ones. Sign-off
+# holds it low.
+if {![info exists ::flow_scan_timed] || !$::flow_scan_timed} {
+  # No scan shift in functional mode
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

@@ -2,46 +2,10 @@
 # bump_sources.tcl -- bump feed points for the static IR analysis
 # ============================================================================
 
-# Sourced by pdn.tcl once the grid exists. The chip's bump plan is not given,
-# so each core rail is fed from flip-chip bumps on a 50 um grid, the two rails
-# offset by half a pitch in x and y. The grid is centred on the PLL, whose
-# site goes to the PLL's own VDDPLL and VSSPLL pair over its supply pins. A
-# bump is modelled by feed points on the M9 straps of its net under its 16 um
-# pad, as one point a bump overstates the drop.
-
-set bump_pitch 50.0
-set pad_size   16.0
-set point_step 2.5
-
-set block [ord::get_db_block]
-set pll   [the_pll]
-lassign [inst_box $pll] pll_x1 pll_y1 pll_x2 pll_y2
-set centre_x [expr {($pll_x1 + $pll_x2) / 2.0}]
-set centre_y [expr {($pll_y1 + $pll_y2) / 2.0}]
-set die_width  [um [[$block getDieArea] xMax]]
-set die_height [um [[$block getDieArea] yMax]]
-
-# Bump sites
-set sites {}
-foreach {net_name phase} {VDD -0.5 VSS 0.0} {
-  set first_x [expr {$centre_x + $phase * $bump_pitch}]
-  set first_y [expr {$centre_y + $phase * $bump_pitch}]
-  set x [expr {$first_x - $bump_pitch * floor($first_x / $bump_pitch)}]
-  for {} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
-    set y [expr {$first_y - $bump_pitch * floor($first_y / $bump_pitch)}]
-    for {} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
-      if {abs($x - $centre_x) < 1e-6 && abs($y - $centre_y) < 1e-6} {
-        continue
-      }
-      lappend sites [list $net_name $x $y]
-    }
-  }
-}
-foreach net_name {VDDPLL VSSPLL} {
-  set pin_box [[$pll findITerm $net_name] getBBox]
-  lappend sites [list $net_name [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] \
-                                [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]]
-}
+# Sourced by pdn.tcl once the grid exists, with its bump_sites and pad_size.
+# A bump is modelled by feed points that tile every M9 strap of its net under
+# its pad, because the pad's via array joins the whole overlap. Each point
+# stands for a square as wide as its strap.
 
 # M9 wires of each net
 proc m9_boxes {net_name} {
@@ -56,8 +20,7 @@ proc m9_boxes {net_name} {
   return $boxes
 }
 
-# Feed points: a column of points down the middle of every strap of the net
-# under the pad, and on the pad's own edges where the strap is wider.
+# Feed points
 set points [dict create]
 set bumps  [dict create]
 foreach net_name {VDD VSS VDDPLL VSSPLL} {
@@ -66,28 +29,32 @@ foreach net_name {VDD VSS VDDPLL VSSPLL} {
   set boxes($net_name) [m9_boxes $net_name]
 }
 set half [expr {$pad_size / 2.0}]
-foreach site $sites {
+foreach site $bump_sites {
   lassign $site net_name x y
-  set pad [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+  set pad_x1 [expr {$x - $half}]
+  set pad_x2 [expr {$x + $half}]
+  set pad_y1 [expr {$y - $half}]
+  set pad_y2 [expr {$y + $half}]
   set found 0
   foreach box $boxes($net_name) {
-    if {![box_overlaps $box $pad]} {
+    lassign $box bx1 by1 bx2 by2
+    set left   [expr {max($bx1, $pad_x1)}]
+    set right  [expr {min($bx2, $pad_x2)}]
+    set bottom [expr {max($by1, $pad_y1)}]
+    set top    [expr {min($by2, $pad_y2)}]
+    if {$right - $left < 1e-6 || $top - $bottom < 1e-6} {
       continue
     }
-    lassign $box bx1 by1 bx2 by2
-    set columns {}
-    set left  [expr {max($bx1, $x - $half)}]
-    set right [expr {min($bx2, $x + $half)}]
-    lappend columns [expr {($left + $right) / 2.0}]
-    if {$right - $left > 4.0} {
-      lappend columns [expr {$left + 1.0}] [expr {$right - 1.0}]
-    }
-    for {set py [expr {$y - $half + $point_step / 2.0}]} {$py < $y + $half} \
-        {set py [expr {$py + $point_step}]} {
-      if {$py <= $by1 || $py >= $by2} {
-        continue
-      }
-      foreach px $columns {
+    # A strap that the pad covers only in part keeps the points inside it.
+    set step [expr {min($right - $left, $m9_width)}]
+    set columns [expr {max(1, int(($right - $left) / $step + 1e-6))}]
+    set column_step [expr {($right - $left) / $columns}]
+    set rows [expr {max(1, int(($top - $bottom) / $step + 1e-6))}]
+    set row_step [expr {($top - $bottom) / $rows}]
+    for {set column 0} {$column < $columns} {incr column} {
+      set px [expr {$left + ($column + 0.5) * $column_step}]
+      for {set row 0} {$row < $rows} {incr row} {
+        set py [expr {$bottom + ($row + 0.5) * $row_step}]
         dict lappend points $net_name [list $px $py]
         set found 1
       }

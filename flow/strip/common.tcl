@@ -197,21 +197,23 @@ proc keepout_box {} {
 # Edge nets
 # ----------------------------------------------------------------------------
 # A port-controller pin of the strip lies straight over the partition pin
-# that it serves, and no row lies between them. A repair buffer on such a net
-# lands in the spine and takes the net across the partition twice, where no
-# layer below M7 is free (6,566 overflows at global route). These nets are
-# held, and their hold is closed inside the partition.
+# that it serves, with its port buffer in the edge band between them. A
+# repair buffer on either net would land in the spine and take the net across
+# the partition twice, where no layer below M7 is free (6,566 overflows at
+# global route). The buffers and both their nets are held, and the hold of
+# these paths is closed by the port buffer and inside the partition.
 proc hold_edge_nets {} {
+  set block [ord::get_db_block]
   set held 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {![llength [$net getBTerms]] || [$net getSigType] in {POWER GROUND CLOCK}} {
+  foreach inst [$block getInsts] {
+    if {![string match port_buffer_* [$inst getName]] || [$inst getPlacementStatus] ne "FIRM"} {
       continue
     }
-    set iterms [$net getITerms]
-    if {[llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] isBlock]} {
-      set_dont_touch [get_nets [$net getName]]
+    set_dont_touch [get_cells [$inst getName]]
+    foreach pin {A Y} {
+      set_dont_touch [get_nets [[[$inst findITerm $pin] getNet] getName]]
       incr held
     }
   }
-  utl::info FLW 70 "$held nets between strip pins and partition pins held."
+  utl::info FLW 70 "$held nets between strip pins, edge port buffers and partition pins held."
 }

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] corners.tcl]
 
 read_db $build_dir/4_place.odb
 read_strip_corners {SS FF}
+set ::flow_scan_timed 1
 read_sdc $::env(STRIP_SDC)
 
 source $platform_dir/setRC.tcl
@@ -364,17 +365,15 @@ for {set column 0} {$column < 4} {incr column} {
 global_connect
 detailed_placement
 
-# The trunk keeps its buffers and gets double width and spacing, because it
-# crosses the strip beside the busiest signal wires of the spine.
+# The trunk keeps its buffers. It is balanced and routed at default width:
+# a double-width rule had to come off before detailed routing for Rect Only
+# violations at its pins and vias, and the skew then rose from the balanced
+# figure to 126.5 ps (R12).
 foreach net $trunk_nets {
   set inst [[driver_of $net] getInst]
   $inst setPlacementStatus FIRM
   set_dont_touch [get_cells [$inst getName]]
   set_dont_touch [get_nets [$net getName]]
-}
-create_ndr -name clock_trunk -width *2 -spacing *2
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
 # ----------------------------------------------------------------------------

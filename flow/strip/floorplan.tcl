@@ -24,8 +24,8 @@ set tech  [ord::get_db_tech]
 set row_height   0.27
 set x_grid       0.432
 set strap_pitch  2.16
-set spine_rows   208
-set edge_rows    1
+set spine_rows   204
+set edge_rows    3
 set gap_rows     1
 set channel      3.0
 set end_margin   1.3
@@ -35,7 +35,11 @@ set partition_width  [um [$partition_master getWidth]]
 set partition_height [um [$partition_master getHeight]]
 
 # One empty row separates the rows of the spine from each block, because the
-# placement checker flags a block whose edge touches a row (DPL-0011).
+# placement checker flags a block whose edge touches a row (DPL-0011). Each
+# outer edge band holds one row of port buffers between two empty rows: one
+# toward the block for the same reason, and one at the die edge, since a
+# cell's rail reaches 9 nm beyond its outline. The bands' four rows come out
+# of the spine, so the outline stays.
 set block_gap    [expr {$gap_rows * $row_height}]
 set spine_height [expr {$spine_rows * $row_height}]
 set spine_bottom [snap_up [expr {$edge_rows * $row_height + $partition_height + $block_gap}] $row_height]
@@ -62,9 +66,16 @@ initialize_floorplan \
 source $platform_dir/openRoad/make_tracks.tcl
 set site [[lindex [$block getRows] 0] getSite]
 
+set band_rows [list $row_height [expr {$die_height - 2 * $row_height}]]
 foreach row [$block getRows] {
   set row_y [um [[$row getBBox] yMin]]
-  if {$row_y < $spine_bottom - 0.001 || $row_y > $spine_top - $row_height + 0.001} {
+  set in_band 0
+  foreach band_y $band_rows {
+    if {abs($row_y - $band_y) < 0.001} {
+      set in_band 1
+    }
+  }
+  if {!$in_band && ($row_y < $spine_bottom - 0.001 || $row_y > $spine_top - $row_height + 0.001)} {
     odb::dbRow_destroy $row
   }
 }
@@ -116,8 +127,12 @@ lassign [keepout_box] keep_x1 keep_y1 keep_x2 keep_y2
 set channel_below [expr {$keep_y1 - $spine_bottom + $block_gap}]
 set channel_above [expr {$spine_top + $block_gap - $keep_y2}]
 utl::info FLW 10 [format "Keep-out channels: %.2f um below, %.2f um above." $channel_below $channel_above]
-if {$channel_below < 5.0 || $channel_above < 5.0} {
-  utl::error FLW 11 "A channel beside the keep-out is narrower than 5 um."
+# The port buffer bands took four rows from the spine, which left the
+# channels 0.54 um below the 5 um of the first floorplan. Global routing
+# judges whether they still carry the east streams, the ring and scan.
+set channel_min 4.6
+if {$channel_below < $channel_min || $channel_above < $channel_min} {
+  utl::error FLW 11 "A channel beside the keep-out is narrower than $channel_min um."
 }
 
 # Hard placement blockage over the whole keep-out.
@@ -159,6 +174,12 @@ foreach row [$block getRows] {
 # routing cell's edge, and took the lock net across M4 and M6 in the
 # keep-out (84 overflows). A corridor with 0.108 um beyond the outer pins did
 # the same with the outermost pin's net (85 overflows).
+#
+# M4 is open over the corridor too. With M5 alone the detailed router still
+# switched the lock net's track by an M4 jog 0.45 um above its pin, inside
+# the M4 blockage (one short in R12), although the global route had given
+# the net M5 in that column. The corridor stays a dead end, closed on every
+# side on both layers.
 set corridor_margin 0.6
 set signal_layers {M1 M2 M3 M4 M5 M6 M7}
 lassign [inst_box $pll] pll_x1 pll_y1 pll_x2 pll_y2
@@ -178,6 +199,8 @@ foreach layer_name $signal_layers {
   set layer [$tech findLayer $layer_name]
   if {$layer_name eq "M5"} {
     set boxes [box_minus [keepout_box] [list [inst_box $pll] $corridor]]
+  } elseif {$layer_name eq "M4"} {
+    set boxes [box_minus [keepout_box] [list $corridor]]
   } else {
     set boxes [list [keepout_box]]
   }
@@ -186,7 +209,7 @@ foreach layer_name $signal_layers {
     odb::dbObstruction_create $block $layer [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
   }
 }
-utl::info FLW 12 [format "Keep-out corridor on M5 above %d PLL pins: %.3f to %.3f um." \
+utl::info FLW 12 [format "Keep-out corridor on M4 and M5 above %d PLL pins: %.3f to %.3f um." \
   [llength $pin_x] [lindex $corridor 0] [lindex $corridor 2]]
 
 # ----------------------------------------------------------------------------
@@ -211,7 +234,7 @@ proc place_port_over {bterm iterm edge_y} {
   set mpin [lindex [[$iterm getMTerm] getMPins] 0]
   set layer_name [[[lindex [$mpin getGeometry] 0] getTechLayer] getName]
   place_pin -pin_name [$bterm getName] -layer $layer_name -location [list $x $edge_y] \
-    -pin_size {0.024 0.4}
+    -pin_size {0.024 0.2}
   set placed_box [[lindex [$bterm getBPins] 0] getBBox]
   set placed_x [um [expr {([$placed_box xMin] + [$placed_box xMax]) / 2}]]
   if {abs($placed_x - $x) > 0.0005} {
@@ -293,6 +316,126 @@ foreach name $west_ports {
   set y [expr {$y - $west_pitch}]
 }
 utl::info FLW 15 [format "%d west-end pins at a %.3f um pitch." [llength $west_ports] $west_pitch]
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every switching port gets a buffer of its own. The port-controller pins'
+# buffers sit in the edge band's row, each straight under its pin and held
+# there, so that the net to the partition pin stays a short drop. The
+# west-end ports' buffers are placed with the ring master. The clock ports
+# feed the tree builder's buffers and get none.
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set buffer_width [um [$port_buffer_master getWidth]]
+
+# The port's net keeps the port and the buffer, and a new net takes the
+# buffer's other side with the rest of the pins.
+proc insert_port_buffer {bterm master name} {
+  set block [ord::get_db_block]
+  set net [$bterm getNet]
+  set inst [odb::dbInst_create $block $master $name]
+  set inner [odb::dbNet_create $block ${name}_net]
+  $inner setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $inner
+  } else {
+    [$inst findITerm A] connect $inner
+    [$inst findITerm Y] connect $net
+  }
+  return $inst
+}
+
+# Free sites of a band row, as a sorted list of taken site intervals
+proc taken_sites {row_y} {
+  global site_width
+  set taken {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    lassign [inst_box $inst] x1 y1 x2 y2
+    if {abs($y1 - $row_y) < 0.001 && ![$inst isBlock]} {
+      lappend taken [list [expr {round($x1 / $site_width)}] [expr {round($x2 / $site_width)}]]
+    }
+  }
+  return $taken
+}
+
+proc site_free {taken first width} {
+  foreach interval $taken {
+    lassign $interval start end
+    if {$first < $end && $start < $first + $width} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set buffer_sites [expr {round($buffer_width / $site_width)}]
+set row_sites [expr {int(floor($die_width / $site_width + 1e-9))}]
+set band_taken [dict create]
+set band_orient [dict create]
+foreach band_y $band_rows {
+  dict set band_taken $band_y [taken_sites $band_y]
+}
+foreach row [$block getRows] {
+  foreach band_y $band_rows {
+    if {abs([um [[$row getBBox] yMin]] - $band_y) < 0.001} {
+      dict set band_orient $band_y [$row getOrient]
+    }
+  }
+}
+set edge_buffers 0
+set farthest 0.0
+foreach name [lsort -dictionary [dict keys $placed_ports]] {
+  set bterm [$block findBTerm $name]
+  lassign [inst_box $bterm] pin_x1 pin_y1 pin_x2 pin_y2
+  set band_y [expr {$pin_y1 < $die_height / 2.0 ? [lindex $band_rows 0] : [lindex $band_rows 1]}]
+  set wanted [expr {round((($pin_x1 + $pin_x2) / 2.0 - $buffer_width / 2.0) / $site_width)}]
+  set taken [dict get $band_taken $band_y]
+  set found -1
+  for {set step 0} {$step < 200 && $found < 0} {incr step} {
+    foreach candidate [list [expr {$wanted + $step}] [expr {$wanted - $step}]] {
+      if {$candidate >= 0 && $candidate + $buffer_sites <= $row_sites
+          && [site_free $taken $candidate $buffer_sites]} {
+        set found $candidate
+        break
+      }
+    }
+  }
+  if {$found < 0} {
+    utl::error FLW 17 "No site in the edge band for the buffer of $name."
+  }
+  dict lappend band_taken $band_y [list $found [expr {$found + $buffer_sites}]]
+  set inst [insert_port_buffer $bterm $port_buffer_master port_buffer_[string map {[ _ ] ""} $name]]
+  $inst setOrient [dict get $band_orient $band_y]
+  $inst setLocation [dbu [expr {$found * $site_width}]] [dbu $band_y]
+  $inst setPlacementStatus FIRM
+  set farthest [expr {max($farthest, abs($found - $wanted) * $site_width)}]
+  incr edge_buffers
+}
+utl::info FLW 18 [format "%d port buffers in the edge bands, at most %.3f um off their pins." \
+  $edge_buffers $farthest]
+
+# A west-end port is left alone when its only cell on the net is a buffer.
+# The top's own chains start at scan_in[8] and scan_in[9], whose buffers the
+# scan stitch places.
+set west_buffers {}
+foreach name $west_ports {
+  if {$name in {ref_clk ring_clk scan_in[8] scan_in[9]}} {
+    continue
+  }
+  set bterm [$block findBTerm $name]
+  set iterms [[$bterm getNet] getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  lappend west_buffers [insert_port_buffer $bterm $port_buffer_master \
+    port_buffer_[string map {[ _ ] ""} $name]]
+}
+utl::info FLW 19 "[llength $west_buffers] port buffers at the west end."
 
 # ----------------------------------------------------------------------------
 # Regions
@@ -643,12 +786,76 @@ for {set level 0} {$level < 2} {incr level} {
 }
 utl::info FLW 22 "Core reset synchronizer and bypass: [dict size $reset_cells] cells."
 
-set ring_cells {}
+# The ring master's core side (its clk_core registers and the logic that
+# feeds them) sits with the ranked list, which it reads and commands every
+# access. From the west end its decoded request crossed 400 um of spine to the
+# list's request register and missed setup by 108 ps at global route (R15).
+# The long wires are then the handshake's crossings, which are bounded by the
+# ring period.
+set ring_clock_net [[$block findBTerm ring_clk] getNet]
+proc clocked_by {inst clock_net} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    if {$net eq $clock_net} {
+      return 1
+    }
+    set gate ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq ""} {
+      return 0
+    }
+    set net [[$gate findITerm CLK] getNet]
+  }
+  return 0
+}
+
+set master_cells [dict create]
 foreach inst [dict get $unit_members ring_master] {
   if {![dict exists $reset_cells [$inst getName]]} {
+    dict set master_cells [$inst getName] $inst
+  }
+}
+set core_side [dict create]
+set frontier {}
+dict for {name inst} $master_cells {
+  if {[dict exists $registers $name] && [$inst findITerm CLK] ne "NULL"
+      && ![clocked_by $inst $ring_clock_net]} {
+    dict set core_side $name $inst
+    lappend frontier $inst
+  }
+}
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach inst $frontier {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        set name [[$driver getInst] getName]
+        if {[$driver isOutputSignal] && [dict exists $master_cells $name]
+            && ![dict exists $registers $name] && ![dict exists $core_side $name]} {
+          dict set core_side $name [$driver getInst]
+          lappend next [$driver getInst]
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+utl::info FLW 23 "Ring master core side: [dict size $core_side] cells, with the ranked list."
+
+set ring_cells {}
+dict for {name inst} $master_cells {
+  if {![dict exists $core_side $name]} {
     lappend ring_cells $inst
   }
 }
+set ring_cells [concat $ring_cells $west_buffers]
 make_fence ring_master [grown_fence 0 east $ring_cells 30.0] $ring_cells
 
 # The east pre-merge (u_merge.u_premerge) is the merge logic that only the
@@ -695,7 +902,7 @@ make_fence pre_merge \
   [grown_fence [snap_up [expr {$keep_x2 + $fence_gap}] $site_width] east $premerge_cells 20.0] \
   $premerge_cells
 
-set list_cells [dict values $reset_cells]
+set list_cells [concat [dict values $reset_cells] [dict values $core_side]]
 foreach inst [concat [dict get $unit_members ranked_list] $merge_cells] {
   set name [$inst getName]
   if {![dict exists $premerge_set $name] && ![dict exists $reset_cells $name]} {

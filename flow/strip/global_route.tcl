@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] corners.tcl]
 read_db $build_dir/5_cts.odb
 read_strip_corners {SS FF}
 set ::clock_tree_built 1
+set ::flow_scan_timed 1
 read_sdc $::env(STRIP_SDC)
 set_propagated_clock [all_clocks]
 
@@ -70,10 +71,10 @@ report_timing_summary routed
 
 hold_edge_nets
 
-# The test constants are lifted for the design repair, as at placement, and
+# The test-mode constant is lifted for the design repair, as at placement, and
 # the repair runs again after the hold buffers. As in the partition, the
 # repair is repeated on the rerouted nets until both corners are close.
-set case_ports [get_ports {test_mode scan_en}]
+set case_ports [get_ports test_mode]
 for {set round 1} {$round <= 3} {incr round} {
   unset_case_analysis $case_ports
   repair_design -slew_margin 10

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] common.tcl]
 read_strip_lefs
 read_strip_libs SS
 read_db $build_dir/3_pdn.odb
+set ::flow_scan_timed 1
 read_sdc $::env(STRIP_SDC)
 
 source $platform_dir/setRC.tcl
@@ -81,8 +82,9 @@ foreach inst [$block getInsts] {
 # still carries the slew of such a net through its loads. The test-mode net
 # runs unbuffered from the west end to the core reset bypass at the centre,
 # and its slew of 17 ns slowed the whole core reset. The constants are
-# therefore lifted for the repair and set again afterwards.
-set case_ports [get_ports {test_mode scan_en}]
+# therefore lifted for the repair and set again afterwards. scan_en is free
+# throughout the flow (flow_scan_timed).
+set case_ports [get_ports test_mode]
 unset_case_analysis $case_ports
 repair_design
 set_case_analysis 0 $case_ports

@@ -10,21 +10,6 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
-# The clock trunk's double width comes off before detailed routing. Every
-# Rect Only violation after the router's third iteration (M2 to M5, 136 of
-# them) lay on a trunk net, where a double-width wire meets a pin or a via of
-# default width, and M2 to M7 allow rectangles only. The previous routing run
-# kept 39 of them on M5 at its ninth iteration. The trunk keeps its buffers,
-# and its parasitics are extracted as routed.
-set trunk_nets 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr trunk_nets
-  }
-}
-utl::info FLW 74 "Non-default rule taken off $trunk_nets clock trunk nets."
-
 set violations $build_dir/6_2_route_drc.rpt
 # The report is written after every iteration, so that the violations can be
 # read while the router runs. The router stops after 30 iterations, since

@@ -453,6 +453,10 @@ close $chain_file
 # Gates that synthesis inserted have SE tied low. On scan_en their registers
 # shift. The wrapped gates take test_mode from the RTL.
 set scan_enable [$block findNet scan_en]
+set enable_buffer [$block findInst port_buffer_scan_en]
+if {$enable_buffer ne "NULL"} {
+  set scan_enable [[$enable_buffer findITerm Y] getNet]
+}
 set gates 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
