@@ -165,3 +165,4 @@ include flow/strip.mk
 include flow/ci.mk
 include flow/checks.mk
 include flow/signoff.mk
+include flow/handoff.mk

@@ -1,0 +1,485 @@
+.. ============================================================================
+.. integration.rst -- strip hand-off to chip integration
+.. ============================================================================
+
+=======================================
+Slow-Drain Detector Strip: Integration
+=======================================
+
+1 Design
+========
+
+``sdd_strip`` is a hardened block of 854.496 x 246.780 um in ASAP7. It holds
+eight ``sdd_port_group`` partitions, four north and four south of a
+lengthwise spine, and the spine's own logic with the ``core_pll`` macro at
+its centre. The chip carries two strips, one for each 32-port half. The strip
+runs its core at 1.0625 GHz (941 ps) from its own PLL, its register ring at
+100 MHz and its scan chains at 100 MHz. Its ports, registers and behaviour
+are specified in ``doc/interface.rst``, and the PLL's views in
+``doc/pll.rst``.
+
+The figures in this document were measured on the routed R12 database
+(``build/sdd_strip/6_final.odb`` and its netlist and parasitics) unless a
+row names another source. The strip is not signed off: the open items that
+concern integration are listed in section 10.
+
+2 Views
+=======
+
+``make handoff`` builds the views into ``build/handoff`` from the final
+databases of both levels, reads each back in a fresh session and writes the
+results to ``build/handoff/reports``. ``make handoff-selftest`` proves that
+each read-back check fails on a deliberately bad input. The views are listed
+in the following table.
+
+=======================================  ==================================================================
+File                                     Content
+=======================================  ==================================================================
+``gds/sdd_strip.gds``                    Layout, partitions merged from their own GDS, PLL as its outline
+``lef/sdd_strip.lef``                    Abstract: outline, signal pins, supply pins on M9, obstructions
+``lib/sdd_strip_{ss,tt,ff}.lib``         Timing model at each corner, functional mode (section 8)
+``netlist/sdd_strip.v``                  Netlist with the partitions and the PLL as cells
+``spef/sdd_strip.spef``                  Parasitics of the strip's own nets
+``sdc/sdd_strip.{func,shift}.sdc``       Constraints of each mode, self-contained (section 4.3)
+``scan/sdd_strip.chains.txt``            Every scan flop in chain order with its link polarity
+``*/sdd_port_group*``                    Partition abstract, timing models, netlist and parasitics
+``*/core_pll*``                          PLL abstract, timing models and behavioural model
+``MANIFEST``                             Checksum of every file, written once every check has passed
+=======================================  ==================================================================
+
+The GDS holds every standard cell and wire of both levels, streamed with the
+platform's layer map. The 40 SRAM macros and the PLL are drawn only as their
+outlines on layer 100/0, because the kit's ``fakeram`` macros have no layout
+and the PLL's layout belongs to its owner, so both must be merged in at chip
+level.
+
+The kit has one set of extraction rules, so one SPEF serves both the slow
+(max RC) and the fast (min RC) corner. The partition's SPEF is read once for
+each copy, by ``read_spef -path u_pgN``.
+
+3 Outline and Pin Plan
+======================
+
+3.1 Blocks
+----------
+
+The partitions are placed on a 213.840 um column pitch as given in the
+following table. The south copies are mirrored about the x axis, so both rows
+keep the port order and face the spine.
+
+=======================  ========  ================  ===========  =====
+Instance                 Ports     Lower left (um)   Orientation  Side
+=======================  ========  ================  ===========  =====
+``u_pg0``                0 to 3    1.296, 151.740    R0           North
+``u_pg1``                4 to 7    215.136, 151.740  R0           North
+``u_pg2``                8 to 11   428.976, 151.740  R0           North
+``u_pg3``                12 to 15  642.816, 151.740  R0           North
+``u_pg4``                16 to 19  1.296, 0.270      MX           South
+``u_pg5``                20 to 23  215.136, 0.270    MX           South
+``u_pg6``                24 to 27  428.976, 0.270    MX           South
+``u_pg7``                28 to 31  642.816, 0.270    MX           South
+``u_clock_reset.u_pll``            407.376, 108.270  R0           Spine
+=======================  ========  ================  ===========  =====
+
+The spine spans y = 95.31 to 151.47 um. The PLL's keep-out is its outline
+grown by 8 um (399.376 to 455.376 um in x, 100.270 to 146.270 um in y), and
+no cell or signal wire of the strip lies in it apart from the PLL's own nets.
+
+3.2 Port-controller edges
+-------------------------
+
+Ports 0 to 15 leave on the north edge and ports 16 to 31 on the south edge,
+on M5. Every pin is a 0.024 um wide shape, 0.4 um deep, centred on the edge,
+so that 0.2 um of it lies outside the outline where the port controller's
+pin meets it. Each pin lies straight over the partition pin that it feeds, and
+the port order runs west to east on both edges. The pins of one port lie in
+the order of the following table, on a 0.576 um pitch (12 M5 tracks).
+
+==================  ======  ===============================
+Pins of port p      Count   x of port 0 and port 16 (um)
+==================  ======  ===============================
+``fev_valid[p]``    1       4.764
+``fev_data``        72      5.340 to 46.284, bit 72p first
+``fev_ready[p]``    1       46.860
+``crd_valid[p]``    1       47.436
+``crd_data``        4       48.012 to 49.740, bit 4p first
+``alarm[p]``        1       50.316
+==================  ======  ===============================
+
+Port p+1 of the same partition starts 52.512 um east of port p, and the first
+port of the next partition 213.840 um east of the first port of this one,
+with a step of 0.048 um after the second port. The first pin of each port is
+given in the following table. A south port lies at the same x as the north
+port 16 below it.
+
+=====  ===========  =====  ===========  =====  ===========  =====  ===========
+Port   x (um)       Port   x (um)       Port   x (um)       Port   x (um)
+=====  ===========  =====  ===========  =====  ===========  =====  ===========
+0      4.764        4      218.604      8      432.444      12     646.284
+1      57.276       5      271.116      9      484.956      13     698.796
+2      109.740      6      323.580      10     537.420      14     751.260
+3      162.252      7      376.092      11     589.932      15     803.772
+=====  ===========  =====  ===========  =====  ===========  =====  ===========
+
+``pc_clk[i]`` leaves partition i between its second and third port, at
+x = 106.284, 320.124, 533.964 and 747.804 um, north for i = 0 to 3 and south
+for i = 4 to 7.
+
+3.3 West end
+------------
+
+The other 138 ports enter at the west end on M4, 0.4 um long and 0.024 um
+wide at x = 0 to 0.4 um, on a 0.384 um pitch from y = 150.492 um (north)
+down to 97.884 um. They are placed in the groups of the following table, from
+north to south, each group in ascending bit order.
+
+=======================================  ====  ==================
+Group                                    Pins  y (um)
+=======================================  ====  ==================
+``list_upd_rank``                        5     150.492 to 148.956
+``list_upd_sid``                         24    148.572 to 139.740
+``list_upd_valid``                       1     139.356
+``ring_rsp_rdata``                       32    138.972 to 127.068
+``ring_rsp_status``, ``ring_rsp_valid``  3     126.684 to 125.916
+``ring_req_addr``, ``ring_req_hop``      12    125.532 to 121.308
+``ring_req_ready``, ``ring_req_valid``   2     120.924 to 120.540
+``ring_req_wdata``, ``ring_req_write``   33    120.156 to 107.868
+``ring_clk``, ``ref_clk``                2     107.484, 107.100
+``rst_n``, ``ring_rst_n``                2     106.716, 106.332
+``test_mode``, ``scan_en``               2     105.948, 105.564
+``scan_in``                              10    105.180 to 101.724
+``scan_out``                             10    101.340 to 97.884
+=======================================  ====  ==================
+
+3.4 Layers and abutment
+-----------------------
+
+The strip routes signals on M1 to M7 and carries its supply mesh on M8 and
+M9. The abstract obstructs M1 to M8 over the whole outline and M9 everywhere
+except its supply pins, so the chip routes nothing across the strip. The
+port-controller rows abut the north and south edges. Only a 0.27 um margin,
+one placement row, separates a partition's outer edge from the strip's
+edge, so each controller pin must sit at the x of the strip pin that it
+meets, on M5, and no buffer can lie between them on the strip's side. The
+nets from these pins to the partition pins are held without buffers, and
+their hold is closed inside the partition.
+
+4 Clocks
+========
+
+4.1 Clock pins
+--------------
+
+The strip's clocks are given in the following table.
+
+==============  ========================  =============  =====================================
+Pin             Frequency                 Mode           Use
+==============  ========================  =============  =====================================
+``ref_clk``     106.25 MHz                func           PLL reference; the core runs at ten times it
+``ref_clk``     100 MHz                   shift          Scan clock, through the PLL bypass
+``ring_clk``    100 MHz                   func, shift    Register ring, asynchronous to the core
+``pc_clk[i]``   1.0625 GHz, out           func           Core clock forwarded to port controllers
+==============  ========================  =============  =====================================
+
+The constraints give every clock 28 ps of setup and 8 ps of hold
+uncertainty.
+
+4.2 Forwarded clock
+-------------------
+
+Each partition forwards its core clock on ``pc_clk``, taken from its tree
+next to its port pins, and the port controllers clock their event, credit and
+alarm registers from it. The latency of its rising edge at the strip's pins,
+counted from the PLL's ``clk_out`` with the 5% derates, is given in the
+following table. It was measured in flat timing of both levels by their
+netlists and parasitics, one corner a session (R12 database; the final
+figures will be refreshed from the final database).
+
+=============  ======================  ======================
+Pin            SS early to late (ps)   FF early to late (ps)
+=============  ======================  ======================
+``pc_clk[0]``  382.4 to 433.4          266.7 to 302.0
+``pc_clk[1]``  406.1 to 460.2          287.3 to 325.7
+``pc_clk[2]``  365.8 to 415.1          253.5 to 287.5
+``pc_clk[3]``  360.9 to 409.4          248.8 to 282.2
+``pc_clk[4]``  382.6 to 433.6          266.8 to 302.2
+``pc_clk[5]``  398.3 to 451.2          279.7 to 316.6
+``pc_clk[6]``  365.9 to 415.2          253.5 to 287.5
+``pc_clk[7]``  361.1 to 409.6          248.9 to 282.3
+All pins       360.9 to 460.2          248.8 to 325.7
+=============  ======================  ======================
+
+The port budgets count from the mean ``clk_core`` arrival at the registers,
+which is 440.2 ps at SS and 302.3 ps at FF as sign-off reads the strip (the
+spine's registers, with the partitions by their timing models), and 416.6 ps
+at SS and 294.0 ps at FF over every register of both levels in flat timing.
+The late ``pc_clk`` arrivals at SS lie from 30.8 ps before to 20.0 ps after
+the first of these means, against the 30 ps port-skew window
+(``doc/plan.rst``, section 3.3), so the chip
+must time the port-controller paths with the ``pc_clk`` latency of this
+table rather than assume that ``pc_clk`` equals the mean.
+
+4.3 Constraints
+---------------
+
+``sdc/sdd_strip.func.sdc`` and ``sdd_strip.shift.sdc`` in the hand-off are
+the project's own SDC of each mode with the sign-off helper taken out, so
+they source nothing. The project's files compute each port budget's
+reference with ``at_mean_arrival``, which picks, in the session that reads
+them, the register nearest the mean clock arrival at that corner. The
+hand-off copies were made by reading the project's SDC once for each mode
+and corner (SS, TT, FF) on the routed strip, writing every register's
+arrival, and naming the one register that lies nearest the mean at all three
+corners as a fixed ``-reference_pin``. The helper's other effect, propagating
+every clock once the tree is built, is written out as
+``set_propagated_clock [all_clocks]``. Each file states its register's and
+the mean's arrival at each corner. The registers chosen are given in the
+following table.
+
+=====  ============  ================================================  ==========================
+Mode   Clock         Reference pin                                     Off the mean, worst corner
+=====  ============  ================================================  ==========================
+func   ``clk_core``  ``u_list.g_slot_sum[5].sum[12]$_DFF_P_/CLK``      0.2 ps
+func   ``ring_clk``  ``u_ring_master.returned_data[6]$_DFFE_PP_/CLK``  0.1 ps
+shift  ``scan_clk``  ``u_list.window_turn$_SDFF_PN0_/CLK``             0.2 ps
+shift  ``ring_clk``  ``u_ring_master.returned_data[6]$_DFFE_PP_/CLK``  0.1 ps
+=====  ============  ================================================  ==========================
+
+The read-back check (``reports/sdc_check.rpt``) reads each hand-off file in a
+fresh session without the helper and requires the worst setup and hold slack
+at each corner to lie within 1 ps of the project's own file. Total slack is
+reported beside it and not judged, because a fixed register may lie a
+fraction of a picosecond from the one that the helper picks at that corner,
+and every violating port path moves with it. The files still set
+``set_driving_cell`` unless ``::model_without_drivers`` is 1, as the timing
+model's session sets it.
+
+In shift mode plain OpenSTA passes no clock edge through a clock gate whose
+test enable is held at 1, so it clocks only 947 of the spine's 4,523 core
+registers, and the shift-mode mean and reference pin come from those. The
+sign-off command times the gated registers too.
+
+5 Supplies
+==========
+
+5.1 Bump plan
+-------------
+
+The chip's bump plan was not given, so the strip assumes flip-chip bumps on
+a 50 um grid for each core rail, centred on the PLL at (427.376, 123.270) um,
+with ``VSS`` offset from ``VDD`` by half a pitch in x and y. The ``VSS`` site
+over the PLL is taken by the PLL's own pair. The bumps are listed in the
+following table. Each bump is modelled at sign-off by feed points on the M9
+straps of its net under its 16 um pad (``signoff/sdd_strip.sources.toml``,
+written by ``flow/strip/bump_sources.tcl``).
+
+==========  ==========================================================================  =====  ===========
+Net         Bump centres (um)                                                           Bumps  Feed points
+==========  ==========================================================================  =====  ===========
+``VDD``     x = 2.376 + 50i, y = 48.27 + 50j, where a ``VDD`` strap lies under the pad  68     398
+``VSS``     x = 27.376 + 50i, y = 23.27 + 50j, except the PLL's site                    84     504
+``VDDPLL``  (417.376, 122.270), over the PLL's M9 pad                                   1      18
+``VSSPLL``  (437.376, 122.270), over the PLL's M9 pad                                   1      18
+==========  ==========================================================================  =====  ===========
+
+The M9 straps of ``VDD`` and ``VSS`` are 1.6 um wide and alternate on a 5 um
+pitch, so every bump column has straps of its own net. The abstract's supply
+pins are exactly these M9 straps and the two PLL pads.
+
+5.2 Current
+-----------
+
+The R12 sign-off power at SS (0.63 V, 100 C) with the workload's activity
+was 254.7 mW, of which 3.0 mW is the PLL's estimate. The currents that
+follow from it are given in the following table.
+
+==========  ===========  ===============  ======================================
+Net         Power        Current          Per bump
+==========  ===========  ===============  ======================================
+``VDD``     251.7 mW     400 mA           5.9 mA (68 bumps)
+``VSS``                  400 mA           4.8 mA (84 bumps)
+``VDDPLL``  3.0 mW       4.8 mA           4.8 mA, estimate
+==========  ===========  ===============  ======================================
+
+The SRAM figures inside this power (1.5 mW for each of the 40 macros) and
+the PLL's 3 mW are estimates.
+
+5.3 Static drop
+---------------
+
+The core rail may drop 2% in all. The specification shares it out as 0.8%
+inside the partition and 1.2% at the top, and the top's share runs from the
+bumps down to the partitions' pins, so the chip's own grid and package are
+given no share of the limit: the supply must reach each bump at its nominal
+voltage. The R12 sign-off read 3.88% on ``VDD`` and 3.46% on ``VSS`` at the
+top with the assumed bumps, well over the top's 1.2%, so there is no margin
+for the chip to take until the strip's grid is mended. The PLL supply may drop
+2% at the PLL's pins, of which the strip holds itself to 1.2%, so by the
+budget the chip's path to the PLL's bump pair may add 0.8%. The strip's own
+drop there read 0.01% (own script, R12 database).
+
+6 Reset, PLL Bring-Up and Ring Host
+===================================
+
+``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins.
+Each is synchronized with asynchronous assertion inside the strip, and each
+reset alone leaves the other domain running (``doc/interface.rst``, section
+9.1). The asynchronous inputs are bounded by one period of their clock in
+the constraints: ``rst_n`` by 941 ps in functional mode, ``ring_rst_n`` by
+10 ns.
+
+After power-up the PLL is bypassed and powered down, and the core runs on
+``ref_clk``. Firmware then writes ``PLL_CTRL`` = 0x0A01, reads
+``PLL_STATUS`` until bit 0 is 1, and writes 0x0A00. The switch to the PLL
+runs behind a switch reset of the core, and the ring master refuses any
+change of the power-down or multiplier while bypass is 0
+(``doc/interface.rst``, sections 8.3 and 8.4). ``PLL_CTRL`` is reset only
+while both resets are asserted, so a ring reset alone keeps the core clock.
+
+The host reaches every register through the ring master on ``ring_clk`` with
+a valid and ready handshake on ``ring_req_*`` and a one-cycle response on
+``ring_rsp_*`` (``doc/interface.rst``, section 7.3). Host ports have 4 ns of
+the 10 ns ring period outside the strip each way.
+
+7 Scan
+======
+
+The strip has ten chains, all stitched by location after placement. The
+chains are given in the following table.
+
+=======  ============  ======  =========================================================
+Chain    Clock         Flops   Contents
+=======  ============  ======  =========================================================
+0 to 7   ``scan_clk``  3,709   Core domain of ``u_pg0`` to ``u_pg7``, one chain each
+8        ``scan_clk``  4,521   Core domain of the spine
+9        ``ring_clk``  769     Ring domain: the spine's flops, a lockup latch, then
+                               ``u_pg0``, 1, 2, 3, 7, 6, 5, 4
+=======  ============  ======  =========================================================
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The scan clock is the
+100 MHz clock on ``ref_clk``, which reaches the core tree through the PLL's
+bypass. No chain mixes clocks. Chain 9 passes the lockup latch
+``ring_scan_lockup`` (DLLx1) where it leaves the spine's ``ring_clk`` tree
+for ``u_pg0``'s, whose insertion delay is the larger. The scan flops
+(SDFHx1) have only an inverted output, so each link inverts, and chains 0 to
+8 deliver the complement of the shifted data. ``scan/sdd_strip.chains.txt``
+gives each flop's position and polarity. The R12 scan shift simulation
+passed through all ten chains (34,962 flops), each bit out after exactly the
+chain's length.
+
+The control pins in each mode are given in the following table.
+
+=============  =============  ===========  ============================================
+Mode           ``test_mode``  ``scan_en``  Clocks
+=============  =============  ===========  ============================================
+Functional     0              0            PLL on ``ref_clk``, ``ring_clk``
+Shift          1              1            ``scan_clk`` on ``ref_clk``, ``ring_clk``
+Capture        1              0            As in shift; not a constrained mode
+=============  =============  ===========  ============================================
+
+A flush needs ``rst_n`` and ``ring_rst_n`` high. Both resets must be applied
+after scan test. In shift mode every scan port has half of the 10 ns period
+outside the strip on each side. In functional mode the idle core scan ports
+keep 150 ps before an input and 100 ps after an output, because the chains
+run the length of the spine (``doc/interface.rst``, section 10).
+
+8 Timing Model
+==============
+
+``lib/sdd_strip_{ss,tt,ff}.lib`` are written by ``write_timing_model``, one
+corner a session, from the functional-mode constraints without drivers, with
+the partitions by their timing models and the strip's SPEF. Because a Liberty
+arc needs a clock pin and ``clk_core`` starts at the PLL's output, the
+model's core-domain arcs are related to ``ref_clk``, which stands for
+``clk_out``: the session creates ``clk_core`` on ``ref_clk`` and gives the
+input repeaters and the PLL's bypass arc zero delay, so that every arc counts
+from ``clk_out`` as sign-off does. The ring-domain arcs are related to
+``ring_clk``. A chip analysis with the model must therefore create the core
+clock (941 ps) on the strip's ``ref_clk`` pin. The model carries no arc to
+``pc_clk``, because the partition's model has none, so the latency of
+section 4.2 has to be added by the chip's constraints.
+
+``write_timing_model`` leaves the derates out, so the model is nominal and
+takes the chip's derates as a cell. It also writes one delay table per
+output arc, the late one, and no arcs for ``rst_n``, ``ring_rst_n``,
+``test_mode`` or ``scan_en``.
+
+The read-back check (``reports/model_check.rpt``) gives the model and the
+strip, read flat with the partitions by their models as sign-off reads it,
+the same clocks, loads and zero port delays in fresh sessions, and compares
+the setup and hold slack at every port within 3 ps, nominal on both sides.
+Beside it the report gives the difference once the flat side carries the
+specification's derates and the model is derated as a cell. The results at
+SS on the R12 database are given in the following table, where a positive
+figure means that the model is optimistic.
+
+==================================  ========================================  ========================================
+Ports                               Nominal                                   Derated
+==================================  ========================================  ========================================
+Port-controller inputs              within 3 ps                               +10.4 to +12.8 ps
+``alarm``, ``fev_ready``            hold +2.7 to +3.3 ps                      setup 0.0 ps, hold +2.7 to +3.1 ps
+``list_upd_*``                      setup up to +5.8 ps, hold up to +23.1 ps  setup up to +6.1 ps, hold up to +22.0 ps
+``ring_req_*`` inputs               within 3 ps                               +30.5 to +44.5 ps
+``ring_rsp_*``, ``ring_req_ready``  hold +84.1 to +137.4 ps                   hold +79.9 to +130.5 ps
+Core ``scan_out``                   setup up to +14.0 ps                      setup up to +14.7 ps
+==================================  ========================================  ========================================
+
+TT and FF follow the same pattern with smaller figures: the nominal hold at
+``ring_rsp_valid`` is 95.0 ps (TT) and 72.0 ps (FF) optimistic, and the
+derated port-controller inputs 8.4 to 10.6 ps (TT) and 7.4 to 9.4 ps (FF).
+The check therefore fails, with 356 port slacks over its tolerance at the
+three corners. Three causes are known. The derates widen the gap between the
+late data and the early clock inside the strip, which a nominal check arc
+derated as a whole cannot follow. An output arc carries one delay table, the
+late path's, so hold at an output with a shorter path (the ring responses,
+the list trace) reads too long. The core scan outputs, whose nets run up to
+850 um, differ in setup by up to 14.5 ps for a reason not yet traced. Until
+the model is mended, the chip must take hold at the strip's outputs and
+every ring-domain figure from flat timing with the partitions' netlists and
+parasitics, which the hand-off contains.
+
+``make handoff-flat-check`` compares the same model against both levels by
+their netlists and parasitics (``reports/model_flat.rpt``). The partition's
+own model adds the same faults at its boundary, so the model is farther off
+there: at SS the derated hold at ``fev_ready`` reads 131.6 to 191.8 ps and at
+``alarm`` 29.0 to 124.7 ps optimistic, and the derated port-controller inputs
+16.7 to 46.4 ps. The port controllers' hold against the strip must
+therefore be signed off in flat timing.
+
+9 Estimates
+===========
+
+The figures in the next table rest on estimates or assumptions and are to be
+refreshed when better data arrive.
+
+=====================================================  ===============================================================
+Figure                                                 Basis
+=====================================================  ===============================================================
+SRAM timing (``fakeram_256x128``, ``fakeram_256x64``)  Typical view only, with a 10% derate either way at every corner
+SRAM power                                             1.5 mW each, estimate
+PLL pins, abstract, timing and model                   Assumed by the project (``doc/pll.rst``)
+PLL power                                              3 mW, estimate
+Bump plan                                              Assumed 50 um grid (section 5.1)
+Port-controller pin order                              Assumed west to east on both rows
+=====================================================  ===============================================================
+
+10 Open Items
+=============
+
+The R12 sign-off of the strip failed, and the items that the chip team meets
+are the following.
+
+- Setup misses by 35.6 ps at SS in functional mode inside the spine, and hold
+  by 3.4 ps at FF on 60 port-to-partition nets and by up to 27.3 ps in shift
+  mode on scan inputs of the spine's chains.
+- The static drop at the top is 3.88% on ``VDD`` against 1.2%.
+- Skew across partitions is 126.5 ps against 100 ps.
+- The timing model's read-back check fails (section 8).
+- The PLL's lock net jogs 0.2 um over M4 inside the keep-out.
+- The SRAMs and the PLL are outlines in the GDS (section 2).
+
+The following were not checked: the GDS against the kit's DRC and LVS decks
+as a whole (sign-off sampled DRC in windows and ran LVS on the strip), the
+abstract in a chip-level router, the model with a chip-level clock on
+``ref_clk``, the constraints in any tool but OpenSTA, and the port
+controllers' side of every interface.

@@ -1,0 +1,202 @@
+.. ============================================================================
+.. pll.rst -- core clock PLL pins, views and constraints
+.. ============================================================================
+
+===============================
+Slow-Drain Detector Strip: PLL
+===============================
+
+1 Macro
+=======
+
+``core_pll`` multiplies the 106.25 MHz reference to the 1.0625 GHz core clock
+(941 ps) of the strip. It is a hard macro owned by the clocking team and is
+placed unrotated at the middle of the spine, as instance
+``u_clock_reset.u_pll``, with its pins facing north and an 8 um keep-out
+around it. In bypass the reference passes straight to the output, which is
+how the core runs after power-up and how the scan clock reaches the core tree
+in shift mode.
+
+The PLL team has supplied only the outline, the pin edge, the keep-out and
+the separate supply. The project writes the pin list, the abstract, the
+timing model and the behavioural model itself, so every other figure in them
+is assumed by the project. The figures that the views rest on are listed in
+the following table with their source.
+
+==================  ==========================================  =================
+Figure              Value                                       Source
+==================  ==========================================  =================
+Outline             30 x 40 um                                  PLL team
+Pins                On one edge                                 PLL team
+Keep-out            8 um, no cells and no signal routing        PLL team
+Supply              Own feed point, apart from the core grid    PLL team
+Output              Ten times the 106.25 MHz reference          Specification
+Lock                Asynchronous                                Specification
+Configuration pins  Change only in bypass                       Specification
+Power               3 mW, estimate                              Specification
+==================  ==========================================  =================
+
+2 Pins
+======
+
+The pins are listed in the following table. Every signal pin is a 0.024 um
+wide and 0.4 um deep shape on M5 at the north edge, on the strip's M5 track
+grid, and x is its centre measured from the macro's west edge. Pin names,
+order, layer and positions are assumed by the project.
+
+===========  =====  =====  ======  ===============================================  ==============
+Pin          Dir    Layer  x (um)  Function                                         Configuration
+===========  =====  =====  ======  ===============================================  ==============
+``pd``       in     M5     15.180  Power-down, 1 stops the oscillator               Yes, in bypass
+``bypass``   in     M5     16.140  1 passes ``ref_clk`` to ``clk_out``              Yes
+``ref_clk``  in     M5     18.060  Reference, 106.25 MHz; scan clock in shift mode  No
+``clk_out``  out    M5     19.980  Core clock, or ``ref_clk`` in bypass             No
+``lock``     out    M5     21.900  1 once the loop has locked, asynchronous         No
+``mult[0]``  in     M5     22.860  Multiplier, bit 0                                Yes, in bypass
+``mult[1]``  in     M5     23.820  Multiplier, bit 1                                Yes, in bypass
+``mult[2]``  in     M5     24.780  Multiplier, bit 2                                Yes, in bypass
+``mult[3]``  in     M5     25.740  Multiplier, bit 3                                Yes, in bypass
+``mult[4]``  in     M5     26.700  Multiplier, bit 4                                Yes, in bypass
+``mult[5]``  in     M5     27.660  Multiplier, bit 5                                Yes, in bypass
+``VDDPLL``   inout  M9             PLL supply, pad at x 2 to 18 um, y 2 to 26 um    No
+``VSSPLL``   inout  M9             PLL ground, pad at x 22 to 38 um, y 2 to 26 um   No
+===========  =====  =====  ======  ===============================================  ==============
+
+``pd`` and ``mult`` change only while ``bypass`` is 1. Outside test mode
+``bypass`` itself changes only inside the switch reset, which holds the whole
+core in reset while the output changes source, because the macro's output
+mux is not assumed to switch cleanly. The ring master's ``PLL_CTRL`` register enforces both
+rules (``doc/interface.rst``, section 8.3), and in test mode it drives
+``bypass`` and ``pd`` to 1 and ``mult`` to 10. The multiplier is 10 in
+operation.
+
+3 Abstract
+==========
+
+``views/core_pll.lef`` describes the macro as a ``CLASS BLOCK`` of 40.000 by
+30.000 um with symmetry X and Y. Its contents are given in the following
+table, and every entry is assumed by the project apart from the outline and
+the one-edge pin plan.
+
+===================  ======================================================================
+Item                 Content
+===================  ======================================================================
+Signal pins          M5, at the north edge (section 2)
+Supply pins          M9 pads, so that the PLL's own bump pair can feed them from above
+Obstructions         M1 to M4, M6 and M7 over the whole outline
+M5 obstruction       Whole outline except a lane round each pin, 0.096 um either side of
+                     it and 0.1 um below it, so that the router reaches each pin on M5
+                     from the north
+===================  ======================================================================
+
+The strip's keep-out is the outline grown by 8 um. It is a placement
+blockage plus a routing blockage on M1 to M7, with an M5 corridor over the
+pins that only the PLL's own nets use (``doc/floorplan.rst``, section 3).
+
+4 Timing Model
+==============
+
+``views/core_pll_ss.lib``, ``core_pll_tt.lib`` and ``core_pll_ff.lib`` give
+the macro at the strip's three corners. The operating points are listed in
+the following table.
+
+=======  ========  ============  ===========================
+Corner   Voltage   Temperature   Library
+=======  ========  ============  ===========================
+SS       0.63 V    100 C         ``core_pll_SS``
+TT       0.70 V    25 C          ``core_pll_TT``
+FF       0.77 V    0 C           ``core_pll_FF``
+=======  ========  ============  ===========================
+
+Every value in the three libraries is assumed by the project. The model
+holds the items in the next table.
+
+==============================  =================================================================
+Item                            Value
+==============================  =================================================================
+Input capacitance               1.0 fF on every input
+``clk_out``, ``lock`` load      46.08 fF at most
+Transition limit                320 ps (library default)
+Area                            1200 um2
+Power                           None in the library, 3 mW added at sign-off
+Timing checks                   None on ``bypass``, ``pd`` or ``mult``
+==============================  =================================================================
+
+The library has two arcs. The combinational arc from ``ref_clk`` to
+``clk_out`` is the bypass path, and it is the only way the timer can carry
+the scan clock to the core tree in shift mode. The rising-edge arc from
+``ref_clk`` to ``lock`` is nominal and only gives the timer a start point,
+because lock is asynchronous to every clock that samples it. Their delays
+over the tables' range (input transition 5 to 320 ps, load 0.72 to 46.08 fF)
+are given in the following table.
+
+=======  ================================  ================================
+Corner   ``ref_clk`` to ``clk_out``        ``ref_clk`` to ``lock``
+=======  ================================  ================================
+SS       49.5 to 149.3 ps                  79.8 to 206.6 ps
+TT       35.6 to 107.5 ps                  57.5 to 148.7 ps
+FF       27.2 to 82.1 ps                   43.9 to 113.6 ps
+=======  ================================  ================================
+
+In functional mode the VCO output is a clock source. The constraints create
+``clk_core`` on the ``clk_out`` pin, so the model needs no arc for it, and
+no jitter, duty-cycle error or phase relation to ``ref_clk`` is modelled.
+The figures are the project's assumption and are to be replaced by the PLL
+team's own when they arrive.
+
+5 Behavioural Model
+===================
+
+``rtl/models/core_pll_model.sv`` stands for the macro in every simulation and
+is named as the macro's model at sign-off. ``rtl/core_pll.sv`` gives
+synthesis the pins alone, as a black box. The model's behaviour is listed in
+the following table, and all of it is assumed by the project.
+
+====================================  ==============================================================
+Behaviour                             Model
+====================================  ==============================================================
+Output while powered                  ``mult`` times the measured reference frequency, locked or not
+Output powered down or ``mult`` = 0   Constant 0
+Bypass                                A plain mux, so a switch can give a short pulse
+Lock fall                             200 ns after any change of ``pd`` or ``mult``
+Lock rise                             2,000 ns after the last change, if ``pd`` is 0
+====================================  ==============================================================
+
+The two lock times are variables of ``tb/core_pll_sim_pkg.sv``, so a
+testbench may change them. The model checks nothing itself. The assertion in
+``rtl/clock_reset.sv`` fires when ``pd`` or ``mult`` changes while
+``bypass`` is 0, in simulation of the RTL.
+
+6 Constraints at the PLL
+========================
+
+The configuration pins ``bypass``, ``pd`` and ``mult`` have no timing check
+in the Liberty views, so the paths from ``PLL_CTRL`` to them are not timed
+and no exception is set on them. Their settling is covered by the register
+rules of section 2, which let them change only in bypass or inside the
+switch reset, and by the assertion of section 5.
+
+Every exception that touches the PLL in ``sdc/sdd_strip.func.sdc`` and
+``sdc/sdd_strip.shift.sdc`` is listed in the following table with the
+reason written above it in the file.
+
+========================================  ===========  ==========================================================
+Exception                                 Mode         Written reason
+========================================  ===========  ==========================================================
+``set_clock_sense -stop_propagation``     func         The bypass arc carries the reference to ``clk_out`` only
+of ``ref_clk`` at ``clk_out``                          in shift mode. Here the output is the PLL's own clock, so
+                                                       ``ref_clk`` is stopped at that pin to keep it off the core
+                                                       registers. Disabling the arc instead left zero cell delays
+                                                       on paths from the core registers.
+``set_max_delay`` of one ring period      func, shift  Lock is asynchronous and enters the ring domain through a
+through ``lock``, clock latency ignored                two-flop synchronizer. Its Liberty arc from ``ref_clk`` is
+                                                       nominal, so the path is bounded by one ring period.
+``set_false_path -hold -through lock``    func, shift  The same path has no hold relation.
+``set_case_analysis 0`` on                func         Functional mode holds the test controls low, with the PLL
+``test_mode``                                          bypass under register control.
+``set_case_analysis 1`` on                shift        In shift mode ``test_mode`` forces the PLL bypass.
+``test_mode``
+========================================  ===========  ==========================================================
+
+The hand-off's own copies of both files (``make handoff``, build folder
+``build/handoff/sdc``) keep these exceptions and their comments unchanged.

@@ -1,0 +1,56 @@
+# ============================================================================
+# common.tcl -- strip database and views for the hand-off sessions
+# ============================================================================
+
+set handoff_dir [file dirname [file normalize [info script]]]
+set project_dir [file dirname [file dirname $handoff_dir]]
+set ::env(DESIGN)    sdd_strip
+set ::env(BUILD_DIR) $::env(HANDOFF_OUT)
+set ::env(THREADS)   $::env(HANDOFF_THREADS)
+source $project_dir/flow/settings.tcl
+set_thread_count $threads
+
+set corner [string toupper $::env(HANDOFF_CORNER)]
+set lower  [string tolower $corner]
+
+# ----------------------------------------------------------------------------
+# Strip with its partitions and PLL by their Liberty views
+# ----------------------------------------------------------------------------
+proc read_strip {} {
+  global corner lower project_dir sram_libs
+  set partition_lib [string map [list CORNER $lower] $::env(HANDOFF_PARTITION_LIB)]
+  foreach path [concat [cell_libs $corner] $sram_libs $project_dir/views/core_pll_$lower.lib $partition_lib] {
+    read_liberty $path
+  }
+  read_db $::env(HANDOFF_ODB)
+
+  # The parasitics come before the constraints, so that the mean register
+  # arrival is measured on loaded clock nets.
+  read_spef $::env(HANDOFF_SPEF)
+  set ::clock_tree_built 1
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# Any STA warning while an SDC is read stops the session, except two. 415
+# notes that set_clock_sense is deprecated. 1062 comes from each pc_clk,
+# because the partition's timing model has no arc from clk to pc_clk, so
+# the forwarded clocks are measured only in flat timing.
+proc read_handoff_sdc {path} {
+  utl::teeStringBegin
+  set failed [catch {read_sdc $path} message]
+  set text [utl::teeStringEnd]
+  if {$failed} {
+    error $message
+  }
+  set warnings {}
+  foreach line [regexp -all -inline -line {^\[WARNING STA-[0-9]+\].*$} $text] {
+    if {![regexp {STA-(0415|1062)\]} $line]} {
+      lappend warnings $line
+    }
+  }
+  if {[llength $warnings]} {
+    error "constraints: [llength $warnings] STA warnings while reading $path, first: [lindex $warnings 0]"
+  }
+}
