@@ -531,23 +531,26 @@ The strip's runs failed on both of its netlists from three of their four
 starts in the sign-off run of R12, as section 2.6 describes. With the change
 of section 2.6, every strip run passed on the R12 synthesized and final
 netlists from seeds 1 to 3 and all ones, 18 of 18 items, and every partition
-run on its netlists, 20 of 20 items (R13, placeholder name). Those netlists
+run on its netlists, 20 of 20 items (R14). Those netlists
 carry the earlier ranked list, so that run used the bench before the list
 change.
 
 On the RTL with the new ranked list (``RANK_DEPTH`` 17), 12 of the 13 bench
-items passed (R13). ``ring_reset`` fails: the read of ``LIST_SID`` in the
-first ring cycle after the release of ``ring_rst_n`` answers status 1, where
+items passed at first. ``ring_reset`` failed: the read of ``LIST_SID`` in the
+first ring cycle after the release of ``ring_rst_n`` answered status 1, where
 section 9.1 of the interface document requires an access in that cycle to be
-handled normally. The largest latency is now 103 cycles, from the overload
-burst of ``burst8``. The eight candidates of one edge give 23 cycles, the
-workload 13 cycles at most with a median of 9, and a partition alone 9
-cycles on both sides.
+handled normally. The ring master abandoned every core access until its
+core side had been seen up again, some five ring cycles. It now holds
+``ring_req_ready`` low until then (at most 15 ring cycles), and all 13 items
+pass (R16).
 
-The largest latency, 23 cycles in ``burst8``, misses the limit of 14 cycles
-as the interface document derives for eight candidates that meet at the
-merge. It stands as an open item of the goal
-``bench_max_event_to_rank_cycles``.
+The largest latency is 103 cycles, from the overload burst of ``burst8``, in
+which every partition sends a final and a new candidate in each of eight
+cycles. The eight candidates of one edge give 23 cycles, the workload 11
+cycles at most with a median of 9, and a partition alone 9 cycles on both
+sides. These miss the limit of 14 cycles whenever four or more candidates
+meet at the merge, as the interface document derives, and stand as an open
+item of the goal ``bench_max_event_to_rank_cycles``.
 
 3.3 Mutants
 -----------

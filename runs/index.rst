@@ -25,6 +25,10 @@ R09    Partition sign-off                GDS, signoff     +5.4       0          
 R10    Strip clock tree and routing      detailed route   -60.3      -60.3      +5.0       0         49     210,873 (strip die)
 R11    RTL freeze                        record
 R12    Strip routing and sign-off        GDS, signoff     -35.6      -1,371     -3.4       0         1      210,873 (strip die)
+R13    Ranked list change, list depth    synthesis                                                          16,253 top cells
+R14    Grid and ECO trials on R12        IR, routed ECO   -2.0                  -3.1
+R15    Strip on the new RTL              global route     +0.6                             0
+R16    Strip closure and sign-off        GDS, signoff     -2.4       -2.5       +8.3 func  0         721    210,873 (strip die)
 =====  ================================  ===============  =========  =========  =========  ========  =====  ===============
 
 The pictures in this folder are written by the flow (``flow/image.py``) from

@@ -65,11 +65,11 @@ Snapshot to register read data         +528.7
 The list's two-cycle loop now registers the match, the compare and the span
 of entries to move at the end of the first cycle, so the second cycle is a
 shift alone. Whether the loop meets 941 ps after placement is read at the
-strip's placement (R15).
+strip's placement (R16).
 
 4 Not Checked Here
 ==================
 
 Placement, routing and the strip bench are not part of this record. The
 existing bench runs failed on the new register map until the bench and the
-reference model followed the specification (R14).
+reference model followed the specification (R16).

@@ -14,18 +14,27 @@ sdd_port_group,setup_slack_ns,0.005373
 sdd_port_group,synth_cells,26013
 sdd_port_group,timed_endpoints,16560
 sdd_port_group,wire_length_um,245379
-sdd_strip,bench_event_to_rank_cycles,9
+sdd_strip,bench_burst_list_drops,20
+sdd_strip,bench_burst_partition_drops,13
+sdd_strip,bench_eight_at_once_event_to_rank_cycles,23
+sdd_strip,bench_event_to_rank_cycles,11
 sdd_strip,bench_events_per_kcycle,500
-sdd_strip,cell_area_um2,3452.75
-sdd_strip,core_area_um2,47988.5
+sdd_strip,bench_overload_event_to_rank_cycles,103
+sdd_strip,bench_rank_depth,17
+sdd_strip,bench_uncontended_event_to_rank_east,9
+sdd_strip,bench_uncontended_event_to_rank_west,9
+sdd_strip,bench_workload_event_to_rank_max,11
+sdd_strip,bench_workload_event_to_rank_median,9
+sdd_strip,cell_area_um2,3001.15
+sdd_strip,core_area_um2,47065.6
 sdd_strip,die_area_um2,210873
-sdd_strip,excepted_endpoints,1626
+sdd_strip,excepted_endpoints,1712
 sdd_strip,exceptions,25
-sdd_strip,hold_slack_ns,-0.027307
+sdd_strip,hold_slack_ns,-0.028653
 sdd_strip,max_delays_ns,10.941
 sdd_strip,period_ns,9.412
-sdd_strip,power_mw,254.671
-sdd_strip,setup_slack_ns,-0.035648
-sdd_strip,synth_cells,17433
-sdd_strip,timed_endpoints,24115
-sdd_strip,wire_length_um,331241
+sdd_strip,power_mw,253.447
+sdd_strip,setup_slack_ns,-0.002444
+sdd_strip,synth_cells,16241
+sdd_strip,timed_endpoints,20563
+sdd_strip,wire_length_um,258108

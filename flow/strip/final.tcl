@@ -5,6 +5,93 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_db $build_dir/6_2_route.odb
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Port buffer bands
+# ----------------------------------------------------------------------------
+# The band rows were removed after the grid, so their buffers stand alone:
+# their n-wells reach no tap (2,547 in R16's first sign-off run), and the
+# floorplan's taps, 50 um apart in a row with no neighbour, left 27 buffers
+# more than 30 um from one. Each band row is laid again for taps every 25 um
+# and fill, and removed once more before the placement check.
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set die [$block getDieArea]
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
+set tap_sites [expr {[$tap_master getWidth] / $site_width}]
+set band_rows {}
+foreach inst [$block getInsts] {
+  if {![string match port_buffer_* [$inst getName]] || [$inst getPlacementStatus] ne "FIRM"} {
+    continue
+  }
+  set row_y [[$inst getBBox] yMin]
+  if {![dict exists $band_rows $row_y]} {
+    dict set band_rows $row_y [$inst getOrient]
+  }
+}
+set sites_per_row [expr {[$die xMax] / $site_width}]
+set created {}
+dict for {row_y orient} $band_rows {
+  lappend created [odb::dbRow_create $block band_row_$row_y $site 0 $row_y $orient HORIZONTAL \
+    $sites_per_row $site_width]
+  set taken {}
+  set taps {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box yMin] == $row_y && ![[$inst getMaster] isBlock]} {
+      lappend taken [list [expr {[$box xMin] / $site_width}] [expr {[$box xMax] / $site_width}]]
+      if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+        lappend taps [$box xMin]
+      }
+    }
+  }
+  set added 0
+  set pitch [dbu 25.0]
+  for {set target [expr {$pitch / 2}]} {$target < [$die xMax]} {incr target $pitch} {
+    set near 0
+    foreach tap $taps {
+      if {abs($tap - $target) <= $pitch / 2} {
+        set near 1
+      }
+    }
+    if {$near} {
+      continue
+    }
+    set wanted [expr {$target / $site_width}]
+    set found -1
+    for {set step 0} {$step < 400 && $found < 0} {incr step} {
+      foreach first [list [expr {$wanted + $step}] [expr {$wanted - $step}]] {
+        if {$first < 0 || $first + $tap_sites > $sites_per_row} {
+          continue
+        }
+        set free 1
+        foreach interval $taken {
+          lassign $interval start end
+          if {$first < $end && $start < $first + $tap_sites} {
+            set free 0
+          }
+        }
+        if {$free} {
+          set found $first
+          break
+        }
+      }
+    }
+    if {$found < 0} {
+      utl::error FLW 95 "No site for a band tap near [um $target] um."
+    }
+    set tap [odb::dbInst_create $block $tap_master band_tap_${row_y}_$added]
+    $tap setOrient $orient
+    $tap setLocation [expr {$found * $site_width}] $row_y
+    $tap setPlacementStatus FIRM
+    lappend taken [list $found [expr {$found + $tap_sites}]]
+    lappend taps [expr {$found * $site_width}]
+    incr added
+  }
+  utl::info FLW 96 [format "Band row at %.3f um: %d taps added." [um $row_y] $added]
+}
+global_connect
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -15,6 +102,14 @@ foreach vt $vt_flavours {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 filler_placement $fillers
+foreach inst [$block getInsts] {
+  if {[dict exists $band_rows [[$inst getBBox] yMin]] && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+foreach row $created {
+  odb::dbRow_destroy $row
+}
 check_placement -verbose
 check_supplies
 

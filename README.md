@@ -8,17 +8,20 @@ exchange-table SRAMs and one 256x64 totals SRAM) sit around a spine top level
 initiators, holds the register-ring master and carries the core PLL. It is
 built in ASAP7 at 1.0625 GHz (941 ps).
 
-![Routed strip, R12: four partitions north and four mirrored south of the spine, PLL keep-out at the centre](runs/sdd_strip_routed.png)
+![Routed strip, R16: four partitions north and four mirrored south of the spine, PLL keep-out at the centre](runs/sdd_strip_routed.png)
 
 ![Routed partition sdd_port_group, R09: five upright SRAMs, port pins on the north edge](runs/sdd_port_group_routed.png)
 
 The design is **not signed off**. The partition `sdd_port_group` passes
-`signoff` (SIGNOFF PASS, R09). The strip has been placed, given its clock
-tree, routed and streamed at full size, and `signoff run` has judged it in
-both modes (R12): it fails on setup and hold, slew and port buffers, IR drop,
-one routing short, the pc_clk views and the gate-level runs from random
-starts. Each miss stands in `signoff/pending` with its figure, and below.
-The RTL is frozen (R11).
+`signoff` (SIGNOFF PASS, R09). The strip was rebuilt at full size on the
+new ranked list (largest single-partition total, `RANK_DEPTH` 17, R13) and
+judged by `signoff run` in both modes (R16): SIGNOFF FAIL. Its IR drop, port
+buffers, gate-level runs, `pc_clk` constraints and routing now pass. Setup
+misses by 2.4 ps on two endpoints, hold in shift mode by up to 28.7 ps, one
+port register's skew, nine slew pins by 2.9 ps and 721 V6 spacing markers
+in the edge bands remain, and the latency goal is open. Each stands in
+`signoff/pending` with its figure and cause, and below. The figures come
+from commit `ffd838b` and its run records.
 
 ## Targets and results
 
@@ -30,64 +33,58 @@ typical-only views and are estimates.
 |---|---|---|---|
 | Partition, `signoff` | SIGNOFF PASS | SIGNOFF PASS | R09 |
 | Setup / hold, partition, `signoff`, both modes | no negative slack | +5.4 ps SS / +7.6 ps FF | R09 |
-| Clock slew, partition, TT | 60 ps | 44.6 ps | R09 |
-| Port skew, partition, clk_core | 47.05 ps | 32.8 ps (TT) | R09 |
 | Static IR, partition | 0.8% | 0.35% VDD, 0.41% VSS | R09 |
-| Partition utilization | 52% | 52.5% at placement, 53.3% final | R02, R09 |
-| Partition power, workload, SS | | 31.07 mW | R09 |
-| Strip, `signoff` | SIGNOFF PASS | SIGNOFF FAIL: gatesim, routing, ir, slack, electrical, constrained fail; goals open; 22 checks pass | R12 |
-| DRC / LVS, strip, `signoff` | clean | DRC clean on 430 of the die's 2,150 windows (the command's sample); LVS clean | R12 |
-| Setup / hold, strip, `signoff`, func | no negative slack | -35.6 ps SS (120 endpoints) / -3.4 ps FF | R12 |
-| Hold, strip, `signoff`, shift | no negative slack | -23.8 ps SS, -27.3 ps FF (top's scan-in pins) | R12 |
-| Setup, strip, flow, global route | no negative slack | +0.2 ps SS / +6.5 ps hold FF | R12 |
-| Flat timing across both levels | no negative slack | setup -35.6 ps SS; hold -24.8 ps FF (func), -37.8 ps FF (shift) | R12 |
-| Insertion delay, PLL output to any flop | 595 ps | 514.6 ps (own script, SS derated, extracted) | R12 |
-| Skew across partitions | 100 ps | 126.5 ps (own script, SS derated, extracted) | R12 |
-| PLL output to partition `clk` pin | 270 ps nominal | 260.6 ps (own script, SS, extracted) | R12 |
-| SLVT share of cells | 32% | 4.91% partition, 5.32% strip with its partitions (routed) | R12 |
+| Strip, `signoff` | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, clocks, drc fail; placement and lvs fail before the bands' fill and pass after it; goals open | R16 |
+| DRC / LVS / routing, strip, `signoff` | clean | 721 V6.S.1-2-3 markers (430 of 2,150 windows sampled); LVS clean and routing clean after the fill | R16 |
+| Setup, strip, `signoff`, func | no negative slack | -2.4 ps SS (2 endpoints) | R16 |
+| Hold, strip, `signoff` | no negative slack | func passes at FF; shift -26.7 ps SS, -28.7 ps TT, -28.4 ps FF | R16 |
+| Flat timing across both levels | no negative slack | setup -2.4 ps SS; hold in shift -23.0 ps SS, -29.3 ps FF; func hold passes | R16 |
+| Insertion delay, PLL output to any flop | 595 ps | 492.3 ps (own script, SS derated, extracted) | R16 |
+| Skew across partitions | 100 ps | 97.9 ps (own script, SS derated, extracted) | R16 |
+| Port skew, strip, clk_core | 47.05 ps | 68.5 ps on one register | R16 |
+| Static IR, strip, `signoff` | 1.2% | within 1.2% on both nets (check passes) | R16 |
+| PLL supply drop | 2% | 0.0075% (own script) | R16 |
+| Keep-out clear | nothing inside | four foreign nets 0.01 to 1.0 um inside the corridor's north end | R16 |
+| SLVT share of cells | 32% | 4.98% strip with its partitions | R16 |
 | Channels between partitions | 10 um | 3.888 um | R08 |
-| Static IR, strip, `signoff` | 1.2% | 3.88% VDD, 3.46% VSS | R12 |
-| PLL supply drop | 2% | 0.0097% (own script, routed) | R12 |
-| Keep-out clear | nothing inside | no cell, strap or foreign wire inside (own script, routed) | R12 |
-| Scan shift, routed netlists | every chain | 2 chains (partition), 10 chains with 34,962 flops (strip) | R12 |
-| Event to ranked-list update | 14 cycles, every event | 9 uncontended, 23 with eight partitions in one cycle | R04 |
-| Events per partition | 500 per 1000 cycles | 500 | R09 |
-| Cells | 24,000 partition, 16,000 top | 26,013 partition, 17,437 top at synthesis | R09, R05 |
+| Strip power, workload, SS | | 253.45 mW | R16 |
+| Event to ranked-list update | 14 cycles, every event | 9 uncontended (east and west), 11 at most on the workload, 23 for eight at once, 103 in the overload burst | R16 |
+| Events per partition | 500 per 1000 cycles | 500 | R16 |
+| Cells | estimates 24,000 partition, 16,000 top | 26,013 partition (R09), 16,241 top at synthesis (R16) | R09, R16 |
+| Die area | 20,400 / 215,000 um2 | 19,897 / 210,873 um2 | R09, R16 |
+
+The locked cell counts are ceilings at twice the estimates. The partition
+is 8% and the top 1.5% above their estimates.
 
 ## Open items
 
-- Strip timing (R12): setup misses by 35.6 ps at SS on 120 merge-to-list
-  endpoints after extraction, where global routing read +0.2 ps. Hold
-  misses in shift mode on the top's scan-in pins, because the flow's hold
-  repair runs with scan_en held at 0, and by 3.4 ps at FF on port-to-partition
-  nets (24.8 ps flat, inside u_pg1). A routed ECO with the extracted
-  parasitics of both modes is the next step.
-- Clock skew across partitions is 126.5 ps against 100 ps: the trunk's
-  double width, taken off before detailed routing for Rect Only violations,
-  was still in place when the tree was balanced (R12).
-- Static IR drop at the strip is 3.88% on VDD against 1.2%, worst inside the
-  partitions, with the bump feed points (R12).
-- 2,612 strip ports meet a partition pin with no buffer, and 17 pins are over
-  the 320 ps slew limit (R12).
-- One routing short: the PLL's lock net jogs over M4 inside the keep-out
-  (R12).
-- The partition's timing view makes `pc_clk` a clock pin with no clock at
-  the top (R12).
-- The strip's gate-level runs fail from random starts: a partition RTL
-  assertion fires before the bench's reset has acted (R12).
+- Hold in shift mode misses by up to 28.7 ps on 3,006 to 4,739 scan inputs.
+  The flow repairs hold with the functional SDC and `scan_en` free, but in
+  shift the clock comes through the PLL's bypass, where the timer gives
+  13 ps less common-path credit. A shift round of the ECO stage closes them
+  at the cost of about 10,000 hold buffers (R14) and is not yet in the chain.
+- Setup misses by 2.4 ps on two merge endpoints after extraction (R16).
+- One port register (stream 4's `spare_valid`) is clocked 68 ps before the
+  mean, against 47.05 ps (R16).
+- Nine pins are over the 320 ps slew limit at FF by up to 2.9 ps (R16).
+- 721 V6 spacing markers lie in the edge bands' via stacks, whose V6 keeps
+  `pdngen`'s default cut pitch (R16).
+- Four foreign nets reach up to 1 um into the keep-out corridor from the
+  north, where the upper channel is now 4.93 um (own check, R16).
 - The latency limit of 14 cycles is missed whenever four or more candidates
-  meet at the merge (23 cycles for eight), because the list takes one
-  candidate every second cycle. This is listed in `signoff/pending`.
-- An initiator whose totals are each below the last entry's sum enters a full
-  ranked list only when one partition's total passes that sum
-  (finding R10 of `doc/design_review.rst`). This is an accepted limit of the bounded
-  list and stays listed.
+  meet at the merge (23 cycles for eight, 103 in the overload burst),
+  because the list takes one candidate every second cycle. This is listed
+  in `signoff/pending`.
+- The hand-off views are built (`make handoff`), but the strip's Liberty
+  model misses its read-back against flat timing on 370 port slacks (output
+  hold from the late path only, no derates), so port-controller hold must be
+  signed off flat at the chip (doc/integration.rst).
 - A total saturates only after 2^39 cycles of charge, which no bench run
   reaches. The saturation logic is covered by the reference model alone.
-- Six mutants survive at the partition and two at the strip. None of them
-  changes a port, and each is listed with its reason in
-  `doc/verification.rst`.
+- Surviving mutants are listed with their reasons in `doc/verification.rst`.
 
+`signoff` is the machine's command and the project's only sign-off; no
+`tool:` row was needed.
 
 ## Layout of the repository
 
@@ -119,6 +116,8 @@ make ci                  # the checks of every landing (the test command)
 make all                 # partition: synthesis to GDS, views and picture
 make gds-strip           # strip: synthesis to GDS, on the partition's views
 make signoff             # both levels to GDS, signoff run at each level, own checks
+make handoff             # strip views for chip integration, each read back
+make eco-strip           # routed timing ECO of the strip (not in the chain to GDS yet)
 make model-test          # reference model tests
 ```
 
