@@ -122,21 +122,25 @@ Power                           None in the library, 3 mW added at sign-off
 Timing checks                   None on ``bypass``, ``pd`` or ``mult``
 ==============================  =================================================================
 
-The library has two arcs. The combinational arc from ``ref_clk`` to
+The library has one arc. The combinational arc from ``ref_clk`` to
 ``clk_out`` is the bypass path, and it is the only way the timer can carry
-the scan clock to the core tree in shift mode. The rising-edge arc from
-``ref_clk`` to ``lock`` is nominal and only gives the timer a start point,
-because lock is asynchronous to every clock that samples it. Their delays
-over the tables' range (input transition 5 to 320 ps, load 0.72 to 46.08 fF)
-are given in the following table.
+the scan clock to the core tree in shift mode. ``lock`` has no arc, because
+it is asynchronous to every clock that samples it. An earlier view gave it a
+nominal rising-edge arc from ``ref_clk``, which made ``ref_clk`` a register
+clock pin. The timer credits no common clock path past such a pin, so every
+shift-mode hold check lost the common part of the core tree (18 ps of credit
+where 55 ps was due on one list register, R16), and 4,739 scan inputs failed
+hold by up to 28.7 ps. The constraints start the lock path at the pin. The
+bypass delay over the table's range (input transition 5 to 320 ps, load 0.72
+to 46.08 fF) is given in the following table.
 
-=======  ================================  ================================
-Corner   ``ref_clk`` to ``clk_out``        ``ref_clk`` to ``lock``
-=======  ================================  ================================
-SS       49.5 to 149.3 ps                  79.8 to 206.6 ps
-TT       35.6 to 107.5 ps                  57.5 to 148.7 ps
-FF       27.2 to 82.1 ps                   43.9 to 113.6 ps
-=======  ================================  ================================
+=======  ================================
+Corner   ``ref_clk`` to ``clk_out``
+=======  ================================
+SS       49.5 to 149.3 ps
+TT       35.6 to 107.5 ps
+FF       27.2 to 82.1 ps
+=======  ================================
 
 In functional mode the VCO output is a clock source. The constraints create
 ``clk_core`` on the ``clk_out`` pin, so the model needs no arc for it, and
@@ -189,9 +193,10 @@ of ``ref_clk`` at ``clk_out``                          in shift mode. Here the o
                                                        registers. Disabling the arc instead left zero cell delays
                                                        on paths from the core registers.
 ``set_max_delay`` of one ring period      func, shift  Lock is asynchronous and enters the ring domain through a
-through ``lock``, clock latency ignored                two-flop synchronizer. Its Liberty arc from ``ref_clk`` is
-                                                       nominal, so the path is bounded by one ring period.
-``set_false_path -hold -through lock``    func, shift  The same path has no hold relation.
+from ``lock``, clock latency ignored                   two-flop synchronizer. The PLL's view gives it no arc, so
+                                                       the path starts at the pin and is bounded by one ring
+                                                       period.
+``set_false_path -hold -from lock``       func, shift  The same path has no hold relation.
 ``set_case_analysis 0`` on                func         Functional mode holds the test controls low, with the PLL
 ``test_mode``                                          bypass under register control.
 ``set_case_analysis 1`` on                shift        In shift mode ``test_mode`` forces the PLL bypass.

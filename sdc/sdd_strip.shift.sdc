@@ -107,10 +107,10 @@ set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] $ring_period
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # Lock is asynchronous and enters the ring domain through a two-flop
-# synchronizer. Its Liberty arc from ref_clk is nominal, so the path is
-# bounded by one ring period and has no hold relation.
-set_max_delay -ignore_clock_latency -through [get_pins $pll/lock] $ring_period
-set_false_path -hold -through [get_pins $pll/lock]
+# synchronizer. The PLL's view gives it no arc, so the path starts at the
+# pin, is bounded by one ring period and has no hold relation.
+set_max_delay -ignore_clock_latency -from [get_pins $pll/lock] $ring_period
+set_false_path -hold -from [get_pins $pll/lock]
 
 # ----------------------------------------------------------------------------
 # scan_clk and ring_clk crossings

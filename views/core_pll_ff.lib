@@ -160,69 +160,14 @@ library (core_pll_FF) {
       }
     }
 
-    /* Lock status. The nominal edge arc only gives the timer a start
-       point: lock is asynchronous to every clock that samples it. */
+    /* Lock status, asynchronous to every clock that samples it. It has
+       no arc: an edge arc from ref_clk would make ref_clk a register clock
+       pin, past which the timer credits no common clock path. */
     pin (lock) {
       direction : output;
       max_capacitance : 46.08;
       related_power_pin : VDDPLL;
       related_ground_pin : VSSPLL;
-      timing () {
-        related_pin : "ref_clk";
-        timing_type : rising_edge;
-        cell_rise (delay_template_7x7_x1) {
-          index_1 ("5, 10, 20, 40, 80, 160, 320");
-          index_2 ("0.72, 1.44, 2.88, 5.76, 11.52, 23.04, 46.08");
-          values ( \
-            "45.09, 46.04, 47.94, 51.74, 59.34, 74.55, 105", \
-            "45.23, 46.18, 48.08, 51.88, 59.48, 74.69, 105.1", \
-            "45.5, 46.45, 48.35, 52.15, 59.76, 74.96, 105.4", \
-            "46.05, 47, 48.9, 52.7, 60.31, 75.51, 105.9", \
-            "47.15, 48.1, 50, 53.8, 61.41, 76.61, 107", \
-            "49.35, 50.3, 52.2, 56, 63.61, 78.81, 109.2", \
-            "53.75, 54.7, 56.6, 60.4, 68.01, 83.21, 113.6" \
-          );
-        }
-        rise_transition (delay_template_7x7_x1) {
-          index_1 ("5, 10, 20, 40, 80, 160, 320");
-          index_2 ("0.72, 1.44, 2.88, 5.76, 11.52, 23.04, 46.08");
-          values ( \
-            "7.139, 8.723, 11.89, 18.23, 30.9, 56.24, 106.9", \
-            "7.194, 8.778, 11.95, 18.28, 30.95, 56.3, 107", \
-            "7.304, 8.888, 12.06, 18.39, 31.06, 56.41, 107.1", \
-            "7.524, 9.108, 12.28, 18.61, 31.28, 56.63, 107.3", \
-            "7.964, 9.548, 12.72, 19.05, 31.72, 57.07, 107.8", \
-            "8.844, 10.43, 13.6, 19.93, 32.6, 57.95, 108.6", \
-            "10.6, 12.19, 15.36, 21.69, 34.36, 59.71, 110.4" \
-          );
-        }
-        cell_fall (delay_template_7x7_x1) {
-          index_1 ("5, 10, 20, 40, 80, 160, 320");
-          index_2 ("0.72, 1.44, 2.88, 5.76, 11.52, 23.04, 46.08");
-          values ( \
-            "43.91, 44.78, 46.52, 50.01, 56.98, 70.92, 98.79", \
-            "44.05, 44.92, 46.66, 50.14, 57.11, 71.05, 98.93", \
-            "44.32, 45.19, 46.93, 50.42, 57.39, 71.33, 99.21", \
-            "44.87, 45.74, 47.48, 50.97, 57.94, 71.88, 99.76", \
-            "45.97, 46.84, 48.58, 52.07, 59.04, 72.98, 100.9", \
-            "48.17, 49.04, 50.78, 54.27, 61.24, 75.18, 103.1", \
-            "52.57, 53.44, 55.18, 58.67, 65.64, 79.58, 107.5" \
-          );
-        }
-        fall_transition (delay_template_7x7_x1) {
-          index_1 ("5, 10, 20, 40, 80, 160, 320");
-          index_2 ("0.72, 1.44, 2.88, 5.76, 11.52, 23.04, 46.08");
-          values ( \
-            "6.431, 7.856, 10.71, 16.41, 27.81, 50.62, 96.24", \
-            "6.486, 7.911, 10.76, 16.46, 27.87, 50.68, 96.3", \
-            "6.596, 8.021, 10.87, 16.57, 27.98, 50.79, 96.41", \
-            "6.816, 8.241, 11.09, 16.79, 28.2, 51.01, 96.63", \
-            "7.256, 8.681, 11.53, 17.23, 28.64, 51.45, 97.07", \
-            "8.136, 9.561, 12.41, 18.11, 29.52, 52.33, 97.95", \
-            "9.896, 11.32, 14.17, 19.87, 31.28, 54.09, 99.71" \
-          );
-        }
-      }
     }
   }
 }

@@ -160,69 +160,14 @@ library (core_pll_SS) {
       }
     }
 
-    /* Lock status. The nominal edge arc only gives the timer a start
-       point: lock is asynchronous to every clock that samples it. */
+    /* Lock status, asynchronous to every clock that samples it. It has
+       no arc: an edge arc from ref_clk would make ref_clk a register clock
+       pin, past which the timer credits no common clock path. */
     pin (lock) {
       direction : output;
       max_capacitance : 46.08;
       related_power_pin : VDDPLL;
       related_ground_pin : VSSPLL;
-      timing () {
-        related_pin : "ref_clk";
-        timing_type : rising_edge;
-        cell_rise (delay_template_7x7_x1) {
-          index_1 ("5, 10, 20, 40, 80, 160, 320");
-          index_2 ("0.72, 1.44, 2.88, 5.76, 11.52, 23.04, 46.08");
-          values ( \
-            "81.98, 83.71, 87.16, 94.07, 107.9, 135.5, 190.8", \
-            "82.23, 83.96, 87.41, 94.32, 108.1, 135.8, 191.1", \
-            "82.73, 84.46, 87.91, 94.82, 108.6, 136.3, 191.6", \
-            "83.73, 85.46, 88.91, 95.82, 109.6, 137.3, 192.6", \
-            "85.73, 87.46, 90.91, 97.82, 111.6, 139.3, 194.6", \
-            "89.73, 91.46, 94.91, 101.8, 115.6, 143.3, 198.6", \
-            "97.73, 99.46, 102.9, 109.8, 123.6, 151.3, 206.6" \
-          );
-        }
-        rise_transition (delay_template_7x7_x1) {
-          index_1 ("5, 10, 20, 40, 80, 160, 320");
-          index_2 ("0.72, 1.44, 2.88, 5.76, 11.52, 23.04, 46.08");
-          values ( \
-            "12.98, 15.86, 21.62, 33.14, 56.18, 102.3, 194.4", \
-            "13.08, 15.96, 21.72, 33.24, 56.28, 102.4, 194.5", \
-            "13.28, 16.16, 21.92, 33.44, 56.48, 102.6, 194.7", \
-            "13.68, 16.56, 22.32, 33.84, 56.88, 103, 195.1", \
-            "14.48, 17.36, 23.12, 34.64, 57.68, 103.8, 195.9", \
-            "16.08, 18.96, 24.72, 36.24, 59.28, 105.4, 197.5", \
-            "19.28, 22.16, 27.92, 39.44, 62.48, 108.6, 200.7" \
-          );
-        }
-        cell_fall (delay_template_7x7_x1) {
-          index_1 ("5, 10, 20, 40, 80, 160, 320");
-          index_2 ("0.72, 1.44, 2.88, 5.76, 11.52, 23.04, 46.08");
-          values ( \
-            "79.83, 81.42, 84.59, 90.92, 103.6, 128.9, 179.6", \
-            "80.08, 81.67, 84.84, 91.17, 103.8, 129.2, 179.9", \
-            "80.58, 82.17, 85.34, 91.67, 104.3, 129.7, 180.4", \
-            "81.58, 83.17, 86.34, 92.67, 105.3, 130.7, 181.4", \
-            "83.58, 85.17, 88.34, 94.67, 107.3, 132.7, 183.4", \
-            "87.58, 89.17, 92.34, 98.67, 111.3, 136.7, 187.4", \
-            "95.58, 97.17, 100.3, 106.7, 119.3, 144.7, 195.4" \
-          );
-        }
-        fall_transition (delay_template_7x7_x1) {
-          index_1 ("5, 10, 20, 40, 80, 160, 320");
-          index_2 ("0.72, 1.44, 2.88, 5.76, 11.52, 23.04, 46.08");
-          values ( \
-            "11.69, 14.28, 19.47, 29.84, 50.57, 92.04, 175", \
-            "11.79, 14.38, 19.57, 29.94, 50.67, 92.14, 175.1", \
-            "11.99, 14.58, 19.77, 30.14, 50.87, 92.34, 175.3", \
-            "12.39, 14.98, 20.17, 30.54, 51.27, 92.74, 175.7", \
-            "13.19, 15.78, 20.97, 31.34, 52.07, 93.54, 176.5", \
-            "14.79, 17.38, 22.57, 32.94, 53.67, 95.14, 178.1", \
-            "17.99, 20.58, 25.77, 36.14, 56.87, 98.34, 181.3" \
-          );
-        }
-      }
     }
   }
 }

@@ -160,69 +160,14 @@ library (core_pll_TT) {
       }
     }
 
-    /* Lock status. The nominal edge arc only gives the timer a start
-       point: lock is asynchronous to every clock that samples it. */
+    /* Lock status, asynchronous to every clock that samples it. It has
+       no arc: an edge arc from ref_clk would make ref_clk a register clock
+       pin, past which the timer credits no common clock path. */
     pin (lock) {
       direction : output;
       max_capacitance : 46.08;
       related_power_pin : VDDPLL;
       related_ground_pin : VSSPLL;
-      timing () {
-        related_pin : "ref_clk";
-        timing_type : rising_edge;
-        cell_rise (delay_template_7x7_x1) {
-          index_1 ("5, 10, 20, 40, 80, 160, 320");
-          index_2 ("0.72, 1.44, 2.88, 5.76, 11.52, 23.04, 46.08");
-          values ( \
-            "59.02, 60.27, 62.76, 67.73, 77.69, 97.59, 137.4", \
-            "59.2, 60.45, 62.94, 67.91, 77.87, 97.77, 137.6", \
-            "59.56, 60.81, 63.3, 68.27, 78.23, 98.13, 137.9", \
-            "60.28, 61.53, 64.02, 68.99, 78.95, 98.85, 138.7", \
-            "61.72, 62.97, 65.46, 70.43, 80.39, 100.3, 140.1", \
-            "64.6, 65.85, 68.34, 73.31, 83.27, 103.2, 143", \
-            "70.36, 71.61, 74.1, 79.07, 89.03, 108.9, 148.7" \
-          );
-        }
-        rise_transition (delay_template_7x7_x1) {
-          index_1 ("5, 10, 20, 40, 80, 160, 320");
-          index_2 ("0.72, 1.44, 2.88, 5.76, 11.52, 23.04, 46.08");
-          values ( \
-            "9.346, 11.42, 15.57, 23.86, 40.45, 73.63, 140", \
-            "9.418, 11.49, 15.64, 23.93, 40.52, 73.7, 140.1", \
-            "9.562, 11.64, 15.78, 24.08, 40.67, 73.84, 140.2", \
-            "9.85, 11.92, 16.07, 24.36, 40.95, 74.13, 140.5", \
-            "10.43, 12.5, 16.65, 24.94, 41.53, 74.71, 141.1", \
-            "11.58, 13.65, 17.8, 26.09, 42.68, 75.86, 142.2", \
-            "13.88, 15.96, 20.1, 28.4, 44.99, 78.16, 144.5" \
-          );
-        }
-        cell_fall (delay_template_7x7_x1) {
-          index_1 ("5, 10, 20, 40, 80, 160, 320");
-          index_2 ("0.72, 1.44, 2.88, 5.76, 11.52, 23.04, 46.08");
-          values ( \
-            "57.48, 58.62, 60.9, 65.46, 74.59, 92.84, 129.3", \
-            "57.66, 58.8, 61.08, 65.64, 74.77, 93.02, 129.5", \
-            "58.02, 59.16, 61.44, 66, 75.13, 93.38, 129.9", \
-            "58.74, 59.88, 62.16, 66.72, 75.85, 94.1, 130.6", \
-            "60.18, 61.32, 63.6, 68.16, 77.29, 95.54, 132", \
-            "63.06, 64.2, 66.48, 71.04, 80.17, 98.42, 134.9", \
-            "68.82, 69.96, 72.24, 76.8, 85.93, 104.2, 140.7" \
-          );
-        }
-        fall_transition (delay_template_7x7_x1) {
-          index_1 ("5, 10, 20, 40, 80, 160, 320");
-          index_2 ("0.72, 1.44, 2.88, 5.76, 11.52, 23.04, 46.08");
-          values ( \
-            "8.418, 10.28, 14.02, 21.48, 36.41, 66.27, 126", \
-            "8.49, 10.36, 14.09, 21.55, 36.48, 66.34, 126.1", \
-            "8.634, 10.5, 14.23, 21.7, 36.63, 66.49, 126.2", \
-            "8.922, 10.79, 14.52, 21.99, 36.92, 66.78, 126.5", \
-            "9.498, 11.36, 15.1, 22.56, 37.49, 67.35, 127.1", \
-            "10.65, 12.52, 16.25, 23.71, 38.64, 68.5, 128.2", \
-            "12.95, 14.82, 18.55, 26.02, 40.95, 70.81, 130.5" \
-          );
-        }
-      }
     }
   }
 }
