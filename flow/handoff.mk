@@ -181,12 +181,16 @@ $(HANDOFF)/reports/sdc_check.rpt: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc
 # ----------------------------------------------------------------------------
 # Timing model
 # ----------------------------------------------------------------------------
-# One session a corner, from the functional constraints without drivers
-$(HANDOFF)/lib/$(STRIP)_%.lib: $(HANDOFF)/sdc/$(STRIP).func.sdc $(HANDOFF_SESSION) flow/handoff/model.tcl
+# One session a corner, from the functional constraints without drivers.
+# write_timing_model gives the skeleton, and the arcs are characterized in
+# the same session with the derates and put into it.
+$(HANDOFF)/lib/$(STRIP)_%.lib: $(HANDOFF)/sdc/$(STRIP).func.sdc $(HANDOFF_SESSION) flow/handoff/model.tcl \
+  flow/handoff/liberty.py
 	@mkdir -p $(@D) $(HANDOFF_SCRATCH)/model_$*
 	env $(HANDOFF_ENV) HANDOFF_OUT=$(HANDOFF_SCRATCH)/model_$* HANDOFF_CORNER=$* HANDOFF_SDC=$< \
 	  $(HANDOFF_OPENROAD) flow/handoff/model.tcl $(call handoff_log,$(HANDOFF_SCRATCH)/model_$*/model.log)
-	cp $(HANDOFF_SCRATCH)/model_$*/$(STRIP)_$*.lib $@
+	$(PYTHON) flow/handoff/liberty.py --skeleton $(HANDOFF_SCRATCH)/model_$*/$(STRIP)_$*.skeleton.lib \
+	  --arcs $(HANDOFF_SCRATCH)/model_$*/$(STRIP)_$*.arcs.tsv --out $@
 
 # ----------------------------------------------------------------------------
 # Read-back checks
@@ -205,7 +209,7 @@ $(HANDOFF)/reports/netlist_check.rpt: $(HANDOFF)/netlist/$(STRIP).v $(HANDOFF)/l
 	  --cell $(PG)=$(words $(HANDOFF_COPIES)) --cell core_pll=1 --lef $(HANDOFF)/lef/$(STRIP).lef)
 
 # The model's port slack against the strip read flat with the partitions by
-# their Liberty views, as sign-off reads it
+# their Liberty views, as sign-off reads it, both with the derates
 HANDOFF_MODEL_BASE  = $(PYTHON) scripts/handoff_check_model.py --sta $(HANDOFF_STA) \
   --models $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF)/lib/$(STRIP)_$(corner).lib) \
   --netlist $(HANDOFF_NETLIST) --spef $(HANDOFF_SPEF)
@@ -217,7 +221,8 @@ $(HANDOFF)/reports/model_check.rpt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOF
 
 # The same comparison against both levels by their netlists and parasitics
 # shows what the partition's own model adds. It is not part of the hand-off's
-# pass, because the partition's model has the same three faults.
+# pass, because the partition's model comes from write_timing_model alone and
+# keeps the faults that liberty.py mends in the strip's.
 handoff-flat-check: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(STRIP)_$(corner).lib)
 	-$(HANDOFF_MODEL_BASE) --netlist $(HANDOFF_PG_V) \
 	  --partition-spef $(HANDOFF_PG_SPEF) --instances $(HANDOFF_COPIES) \
@@ -255,7 +260,10 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 # Each read-back check is run once on a deliberately bad input and must
 # fail on it.
 handoff-selftest: $(HANDOFF_VIEWS) $(HANDOFF_TABLES)
-	HANDOFF=$(HANDOFF) STRIP_BUILD=$(STRIP_BUILD) PG_BUILD=$(PG_BUILD) PYTHON=$(PYTHON) OPENROAD=$(OPENROAD) \
+	HANDOFF=$(HANDOFF) SCRATCH=$(HANDOFF_SCRATCH)/selftest ARRIVALS=$(HANDOFF_SCRATCH)/arrivals \
+	  SKELETON=$(HANDOFF_SCRATCH)/model_ss/$(STRIP)_ss.skeleton.lib \
+	  ODB=$(HANDOFF_ODB) DEF=$(HANDOFF_DEF) NETLIST=$(HANDOFF_NETLIST) SPEF=$(HANDOFF_SPEF) \
+	  PG_DEF=$(HANDOFF_PG_DEF) PARTITION_LIB=$(HANDOFF_PG_LIB) PYTHON=$(PYTHON) OPENROAD=$(OPENROAD) \
 	  scripts/handoff_selftest.sh
 
 handoff-clean:

@@ -105,14 +105,13 @@ def run_session(args, side, corner, extra):
             if not line.startswith("PORT\t"):
                 continue
             words = line.rstrip("\n").split("\t")
-            if len(words) != 8:
+            if len(words) != 6:
                 raise CheckError("%s %s: line not understood: %s" % (side, corner, line.strip()))
-            values = [None if word == "none" else float(word) for word in words[4:8]]
+            values = [None if word == "none" else float(word) for word in words[4:6]]
             # A port whose net ends at an unconnected partition pin reads 0 for
             # both setup and hold in OpenSTA, which no real path can give.
-            for first in (0, 2):
-                if values[first] == 0.0 and values[first + 1] == 0.0:
-                    values[first] = values[first + 1] = None
+            if values[0] == 0.0 and values[1] == 0.0:
+                values = [None, None]
             slack[words[1]] = (words[2], words[3]) + tuple(values)
     if status != 0 or not done:
         raise CheckError("%s %s: sta stopped (status %d, see %s)" % (side, corner, status, log_path))
@@ -124,10 +123,8 @@ def run_session(args, side, corner, extra):
 # ----------------------------------------------------------------------------
 # Comparison
 # ----------------------------------------------------------------------------
-# Columns: setup and hold slack, nominal, then with the specification's
-# derates (the flat layout's own, the model's as a cell).
+# Columns: setup and hold slack, both with the specification's derates
 CHECKS = ((2, "setup"), (3, "hold"))
-DERATED = ((4, "setup"), (5, "hold"))
 
 
 def differences(model, flat, columns):
@@ -151,7 +148,7 @@ def group_of(bit):
     return re.sub(r"\[\d+\]$", "", bit)
 
 
-def compare(corner, model, flat, ports, tolerance, lines, derated_lines):
+def compare(corner, model, flat, ports, tolerance, lines, group_lines):
     misses = []
     bits = set()
     for name, _, bus_range in ports:
@@ -167,11 +164,11 @@ def compare(corner, model, flat, ports, tolerance, lines, derated_lines):
     for bit in sorted(set(flat) ^ set(model)):
         misses.append("%s %s: timed on one side only" % (corner, bit))
 
-    nominal = differences(model, flat, CHECKS)
+    found = differences(model, flat, CHECKS)
     worst = {"setup": (0.0, "none"), "hold": (0.0, "none")}
     untimed = sum(1 for bit in set(flat) & set(model) for index, _ in CHECKS
                   if flat[bit][index] is None and model[bit][index] is None)
-    for (bit, check), value in sorted(nominal.items()):
+    for (bit, check), value in sorted(found.items()):
         if value is None:
             misses.append("%s %s %s: a path on one side only" % (corner, bit, check))
             continue
@@ -183,19 +180,18 @@ def compare(corner, model, flat, ports, tolerance, lines, derated_lines):
                           % (corner, bit, check, model_value, flat_value, difference))
     lines.append("%-4s ports %5d  slacks compared %5d  no path on either side %4d  "
                  "worst setup %+6.1f ps (%s)  worst hold %+6.1f ps (%s)"
-                 % (corner.upper(), len(flat), len(nominal), untimed,
+                 % (corner.upper(), len(flat), len(found), untimed,
                     worst["setup"][0], worst["setup"][1], worst["hold"][0], worst["hold"][1]))
 
-    # Derated, by port group: reported, not judged
     groups = {}
-    for (bit, check), value in differences(model, flat, DERATED).items():
+    for (bit, check), value in found.items():
         if value is None:
             continue
         key = (group_of(bit), flat[bit][0], check)
         groups.setdefault(key, []).append(value[2])
     for (group, direction, check), values in sorted(groups.items()):
-        derated_lines.append("%-4s %-16s %-3s %-5s %5d  %+7.1f to %+7.1f ps"
-                             % (corner.upper(), group, direction, check, len(values), min(values), max(values)))
+        group_lines.append("%-4s %-16s %-3s %-5s %5d  %+7.1f to %+7.1f ps"
+                           % (corner.upper(), group, direction, check, len(values), min(values), max(values)))
     return misses
 
 
@@ -216,7 +212,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
 
     lines = []
-    derated_lines = []
+    group_lines = []
     misses = []
     try:
         for item in args.models:
@@ -232,19 +228,19 @@ def main():
                 "CHECK_NETLISTS": " ".join(args.netlist), "CHECK_SPEF": args.spef,
                 "CHECK_PARTITION_LIBS": " ".join(args.partition_lib),
                 "CHECK_PARTITION_SPEF": args.partition_spef, "CHECK_INSTANCES": " ".join(args.instances)})
-            misses += compare(corner, model, flat, ports, args.tolerance, lines, derated_lines)
+            misses += compare(corner, model, flat, ports, args.tolerance, lines, group_lines)
     except CheckError as error:
         misses.append(str(error))
 
     partitions = "netlists and parasitics" if args.instances else "Liberty views"
     with open(args.report, "w") as handle:
         handle.write("Strip timing model against flat port timing, partitions by their %s\n" % partitions)
-        handle.write("Nominal slack at each port, model against flat, tolerance %.1f ps\n\n" % args.tolerance)
+        handle.write("Slack at each port with the specification's derates, model against flat, "
+                     "tolerance %.1f ps\n\n" % args.tolerance)
         for line in lines:
             handle.write(line + "\n")
-        handle.write("\nWith the derates, the flat layout's own against the model's as a cell "
-                     "(model minus flat, by port group; not judged)\n\n")
-        for line in derated_lines:
+        handle.write("\nModel minus flat by port group\n\n")
+        for line in group_lines:
             handle.write(line + "\n")
         handle.write("\n")
         for miss in misses[:200]:

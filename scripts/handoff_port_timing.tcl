@@ -79,53 +79,47 @@ set_false_path -from [get_clocks clk_core] -to [get_clocks ring_clk]
 set_false_path -from [get_clocks ring_clk] -to [get_clocks clk_core]
 
 # ----------------------------------------------------------------------------
-# Slack at each port, nominal and derated
+# Derates
 # ----------------------------------------------------------------------------
-# write_timing_model leaves the derates out of the model, so the model is
-# derated as a cell, as the level above derates it, and compared both ways.
-proc derate {side} {
-  unset_timing_derate
-  if {$side eq "flat"} {
-    set_timing_derate -early -cell_delay 0.95
-    set_timing_derate -late  -cell_delay 1.05
-    set_timing_derate -early -net_delay  0.95
-    set_timing_derate -late  -net_delay  1.05
-    set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_*]
-    set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_*]
-  } else {
-    set_timing_derate -early -cell_delay 0.95
-    set_timing_derate -late  -cell_delay 1.05
+# The flat side takes the specification's derates, cell by cell and net by
+# net. The model carries the same derates in its arcs, so the model side
+# takes the chip's derates with the model's own cell held at 1.0, as the
+# integration notes ask of the chip.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+if {$side eq "flat"} {
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_*]
+  set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_*]
+} else {
+  set model_cell [get_lib_cells */sdd_strip]
+  if {[llength $model_cell] != 1} {
+    puts "RESULT error expected one sdd_strip model cell, found [llength $model_cell]"
+    exit 1
+  }
+  foreach type {cell_delay cell_check} {
+    set_timing_derate -early -$type 1.0 $model_cell
+    set_timing_derate -late  -$type 1.0 $model_cell
   }
 }
 
-proc port_slacks {ports} {
-  set found {}
-  foreach port $ports {
-    set values {}
-    foreach property {slack_max slack_min} {
-      set value [get_property $port $property]
-      lappend values [expr {[string is double -strict $value] && abs($value) < 1e20 ? [format %.3f $value] : "none"}]
-    }
-    dict set found [get_full_name $port] $values
+# ----------------------------------------------------------------------------
+# Slack at each port
+# ----------------------------------------------------------------------------
+proc port_slacks {port} {
+  set values {}
+  foreach property {slack_max slack_min} {
+    set value [get_property $port $property]
+    lappend values [expr {[string is double -strict $value] && abs($value) < 1e20 ? [format %.3f $value] : "none"}]
   }
-  return $found
+  return $values
 }
-
-set groups [list in $core_in clk_core out $core_out clk_core in $ring_in ring_clk out $ring_out ring_clk]
-set all_ports {}
-foreach {direction ports clock} $groups {
-  set all_ports [concat $all_ports $ports]
-}
-unset_timing_derate
-set nominal [port_slacks $all_ports]
-derate $side
-set derated [port_slacks $all_ports]
 
 set count 0
-foreach {direction ports clock} $groups {
+foreach {direction ports clock} [list in $core_in clk_core out $core_out clk_core in $ring_in ring_clk out $ring_out ring_clk] {
   foreach port $ports {
-    set name [get_full_name $port]
-    puts "PORT\t$name\t$direction\t$clock\t[join [dict get $nominal $name] \t]\t[join [dict get $derated $name] \t]"
+    puts "PORT\t[get_full_name $port]\t$direction\t$clock\t[join [port_slacks $port] \t]"
     incr count
   }
 }

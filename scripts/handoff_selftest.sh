@@ -4,17 +4,23 @@
 # ============================================================================
 
 # Run from the project's root after make handoff. Every case plants one fault
-# in a copy of a built view and expects the check to fail and to name it.
+# in a copy of a built view, or takes the timing model's unmended skeleton,
+# and expects the check to fail and to name the fault.
 set -u
 
 HANDOFF=${HANDOFF:-build/handoff}
 SCRATCH=${SCRATCH:-build/h_handoff/selftest}
-STRIP_BUILD=${STRIP_BUILD:-build/sdd_strip}
-PG_BUILD=${PG_BUILD:-build/sdd_port_group}
+ARRIVALS=${ARRIVALS:-build/h_handoff/arrivals}
+SKELETON=${SKELETON:-build/h_handoff/model_ss/sdd_strip_ss.skeleton.lib}
+ODB=${ODB:-build/sdd_strip/6_final.odb}
+DEF=${DEF:-build/sdd_strip/6_final.def}
+NETLIST=${NETLIST:-build/sdd_strip/6_final.v}
+SPEF=${SPEF:-build/sdd_strip/6_final.spef}
+PG_DEF=${PG_DEF:-build/sdd_port_group/6_final.def}
+PARTITION_LIB=${PARTITION_LIB:-build/sdd_port_group/views/sdd_port_group_CORNER.lib}
 PYTHON=${PYTHON:-${PYTHON_EXE:-python3}}
 OPENROAD=${OPENROAD:-openroad}
 TECH_LEF=/opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef
-PARTITION_LIB=$PG_BUILD/views/sdd_port_group_CORNER.lib
 
 mkdir -p "$SCRATCH"
 failures=0
@@ -33,9 +39,10 @@ expect_failure() {
   fi
 }
 
-for view in lef/sdd_strip.lef gds/sdd_strip.gds netlist/sdd_strip.v sdc/sdd_strip.func.sdc lib/sdd_strip_ss.lib; do
-  if [ ! -f "$HANDOFF/$view" ]; then
-    echo "FAIL $HANDOFF/$view missing: run make handoff first"
+for view in "$HANDOFF/lef/sdd_strip.lef" "$HANDOFF/gds/sdd_strip.gds" "$HANDOFF/netlist/sdd_strip.v" \
+            "$HANDOFF/sdc/sdd_strip.func.sdc" "$HANDOFF/lib/sdd_strip_ss.lib" "$SKELETON" "$ARRIVALS/func_ss.tsv"; do
+  if [ ! -f "$view" ]; then
+    echo "FAIL $view missing: run make handoff first"
     exit 1
   fi
 done
@@ -48,7 +55,7 @@ awk '/^  PIN alarm\[0\]$/ { inside = 1 }
                         print "        " $0; next }
      { print }' "$HANDOFF/lef/sdd_strip.lef" > "$SCRATCH/moved_pin.lef"
 expect_failure moved_pin "$SCRATCH/moved_pin.rpt" "MISS shapes equal to the dbu" \
-  "$OPENROAD" -python -exit scripts/handoff_check_lef.py --db "$STRIP_BUILD/6_final.odb" \
+  "$OPENROAD" -python -exit scripts/handoff_check_lef.py --db "$ODB" \
   --lef "$SCRATCH/moved_pin.lef" --tech-lef "$TECH_LEF"
 
 # ----------------------------------------------------------------------------
@@ -64,7 +71,7 @@ layout.write(sys.argv[2])
 EOF
 expect_failure empty_partition "$SCRATCH/empty_partition.rpt" "MISS sdd_port_group holds its DEF's components" \
   "$PYTHON" scripts/handoff_check_gds.py --gds "$SCRATCH/empty_partition.gds" --top sdd_strip \
-  --top-def "$STRIP_BUILD/6_final.def" --block sdd_port_group="$PG_BUILD/6_final.def" --copies 8
+  --top-def "$DEF" --block sdd_port_group="$PG_DEF" --copies 8
 
 # ----------------------------------------------------------------------------
 # Netlist: one partition copy missing
@@ -81,11 +88,11 @@ sed 's|^set_propagated_clock \[all_clocks\]$|&\nsource /opt/signoff/sdc.tcl|' "$
   > "$SCRATCH/sourced.func.sdc"
 expect_failure sourced_helper "$SCRATCH/sourced_helper.rpt" "MISS $SCRATCH/sourced.func.sdc names no sign-off file" \
   "$PYTHON" scripts/handoff_check_sdc.py --mode func="$SCRATCH/sourced.func.sdc" \
-  --reference build/h_handoff/arrivals --corners ss --odb "$STRIP_BUILD/6_final.odb" \
-  --spef "$STRIP_BUILD/6_final.spef" --partition-lib "$PARTITION_LIB" --out "$SCRATCH/sdc_sourced"
+  --reference "$ARRIVALS" --corners ss --odb "$ODB" \
+  --spef "$SPEF" --partition-lib "$PARTITION_LIB" --out "$SCRATCH/sdc_sourced"
 
 # The earliest clk_core register at SS stands in for the one near the mean.
-early_pin=$(awk -F'\t' '$1 == "arrival" && $2 == "clk_core" { print $5 "\t" $4 }' build/h_handoff/arrivals/func_ss.tsv \
+early_pin=$(awk -F'\t' '$1 == "arrival" && $2 == "clk_core" { print $5 "\t" $4 }' "$ARRIVALS/func_ss.tsv" \
   | sort -g | head -1 | cut -f2)
 chosen_pin=$(sed -n 's/^set core_outside \[list -clock clk_core -reference_pin \[get_pins {\(.*\)}\]\]$/\1/p' \
   "$HANDOFF/sdc/sdd_strip.func.sdc")
@@ -102,13 +109,21 @@ open(target, "w").write(text.replace("{%s}" % chosen, "{%s}" % early))
 EOF
   expect_failure far_reference "$SCRATCH/far_reference.rpt" "MISS func   SS hold" \
     "$PYTHON" scripts/handoff_check_sdc.py --mode func="$SCRATCH/far_reference.func.sdc" \
-    --reference build/h_handoff/arrivals --corners ss --odb "$STRIP_BUILD/6_final.odb" \
-    --spef "$STRIP_BUILD/6_final.spef" --partition-lib "$PARTITION_LIB" --out "$SCRATCH/sdc_far"
+    --reference "$ARRIVALS" --corners ss --odb "$ODB" \
+    --spef "$SPEF" --partition-lib "$PARTITION_LIB" --out "$SCRATCH/sdc_far"
 fi
 
 # ----------------------------------------------------------------------------
-# Timing model: one input's setup arc 20 ps too small
+# Timing model
 # ----------------------------------------------------------------------------
+model_check() {
+  local name=$1 text=$2
+  expect_failure "$name" "$SCRATCH/$name.rpt" "$text" \
+    "$PYTHON" scripts/handoff_check_model.py --models ss="$SCRATCH/${name}_ss.lib" \
+    --netlist "$NETLIST" --spef "$SPEF" --partition-lib "$PARTITION_LIB" --out "$SCRATCH/model_$name"
+}
+
+# One input's setup arc 20 ps too small
 "$PYTHON" - "$HANDOFF/lib/sdd_strip_ss.lib" "$SCRATCH/short_setup_ss.lib" <<'EOF'
 import re
 import sys
@@ -119,10 +134,39 @@ end = text.index("}\n      }", setup)
 block = re.sub(r'values\("(-?[0-9.]+)"\)', lambda m: 'values("%.5f")' % (float(m.group(1)) - 20.0), text[setup:end])
 open(sys.argv[2], "w").write(text[:setup] + block + text[end:])
 EOF
-expect_failure short_setup "$SCRATCH/short_setup.rpt" "MISS ss crd_valid[3] setup" \
-  "$PYTHON" scripts/handoff_check_model.py --models ss="$SCRATCH/short_setup_ss.lib" \
-  --netlist "$STRIP_BUILD/6_final.v" --spef "$STRIP_BUILD/6_final.spef" --partition-lib "$PARTITION_LIB" \
-  --out "$SCRATCH/model_short"
+model_check short_setup "MISS ss crd_valid[3] setup"
+
+# The early arcs left out, so that hold at an output reads the late path
+"$PYTHON" - "$HANDOFF/lib/sdd_strip_ss.lib" "$SCRATCH/late_only_ss.lib" <<'EOF'
+import re
+import sys
+text = open(sys.argv[1]).read()
+pattern = r"\n[ ]*/\* early arrival, (rise|fall) \*/\n[ ]*timing\(\) \{.*?\n      \}"
+stripped, count = re.subn(pattern, "", text, flags=re.S)
+assert count > 100, count
+open(sys.argv[2], "w").write(stripped)
+EOF
+model_check late_only "MISS ss ring_rsp_valid hold"
+
+# The capacitance of its own net put back on an output pin, where the
+# tables already count it
+"$PYTHON" - "$HANDOFF/lib/sdd_strip_ss.lib" "$SKELETON" "$SCRATCH/net_load_ss.lib" <<'EOF'
+import re
+import sys
+text = open(sys.argv[1]).read()
+skeleton = open(sys.argv[2]).read()
+pin = 'pin("list_upd_valid") {'
+original = re.search(r"capacitance : ([0-9.]+);", skeleton[skeleton.index(pin):]).group(1)
+assert float(original) > 5.0, original
+start = text.index(pin)
+end = text.index("capacitance : 0.0000;", start)
+open(sys.argv[3], "w").write(text[:end] + "capacitance : %s;" % original + text[end + len("capacitance : 0.0000;"):])
+EOF
+model_check net_load "MISS ss list_upd_valid setup"
+
+# write_timing_model's own output, whose arcs carry no derates
+cp "$SKELETON" "$SCRATCH/nominal_ss.lib"
+model_check nominal "MISS ss crd_data[0] setup"
 
 if [ "$failures" -ne 0 ]; then
   echo "handoff self-test: $failures cases not caught"
