@@ -24,14 +24,14 @@ comes from its own floorplan and the rest is derived from it below.
 Item                                          Size
 ============================================  ======================
 Partition (abstract of the current build)     209.952 x 94.770 um
-Spine between the partitions' edges           55.620 um
+Spine between the partitions' edges           56.700 um
 Port buffer band on each outer edge           0.810 um
 Channel between partitions in a row           3.888 um
-Strip                                         854.496 x 246.780 um
+Strip                                         854.496 x 247.860 um
 PLL                                           40 x 30 um
 PLL keep-out                                  56 x 46 um
-Channel above the keep-out                    4.93 um
-Channel below the keep-out                    4.69 um
+Channel above the keep-out                    5.47 um
+Channel below the keep-out                    5.23 um
 ============================================  ======================
 
 2 Derivation
@@ -42,15 +42,15 @@ Channel below the keep-out                    4.69 um
 
 The spine must hold the PLL's 30 um side and an 8 um keep-out on both sides,
 46 um, and channels above and below the keep-out for the signals of section
-3. It is built from 204 rows of 0.27 um (55.08 um) with one empty row between
+3. It is built from 208 rows of 0.27 um (56.16 um) with one empty row between
 the rows and each partition, because the placement checker flags a block
-whose edge touches a row. That gives 55.62 um between the partitions' edges.
+whose edge touches a row. That gives 56.70 um between the partitions' edges.
 
-The first floorplan had 208 rows and channels of at least 5 um. Four rows
-went to the port buffer bands of section 5.2, so that the outline and the
-partitions' size stay, and the channels are now 4.93 um above and 4.69 um
-below the keep-out. The floorplan stops below 4.6 um. Global routing judges
-whether the channels still carry their signals (R15).
+The channels are 5.47 um above and 5.23 um below the keep-out, and the
+floorplan stops below 5.2 um. In R16 four spine rows went to the port buffer
+bands of section 5.2, which left 4.93 um and 4.69 um. Foreign nets then took
+M5 jogs up to 1 um into the corridor's mouth, so the rows were given back and
+the strip grew by 1.08 um (R17).
 
 The PLL sits on the row just below the middle of the spine, so the upper
 channel is the wider one. It carries the clock root and the PLL's own nets as
@@ -64,7 +64,7 @@ rounded up to 2.16 um, the pitch of the spine's M5 straps. Every copy then
 sees the straps at the same place along its spine edge, so that one pin plan
 fits all eight. The channels carry no signal and come out at 3.888 um, within
 the specification's 10 um. End margins of at least 1.3 um complete the
-854.496 um length, and the height of 246.78 um gives an aspect of 3.46.
+854.496 um length, and the height of 247.86 um gives an aspect of 3.45.
 
 2.3 Placement grid
 ------------------

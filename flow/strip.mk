@@ -125,13 +125,16 @@ $(STRIP_BUILD)/5_cts.odb: $(STRIP_BUILD)/cts.md5
 	  $(STRIP_OPENROAD) -log $(STRIP_BUILD)/5_cts.log flow/strip/cts.tcl
 
 $(eval $(call stamp,$(STRIP_BUILD)/grt.md5,$(STRIP_BUILD)/5_cts.odb flow/strip/global_route.tcl \
-  $(STRIP_TIMING) $(STRIP_COMMON)))
+  flow/strip/global_route_shift.tcl sdc/$(STRIP).shift.sdc $(STRIP_TIMING) $(STRIP_COMMON)))
 
 # Global route stops, leaving only 6_1_grt_gate.odb, on overflow or on timing
-# too far off to leave to detailed routing.
+# too far off to leave to detailed routing. The functional session repairs
+# in func, the second adds hold buffers in shift, one mode a session.
 $(STRIP_BUILD)/6_1_grt.odb: $(STRIP_BUILD)/grt.md5
 	$(STRIP_ENV) $(PARTITION_ENV) STRIP_SDC=sdc/$(STRIP).func.sdc \
 	  $(STRIP_OPENROAD) -log $(STRIP_BUILD)/6_1_grt.log flow/strip/global_route.tcl
+	$(STRIP_ENV) $(PARTITION_ENV) \
+	  $(STRIP_OPENROAD) -log $(STRIP_BUILD)/6_1_grt_shift.log flow/strip/global_route_shift.tcl
 
 $(eval $(call stamp,$(STRIP_BUILD)/route.md5,$(STRIP_BUILD)/6_1_grt.odb flow/strip/route.tcl $(STRIP_COMMON)))
 $(eval $(call stamp,$(STRIP_BUILD)/final.md5,$(STRIP_BUILD)/6_2_route.odb flow/strip/final.tcl $(STRIP_COMMON)))

@@ -41,7 +41,24 @@ proc warnings_in {text} {
 # ----------------------------------------------------------------------------
 # Libraries and netlists
 # ----------------------------------------------------------------------------
+# The kit's clock gates pass the clock only "(ENA) + (!ENA * SE)", and the
+# timer passes no edge through a gate whose SE is held at 1, which would leave
+# every gated register untimed in shift mode. The sequential libraries are
+# read from copies without the condition, as sign-off reads them.
 foreach path [concat [cell_libs $corner] $sram_libs $project_dir/views/core_pll_$lower.lib] {
+  if {[string match *_SEQ_* $path]} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    if {![regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]} {
+      result error "no clock gate condition in $path"
+    }
+    file mkdir $out_dir/liberty
+    set path $out_dir/liberty/[file tail $path]
+    set handle [open $path w]
+    puts -nonewline $handle $text
+    close $handle
+  }
   read_liberty $path
 }
 

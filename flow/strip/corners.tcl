@@ -5,17 +5,48 @@
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
-proc read_strip_corners {corners} {
+proc read_strip_corners {corners {open_gates 0}} {
   global project_dir
   define_corners {*}[string tolower $corners]
   foreach corner $corners {
     set name [string tolower $corner]
     foreach lib [cell_libs $corner] {
+      if {$open_gates && [string match *_SEQ_* $lib]} {
+        set lib [open_gate_lib $lib]
+      }
       read_liberty -corner $name $lib
     }
     read_liberty -corner $name $project_dir/views/core_pll_$name.lib
     read_liberty -corner $name [string map [list CORNER $name] $::env(PARTITION_LIB)]
   }
+}
+
+# ----------------------------------------------------------------------------
+# Clock gates held open
+# ----------------------------------------------------------------------------
+# The kit's clock gates enable their clock arc only "(ENA) + (!ENA * SE)",
+# and OpenSTA passes no edge through a gate whose SE is held at 1. In shift
+# mode that would leave every gated register untimed, where sign-off times
+# them through the arc. A run-time copy of each sequential library without
+# the condition serves the shift sessions.
+proc open_gate_lib {path} {
+  global build_dir
+  set copy $build_dir/liberty/[file tail $path]
+  if {![file exists $copy]} {
+    file mkdir [file dirname $copy]
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    set count [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
+    if {$count == 0} {
+      error "corners: no clock gate condition in $path"
+    }
+    set handle [open $copy.tmp w]
+    puts -nonewline $handle $text
+    close $handle
+    file rename -force $copy.tmp $copy
+  }
+  return $copy
 }
 
 # ----------------------------------------------------------------------------

@@ -390,6 +390,92 @@ check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay \
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# Registers on port paths must be clocked within 5% of the period of the
+# mean arrival. A chain's last flop drives its scan output and lies wherever
+# the stitch ends the chain, so its leaf can be far from the mean (68.5 ps
+# early at SS in R16). An early one gets delay buffers at its clock pin
+# until it is within a quarter of the limit.
+set port_window [expr {0.25 * 0.05 * [get_property [get_clocks clk_core] period]}]
+
+proc port_registers {} {
+  set found [dict create]
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match pc_clk* [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set pins {}
+  foreach path_end [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1] {
+    lappend pins [[[$path_end path] start_path] pin]
+  }
+  foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1] {
+    lappend pins [$path_end pin]
+  }
+  foreach pin $pins {
+    set inst [$pin instance]
+    if {$inst ne "NULL" && $inst ne ""} {
+      dict set found [get_full_name $inst] $inst
+    }
+  }
+  return [dict values $found]
+}
+
+proc delay_clock_pin {inst step} {
+  global block db delay_master
+  set pin [$inst findITerm CLK]
+  set upstream [$pin getNet]
+  set name clk_port_delay_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_$step
+  set buffer [odb::dbInst_create $block [$db findMaster $delay_master] $name]
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  $pin disconnect
+  [$buffer findITerm A] connect $upstream
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+}
+
+set port_report {}
+set core_mean [mean_clock_arrival clk_core ss]
+foreach cell [port_registers] {
+  set inst [sta::sta_to_db_inst $cell]
+  set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"]
+  set master [$inst getMaster]
+  if {[llength $clock_pin] != 1 || [$inst findITerm CLK] eq "NULL" || [$master isBlock]
+      || [string match ICG* [$master getName]]} {
+    continue
+  }
+  set pin_name [get_full_name $clock_pin]
+  if {[catch {clock_edge_arrivals $pin_name clk_core ss}]} {
+    continue
+  }
+  for {set step 0} {1} {incr step} {
+    sta::worst_slack_cmd max
+    lassign [clock_edge_arrivals $pin_name clk_core ss] early late
+    set offset [expr {($early + $late) / 2.0 - $core_mean}]
+    if {$offset > -$port_window || $step == 8} {
+      break
+    }
+    delay_clock_pin $inst $step
+    estimate_parasitics -placement
+  }
+  if {$step > 0} {
+    lappend port_report [format "PORT %s %d buffers, %.1f ps from the mean" [get_full_name $cell] $step $offset]
+  }
+}
+foreach line $port_report {
+  utl::info FLW 64 $line
+}
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 report_timing_summary tree
@@ -414,7 +500,7 @@ report_timing_summary cts
 
 set report $build_dir/5_cts_clock.rpt
 set handle [open $report w]
-foreach line $balance_report {
+foreach line [concat $balance_report $port_report] {
   puts $handle $line
 }
 foreach scene {ss ff} {

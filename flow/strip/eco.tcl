@@ -10,7 +10,7 @@ set input  $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 
 read_db $build_dir/$input.odb
-read_strip_corners {SS FF}
+read_strip_corners {SS FF} [expr {$mode eq "shift"}]
 
 # The kit has one set of extraction rules, so one extraction serves as the
 # max RC at SS and the min RC at FF. It is made in a session of its own
@@ -27,17 +27,6 @@ foreach corner {ss ff} {
 set ::clock_tree_built 1
 read_sdc $project_dir/sdc/$design.$mode.sdc
 set_propagated_clock [all_clocks]
-
-# In shift mode test_mode holds every clock gate's SE at 1, and OpenSTA then
-# passes no clock edge through the gate, which leaves the gated registers'
-# scan paths untimed (896 of 4,360 scan input misses at FF were seen). The
-# port is left free for the repair. Shift is timed on its own clock because
-# scan_clk reaches the tree through the PLL's bypass, past which the timer
-# removes no common path pessimism: the func SDC with scan_en free showed
-# none of these misses.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports test_mode]
-}
 
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7

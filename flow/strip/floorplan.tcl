@@ -24,7 +24,7 @@ set tech  [ord::get_db_tech]
 set row_height   0.27
 set x_grid       0.432
 set strap_pitch  2.16
-set spine_rows   204
+set spine_rows   208
 set edge_rows    3
 set gap_rows     1
 set channel      3.0
@@ -38,8 +38,7 @@ set partition_height [um [$partition_master getHeight]]
 # placement checker flags a block whose edge touches a row (DPL-0011). Each
 # outer edge band holds one row of port buffers between two empty rows: one
 # toward the block for the same reason, and one at the die edge, since a
-# cell's rail reaches 9 nm beyond its outline. The bands' four rows come out
-# of the spine, so the outline stays.
+# cell's rail reaches 9 nm beyond its outline.
 set block_gap    [expr {$gap_rows * $row_height}]
 set spine_height [expr {$spine_rows * $row_height}]
 set spine_bottom [snap_up [expr {$edge_rows * $row_height + $partition_height + $block_gap}] $row_height]
@@ -127,10 +126,10 @@ lassign [keepout_box] keep_x1 keep_y1 keep_x2 keep_y2
 set channel_below [expr {$keep_y1 - $spine_bottom + $block_gap}]
 set channel_above [expr {$spine_top + $block_gap - $keep_y2}]
 utl::info FLW 10 [format "Keep-out channels: %.2f um below, %.2f um above." $channel_below $channel_above]
-# The port buffer bands took four rows from the spine, which left the
-# channels 0.54 um below the 5 um of the first floorplan. Global routing
-# judges whether they still carry the east streams, the ring and scan.
-set channel_min 4.6
+# The port buffer bands take four rows, which the spine gets back, because
+# channels 0.54 um narrower than R12's let foreign nets jog on M5 into the
+# corridor's mouth (R16).
+set channel_min 5.2
 if {$channel_below < $channel_min || $channel_above < $channel_min} {
   utl::error FLW 11 "A channel beside the keep-out is narrower than $channel_min um."
 }

@@ -72,14 +72,16 @@ report_timing_summary routed
 hold_edge_nets
 
 # The test-mode constant is lifted for the design repair, as at placement, and
-# the repair runs again after the hold buffers. As in the partition, the
+# the repair runs again after the hold buffers. Setup keeps 5 ps in hand,
+# because sign-off's extraction read 3 ps worse than global routing (R16). As in the partition, the
 # repair is repeated on the rerouted nets until both corners are close.
+set_max_fanout 32 [current_design]
 set case_ports [get_ports test_mode]
 for {set round 1} {$round <= 3} {incr round} {
   unset_case_analysis $case_ports
   repair_design -slew_margin 10
   set_case_analysis 0 $case_ports
-  repair_timing -setup -setup_margin 0 -skip_pin_swap
+  repair_timing -setup -setup_margin 5 -skip_pin_swap
   repair_timing -hold -hold_margin 8
   unset_case_analysis $case_ports
   repair_design -slew_margin 10
@@ -130,8 +132,10 @@ report_design_area
 # the east partitions are judged apart. Their chains end 490 ps into the
 # period inside the partition and cross the whole spine to the west end,
 # and three rounds of repair left one of them at -15.7 ps in one run and at
-# -60.3 ps in the next, with the rest of the strip within 20 ps. They are
-# reported here and left to sign-off.
+# -60.3 ps in the next, with the rest of the strip within 20 ps. The core
+# scan inputs cross the spine the other way, from the west end to the east
+# partitions, and one stayed at -33.6 ps through three rounds (R17). Both
+# are reported here and left to the timing ECO and sign-off.
 write_db $build_dir/6_1_grt_gate.odb
 foreach scene [sta::scenes] {
   set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
@@ -143,9 +147,10 @@ set far 0
 foreach path_end [find_timing_paths -path_delay max -slack_max -20 -group_path_count 1000 \
                     -endpoint_path_count 1] {
   set endpoint [get_full_name [$path_end pin]]
+  set start [get_full_name [[[$path_end path] start_path] pin]]
   set slack [sta::time_sta_ui [$path_end slack]]
-  if {[string match scan_out* $endpoint]} {
-    utl::warn FLW 71 [format "Idle scan output %s at %.1f ps." $endpoint $slack]
+  if {[string match scan_out* $endpoint] || [string match scan_in* $start]} {
+    utl::warn FLW 71 [format "Idle scan path %s to %s at %.1f ps." $start $endpoint $slack]
   } else {
     incr far
   }
@@ -154,4 +159,4 @@ if {$far > 0} {
   error "global_route: $far endpoints more than 20 ps short, too far for detailed routing"
 }
 
-file rename -force $build_dir/6_1_grt_gate.odb $build_dir/6_1_grt.odb
+file rename -force $build_dir/6_1_grt_gate.odb $build_dir/6_1_grt_func.odb

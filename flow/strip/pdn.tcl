@@ -255,7 +255,7 @@ foreach name $bands {
   add_pdn_stripe -grid $name -layer M7 -width $m7_width -spacing $m7_spacing -pitch $band_m7_pitch \
     -offset $band_m7_offset -nets {VDD VSS}
   add_pdn_connect -grid $name -layers {M1 M2}
-  add_pdn_connect -grid $name -layers {M2 M7}
+  add_pdn_connect -grid $name -layers {M2 M7} -cut_pitch $v6_cut_pitch
 }
 
 # ----------------------------------------------------------------------------

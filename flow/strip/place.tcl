@@ -84,6 +84,10 @@ foreach inst [$block getInsts] {
 # and its slew of 17 ns slowed the whole core reset. The constants are
 # therefore lifted for the repair and set again afterwards. scan_en is free
 # throughout the flow (flow_scan_timed).
+# The sign-off extraction gave a 112-load net of the merge 317 ps of slew at
+# its far pin where the flow's estimate gave 126 ps (R16), so large nets
+# are split.
+set_max_fanout 32 [current_design]
 set case_ports [get_ports test_mode]
 unset_case_analysis $case_ports
 repair_design
