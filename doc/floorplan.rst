@@ -205,6 +205,11 @@ rail vias. The band rows get their rails from the grid (section 6.1) and are
 then removed, because the legalizer counts rows from the spine's lower edge.
 Neither the buffers nor their two nets are touched by repair, since a repair
 buffer would land in the spine and take the net across the partition twice.
+In shift mode the partitions' clock pins lead the top's mean arrival, and an
+input whose path to its partition pin misses hold at global routing gets a
+delay cell in place of its buffer: ``HB2xp67_ASAP7_75t_R`` of the same width,
+or ``HB4xp67_ASAP7_75t_R``, two sites wider, which is fitted in the band row
+by moving its neighbours east where needed (R17: 580 and 1,544 cells).
 
 The west-end ports' 133 buffers are placed with the ring master. ``ref_clk``
 and ``ring_clk`` feed the clock tree's own buffers, and the scan stitch
@@ -242,7 +247,9 @@ own spine-edge pins.
 The port buffer rows lie outside the core, which is the spine, so each edge
 band is a voltage domain of its own on ``VDD`` and ``VSS``. Its grid has
 followpin rails on M1 and M2 and stacked vias from M2 to M7 under every M7
-strap. ``pdngen`` keeps 72 nm between a domain's M7 straps and the blocks',
+strap, at the same 0.078 um cut pitch as the M6 to M7 vias (section 7.3).
+With pdngen's default pitch the V6 cuts of these stacks broke the 45 nm cut
+spacing 721 times (R16). ``pdngen`` keeps 72 nm between a domain's M7 straps and the blocks',
 so each band strap is joined to the strap in line with it by a short M7
 piece. The grid and the bumps of the rest of the strip are derived in
 section 7.

@@ -9,7 +9,7 @@ Slow-Drain Detector Strip: Integration
 1 Design
 ========
 
-``sdd_strip`` is a hardened block of 854.496 x 246.780 um in ASAP7. It holds
+``sdd_strip`` is a hardened block of 854.496 x 247.860 um in ASAP7. It holds
 eight ``sdd_port_group`` partitions, four north and four south of a
 lengthwise spine, and the spine's own logic with the ``core_pll`` macro at
 its centre. The chip carries two strips, one for each 32-port half. The strip
@@ -386,65 +386,100 @@ run the length of the spine (``doc/interface.rst``, section 10).
 8 Timing Model
 ==============
 
-``lib/sdd_strip_{ss,tt,ff}.lib`` are written by ``write_timing_model``, one
-corner a session, from the functional-mode constraints without drivers, with
-the partitions by their timing models and the strip's SPEF. Because a Liberty
-arc needs a clock pin and ``clk_core`` starts at the PLL's output, the
-model's core-domain arcs are related to ``ref_clk``, which stands for
-``clk_out``: the session creates ``clk_core`` on ``ref_clk`` and gives the
-input repeaters and the PLL's bypass arc zero delay, so that every arc counts
-from ``clk_out`` as sign-off does. The ring-domain arcs are related to
-``ring_clk``. A chip analysis with the model must therefore create the core
-clock (941 ps) on the strip's ``ref_clk`` pin. The model carries no arc to
-``pc_clk``, because the partition's model has none, so the latency of
-section 4.2 has to be added by the chip's constraints.
+``lib/sdd_strip_{ss,tt,ff}.lib`` are written one corner a session from the
+functional-mode constraints without drivers, with the partitions by their
+timing models and the strip's SPEF. Because a Liberty arc needs a clock pin
+and ``clk_core`` starts at the PLL's output, the model's core-domain arcs are
+related to ``ref_clk``, which stands for ``clk_out``: the session creates
+``clk_core`` on ``ref_clk`` and gives the input repeaters and the PLL's
+bypass arc zero delay, so that every arc counts from ``clk_out`` as sign-off
+does. The ring-domain arcs are related to ``ring_clk``. A chip analysis with
+the model must therefore create the core clock (941 ps) on the strip's
+``ref_clk`` pin.
 
-``write_timing_model`` leaves the derates out, so the model is nominal and
-takes the chip's derates as a cell. It also writes one delay table per
-output arc, the late one, and no arcs for ``rst_n``, ``ring_rst_n``,
-``test_mode`` or ``scan_en``.
+``write_timing_model`` gives the model's ports, pin capacitances, bus types
+and the set of arcs. Its arc values are replaced from a characterization in
+the same session (``flow/handoff/model.tcl`` and ``liberty.py``), in which
+the derates of the constraints stay in force and the clock uncertainty is
+zero. The arcs are given in the following table.
+
+======================  ===================================================================================
+Arc                     Content
+======================  ===================================================================================
+Input setup and hold    Period less the port's setup slack, and its hold slack negated, at zero input delay
+Output, late            Late arrival from the clock pin against the external load, 1.44 to 92.16 fF
+Output, early           Early arrival, one timing group for each transition
+======================  ===================================================================================
+
+A timer takes the larger of the two output arcs for setup and the smaller
+for hold. The early arcs stand in groups of their own because OpenSTA drops
+a timing group that repeats another's pins, type and transitions. The output
+pins have zero capacitance, because the tables already hold the port net's
+wire. The model thus carries the strip's derates (0.95 and 1.05 on cells and
+nets, 0.90 and 1.10 on the SRAMs), and the chip must hold the model's own
+cell at 1.0 (``set_timing_derate -cell_delay`` and ``-cell_check``, early and
+late, on ``sdd_strip``) while it derates its own cells and nets. The arcs of
+``rst_n`` and ``ring_rst_n``, the clock pins' insertion delays and the
+``pc_clk`` arcs are ``write_timing_model``'s own, nominal and not checked.
+The ``pc_clk`` latency is therefore taken from section 4.2. There are no
+arcs for ``test_mode`` or ``scan_en``.
+
+The plain ``write_timing_model`` output failed the read-back with 370 port
+slacks over the tolerance on the R16 database. Its faults and their size at
+SS are given in the following table, where a positive figure means that the
+plain model is optimistic.
+
+=================================================  ============================================================
+Fault of the plain model                           Effect at SS, R16 database
+=================================================  ============================================================
+Derates moved aside while the model is written     Derated setup and hold +11.6 to +15.1 ps at the
+                                                   port-controller inputs, +29.0 to +40.0 ps at ``ring_req_*``
+Late arrival alone at an output                    Hold +117.9 to +288.5 ps at ``ring_rsp_*`` and
+                                                   ``ring_req_ready``, up to +22.1 ps at ``list_upd_*``,
+                                                   up to +14.7 ps at core ``scan_out``, +3.3 to +3.7 ps at
+                                                   ``alarm`` and ``fev_ready``
+Output table from the driver cell alone            Setup up to +5.5 ps at ``list_upd_*``, whose port nets
+                                                   carry about 20 fF of wire
+=================================================  ============================================================
+
+A check arc is not scaled by ``-cell_delay``, so a nominal model derated as
+a cell cannot follow the late data against the early clock inside the strip.
+Note that OpenSTA keeps a port net's parasitics as reduced with the first
+load that it saw, so the characterization reads the SPEF again at every load
+point.
 
 The read-back check (``reports/model_check.rpt``) gives the model and the
 strip, read flat with the partitions by their models as sign-off reads it,
-the same clocks, loads and zero port delays in fresh sessions, and compares
-the setup and hold slack at every port within 3 ps, nominal on both sides.
-Beside it the report gives the difference once the flat side carries the
-specification's derates and the model is derated as a cell. The results at
-SS on the R12 database are given in the following table, where a positive
-figure means that the model is optimistic.
+the same clocks, loads and zero port delays in fresh sessions. The flat side
+takes the specification's derates, the model side the chip's derates with
+the model's cell at 1.0, and the setup and hold slack at every port must
+agree within 3 ps. ``make handoff-selftest`` plants four faults in copies of
+the SS model (a setup arc 20 ps short, the early arcs left out, the port
+net's capacitance put back on an output, and the plain model) and requires
+the check to name each. The result on the R17 database is given in the
+following table.
 
-==================================  ========================================  ========================================
-Ports                               Nominal                                   Derated
-==================================  ========================================  ========================================
-Port-controller inputs              within 3 ps                               +10.4 to +12.8 ps
-``alarm``, ``fev_ready``            hold +2.7 to +3.3 ps                      setup 0.0 ps, hold +2.7 to +3.1 ps
-``list_upd_*``                      setup up to +5.8 ps, hold up to +23.1 ps  setup up to +6.1 ps, hold up to +22.0 ps
-``ring_req_*`` inputs               within 3 ps                               +30.5 to +44.5 ps
-``ring_rsp_*``, ``ring_req_ready``  hold +84.1 to +137.4 ps                   hold +79.9 to +130.5 ps
-Core ``scan_out``                   setup up to +14.0 ps                      setup up to +14.7 ps
-==================================  ========================================  ========================================
+======  =============  ===============  ========================  ========================  ======
+Corner  Ports timed    Slacks compared  Worst setup (ps)          Worst hold (ps)           Misses
+======  =============  ===============  ========================  ========================  ======
+SS      2,692          4,872            +0.1 (``scan_out[5]``)    -0.1 (``scan_out[9]``)    0
+TT      2,692          4,872            +0.1 (``scan_out[0]``)    -0.0 (``scan_out[9]``)    0
+FF      2,692          4,872            -0.1 (``scan_out[0]``)    -0.0 (``scan_out[5]``)    0
+======  =============  ===============  ========================  ========================  ======
 
-TT and FF follow the same pattern with smaller figures: the nominal hold at
-``ring_rsp_valid`` is 95.0 ps (TT) and 72.0 ps (FF) optimistic, and the
-derated port-controller inputs 8.4 to 10.6 ps (TT) and 7.4 to 9.4 ps (FF).
-The check therefore fails, with 356 port slacks over its tolerance at the
-three corners. Three causes are known. The derates widen the gap between the
-late data and the early clock inside the strip, which a nominal check arc
-derated as a whole cannot follow. An output arc carries one delay table, the
-late path's, so hold at an output with a shorter path (the ring responses,
-the list trace) reads too long. The core scan outputs, whose nets run up to
-850 um, differ in setup by up to 14.5 ps for a reason not yet traced. Until
-the model is mended, the chip must take hold at the strip's outputs and
-every ring-domain figure from flat timing with the partitions' netlists and
-parasitics, which the hand-off contains.
+The 512 remaining port slacks have no path on either side, because those
+``fev_data`` bits end at unconnected partition pins.
 
 ``make handoff-flat-check`` compares the same model against both levels by
 their netlists and parasitics (``reports/model_flat.rpt``). The partition's
-own model adds the same faults at its boundary, so the model is farther off
-there: at SS the derated hold at ``fev_ready`` reads 131.6 to 191.8 ps and at
-``alarm`` 29.0 to 124.7 ps optimistic, and the derated port-controller inputs
-16.7 to 46.4 ps. The port controllers' hold against the strip must
-therefore be signed off in flat timing.
+own model is written by ``write_timing_model`` alone and keeps its faults at
+the partition's boundary, so the strip's model is optimistic there. On the
+R16 database at SS the hold at ``fev_ready`` reads 128.6 to 186.7 ps and at ``alarm``
+31.1 to 118.9 ps optimistic, and the port-controller inputs 7.0 to 28.5 ps,
+while the spine's own ports (``list_upd_*``, ``ring_*``) agree within 0.2 ps
+at every corner. The port controllers' hold against the strip must therefore
+be signed off in flat timing until the partition's model is written the same
+way.
 
 9 Estimates
 ===========
@@ -474,7 +509,9 @@ are the following.
   mode on scan inputs of the spine's chains.
 - The static drop at the top is 3.88% on ``VDD`` against 1.2%.
 - Skew across partitions is 126.5 ps against 100 ps.
-- The timing model's read-back check fails (section 8).
+- The timing model's ``pc_clk``, reset and insertion-delay arcs are nominal,
+  and the partition's own model keeps the faults of ``write_timing_model``
+  (section 8).
 - The PLL's lock net jogs 0.2 um over M4 inside the keep-out.
 - The SRAMs and the PLL are outlines in the GDS (section 2).
 

@@ -33,10 +33,12 @@ proc read_strip {} {
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-# Any STA warning while an SDC is read stops the session, except two. 415
+# Any STA warning while an SDC is read stops the session, except three. 415
 # notes that set_clock_sense is deprecated. 1062 comes from each pc_clk,
 # because the partition's timing model has no arc from clk to pc_clk, so
-# the forwarded clocks are measured only in flat timing.
+# the forwarded clocks are measured only in flat timing. 1554 names the PLL's
+# lock pin, which has no arc; OpenSTA still starts the lock path's bound
+# there.
 proc read_handoff_sdc {path} {
   utl::teeStringBegin
   set failed [catch {read_sdc $path} message]
@@ -46,7 +48,8 @@ proc read_handoff_sdc {path} {
   }
   set warnings {}
   foreach line [regexp -all -inline -line {^\[WARNING STA-[0-9]+\].*$} $text] {
-    if {![regexp {STA-(0415|1062)\]} $line]} {
+    if {![regexp {STA-(0415|1062)\]} $line]
+        && ![regexp {STA-1554\].*'u_clock_reset.u_pll/lock' is not a valid start point} $line]} {
       lappend warnings $line
     }
   }
