@@ -32,8 +32,8 @@ report_timing_summary shift_routed
 # ----------------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------------
-# Nearly every miss is on a scan input and needs buffers of its own, so the
-# resizer's limit of a fifth of the instance count is lifted.
+# Each scan input needs buffers of its own, so the resizer's limit of a
+# fifth of the instance count is lifted.
 hold_edge_nets
 set block [ord::get_db_block]
 set before [llength [$block getInsts]]
@@ -44,35 +44,96 @@ utl::info FLW 96 "[expr {[llength [$block getInsts]] - $before}] hold buffers fo
 # Held input paths
 # ----------------------------------------------------------------------------
 # The nets from an input port through its port buffer to the partition pin
-# below are held, so the resizer adds no delay there, and 55 such paths
-# missed hold at FF by up to 2.1 ps (R16 with the PLL view of R17). Their
-# port buffers take the kit's delay cell of the same width, 5 ps slower,
-# which the inputs' functional setup slack of 260 ps or more absorbs.
-set delay_cell [[ord::get_db] findMaster HB2xp67_ASAP7_75t_R]
-set swapped 0
-foreach path_end [find_timing_paths -path_delay min -slack_max 4.0 -group_path_count 100000 \
-                    -endpoint_path_count 1] {
-  set path [$path_end path]
-  set start [[$path start_path] pin]
-  if {![$start is_top_level_port]} {
-    continue
-  }
-  foreach pin [$path pins] {
-    set inst [$pin instance]
-    if {$inst eq "NULL" || $inst eq "" || ![string match port_buffer_* [get_full_name $inst]]} {
+# below are held, so the resizer adds no delay there. In shift mode the
+# partitions' clock pins lead the top's mean arrival, and 2,162 such paths
+# missed hold at FF by up to 18.4 ps at global routing (R17). Their port
+# buffers take a delay cell instead: HB2xp67 of the same width (5 ps slower
+# at FF) for small misses, HB4xp67 (21 ps slower, two sites wider) for the
+# rest. The inputs' functional setup slack was 260 ps or more at SS (R16).
+set db [ord::get_db]
+set small_delay [$db findMaster HB2xp67_ASAP7_75t_R]
+set large_delay [$db findMaster HB4xp67_ASAP7_75t_R]
+proc held_port_buffers {} {
+  set found [dict create]
+  foreach path_end [find_timing_paths -path_delay min -slack_max 4.0 -group_path_count 100000 \
+                      -endpoint_path_count 1] {
+    set path [$path_end path]
+    if {![[[$path start_path] pin] is_top_level_port]} {
       continue
     }
-    set buffer [sta::sta_to_db_inst $inst]
-    if {[[$buffer getMaster] getName] eq "BUFx2_ASAP7_75t_R"} {
-      set held [$buffer isDoNotTouch]
-      $buffer setDoNotTouch 0
-      $buffer swapMaster $delay_cell
-      $buffer setDoNotTouch $held
-      incr swapped
+    foreach pin [$path pins] {
+      set inst [$pin instance]
+      if {$inst ne "NULL" && $inst ne "" && [string match port_buffer_* [get_full_name $inst]]} {
+        dict set found [get_full_name $inst] [list [sta::sta_to_db_inst $inst] \
+          [sta::time_sta_ui [$path_end slack]]]
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+proc swap_port_buffer {buffer master} {
+  set held [$buffer isDoNotTouch]
+  $buffer setDoNotTouch 0
+  $buffer swapMaster $master
+  $buffer setDoNotTouch $held
+}
+
+set swapped [dict create small 0 large 0]
+foreach entry [held_port_buffers] {
+  lassign $entry buffer slack
+  if {[[$buffer getMaster] getName] ne "BUFx2_ASAP7_75t_R"} {
+    continue
+  }
+  if {$slack < -4.0} {
+    swap_port_buffer $buffer $large_delay
+    dict incr swapped large
+  } else {
+    swap_port_buffer $buffer $small_delay
+    dict incr swapped small
+  }
+}
+foreach entry [held_port_buffers] {
+  lassign $entry buffer slack
+  if {[[$buffer getMaster] getName] eq "HB2xp67_ASAP7_75t_R"} {
+    swap_port_buffer $buffer $large_delay
+    dict incr swapped large
+    dict incr swapped small -1
+  }
+}
+utl::info FLW 97 "Port buffers as delay cells: [dict get $swapped small] HB2xp67, [dict get $swapped large] HB4xp67."
+
+# The band rows were removed after the grid, so the legalizer would take the
+# wider cells into the spine. Each band row is fitted here instead: a cell
+# that overlaps its western neighbour moves east just clear of it.
+set bands [dict create]
+foreach inst [$block getInsts] {
+  if {[string match port_buffer_* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    dict lappend bands [[$inst getBBox] yMin] $inst
+  }
+}
+set moved 0
+set die_east [[$block getDieArea] xMax]
+dict for {row_y cells} $bands {
+  set ordered [lsort -command {apply {{a b} {
+    expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
+  }}} $cells]
+  set last_east -1
+  foreach inst $ordered {
+    set box [$inst getBBox]
+    if {[$box xMin] < $last_east} {
+      $inst setPlacementStatus PLACED
+      $inst setLocation $last_east [lindex [$inst getLocation] 1]
+      $inst setPlacementStatus FIRM
+      incr moved
+    }
+    set last_east [[$inst getBBox] xMax]
+    if {$last_east > $die_east} {
+      error "global_route_shift: [$inst getName] pushed past the die's east edge"
     }
   }
 }
-utl::info FLW 97 "$swapped port buffers became delay cells."
+utl::info FLW 98 "$moved port buffers moved east within their band row."
 
 global_route -start_incremental
 detailed_placement
