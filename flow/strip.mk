@@ -13,6 +13,9 @@ STRIP_ENV      := DESIGN=$(STRIP) BUILD_DIR=$(STRIP_BUILD) THREADS=$(STRIP_THREA
 STRIP_OPENROAD := $(OPENROAD) -no_init -no_splash -threads $(STRIP_THREADS) -exit
 STRIP_COMMON   := flow/strip/common.tcl $(SETTINGS) views/core_pll.lef
 
+# The database that the final stage fills and writes out
+STRIP_FINAL_INPUT ?= 6_3_eco
+
 # The top reads the routed partition's views (views-pg). Before those exist,
 # views-strip writes the same views from the placed partition, and
 # PARTITION_VIEWS=$(STRIP_VIEWS) points the top at them.
@@ -137,7 +140,7 @@ $(STRIP_BUILD)/6_1_grt.odb: $(STRIP_BUILD)/grt.md5
 	  $(STRIP_OPENROAD) -log $(STRIP_BUILD)/6_1_grt_shift.log flow/strip/global_route_shift.tcl
 
 $(eval $(call stamp,$(STRIP_BUILD)/route.md5,$(STRIP_BUILD)/6_1_grt.odb flow/strip/route.tcl $(STRIP_COMMON)))
-$(eval $(call stamp,$(STRIP_BUILD)/final.md5,$(STRIP_BUILD)/6_2_route.odb flow/strip/final.tcl $(STRIP_COMMON)))
+$(eval $(call stamp,$(STRIP_BUILD)/final.md5,$(STRIP_BUILD)/$(STRIP_FINAL_INPUT).odb flow/strip/final.tcl $(STRIP_COMMON)))
 $(eval $(call stamp,$(STRIP_BUILD)/gds.md5,$(STRIP_BUILD)/6_final.def $(PG_BUILD)/6_final.gds \
   $(PARTITION_VIEWS)/$(PG).lef views/core_pll.lef flow/stream.py))
 
@@ -146,12 +149,16 @@ $(STRIP_BUILD)/6_2_route.odb: $(STRIP_BUILD)/route.md5
 
 $(STRIP_BUILD)/6_final.odb $(STRIP_BUILD)/6_final.def $(STRIP_BUILD)/6_final.v $(STRIP_BUILD)/6_final.spef &: \
   $(STRIP_BUILD)/final.md5
-	$(STRIP_ENV) $(PARTITION_ENV) $(STRIP_OPENROAD) -log $(STRIP_BUILD)/6_final.log flow/strip/final.tcl
+	$(STRIP_ENV) $(PARTITION_ENV) FINAL_INPUT=$(STRIP_FINAL_INPUT) \
+	  $(STRIP_OPENROAD) -log $(STRIP_BUILD)/6_final.log flow/strip/final.tcl
 
 # Timing ECO on the routed strip, one round a mode, each from the extraction
-# of the round before. It is not yet in the chain to the final database: its
-# shift round added 10,082 hold buffers to R12's database, which did not route
-# within 40 minutes at four threads.
+# of the round before. It repairs what the estimates of global routing did
+# not show (R17: two list paths at -28.4 and -21.7 ps of setup, one scan
+# input at -11.8 ps of hold, three pins 1.2 ps over the slew limit). Since
+# the shift session after global routing, few hold misses reach it: R12's
+# database, which had none, took 10,082 hold buffers here. The final stage
+# reads its result; STRIP_FINAL_INPUT=6_2_route leaves it out.
 $(eval $(call stamp,$(STRIP_BUILD)/eco.md5,$(STRIP_BUILD)/6_2_route.odb flow/extract.tcl \
   flow/strip/eco.tcl sdc/$(STRIP).shift.sdc $(STRIP_TIMING) $(STRIP_COMMON)))
 

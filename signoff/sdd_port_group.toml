@@ -131,3 +131,12 @@ reason = "read data held by the core side from before ack rises until request fa
 module = "ring_node"
 text   = ["end else if (!ack_sync) begin"]
 reason = "a new request never finds the previous acknowledge still high: it falls within four ring cycles of the request, because the core clock is never slower than ref_clk, while the response and the next packet take fourteen, and after a ring reset the next packet needs seven ring cycles while the acknowledge reads low after two"
+
+# ----------------------------------------------------------------------------
+# Faults special to this design
+# ----------------------------------------------------------------------------
+# The exchange timer's alarm rises in the cycle in which the timer reaches
+# the threshold. The planted fault raises it one cycle late.
+[[fault]]
+patch = "tests/faults/late_alarm.patch"
+fails = "bench"

@@ -181,3 +181,13 @@ reason = "held by the core side from before the acknowledge rises until the requ
 module = "ring_node"
 text   = ["end else if (!ack_sync) begin"]
 reason = "a new request never finds the previous acknowledge still high: it falls within four ring cycles of the request, because the core clock is never slower than ref_clk, while the response and the next packet take fourteen, and after a ring reset the next packet needs seven ring cycles while the acknowledge reads low after two"
+
+# ----------------------------------------------------------------------------
+# Faults special to this design
+# ----------------------------------------------------------------------------
+# Of two equal single-partition totals, the one taken first must stay ahead
+# (doc/design_review.rst, the review row on equal totals). The planted
+# fault lets the later one pass.
+[[fault]]
+patch = "tests/faults/rank_tie_order.patch"
+fails = "bench"

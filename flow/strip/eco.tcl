@@ -93,6 +93,13 @@ if {$mode eq "shift"} {
   # of the instance count is lifted.
   repair_timing -hold -hold_margin 5 -max_buffer_percent 100
 } else {
+  # Slew first, with the test-mode constant lifted as at global routing, so
+  # that scan-only nets are repaired too: R17's sign-off found three pins at
+  # SS 1.2 ps over the limit that the estimates had passed.
+  set case_ports [get_ports test_mode]
+  unset_case_analysis $case_ports
+  repair_design -slew_margin 5 -cap_margin 5
+  set_case_analysis 0 $case_ports
   # Buffers are not removed for setup, because the shift round's hold
   # buffers sit on scan paths that this mode does not time.
   repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
@@ -182,6 +189,8 @@ if {$markers > 0} {
   utl::warn FLW 95 "$markers violations left by the router, see $violations; sign-off judges them."
 }
 
+# The kit has no antenna rules or diode, as in route.tcl; the check still
+# runs, so that a kit with rules would stop here.
 set antenna_report $build_dir/${output}_antenna.rpt
 set antenna_nets [check_antennas -report_file $antenna_report]
 puts "Antenna violations $antenna_nets"

@@ -4,7 +4,8 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $build_dir/6_2_route.odb
+# The timing ECO's database (6_3_eco), or the router's (6_2_route)
+read_db $build_dir/$::env(FINAL_INPUT).odb
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------

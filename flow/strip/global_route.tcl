@@ -125,6 +125,33 @@ puts [exec cat $build_dir/6_1_grt_clock.rpt]
 report_design_area
 
 # ----------------------------------------------------------------------------
+# Functional setup slack at the port buffers
+# ----------------------------------------------------------------------------
+# The shift session may make a port buffer a delay cell for hold, which it
+# cannot judge in this mode: an HB4xp67 is about 85 ps slower at SS than the
+# BUFx2 it replaces. Each port buffer's worst setup slack in func is written
+# for that session, "name slack_ps", with "none" for an untimed buffer.
+set handle [open $build_dir/6_1_grt_port_setup.txt w]
+set written 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![string match port_buffer_* $name]} {
+    continue
+  }
+  set slack [get_property [get_pins $name/Y] slack_max]
+  if {![string is double -strict $slack] || $slack > 1e6} {
+    set slack none
+  }
+  puts $handle "$name $slack"
+  incr written
+}
+close $handle
+if {$written == 0} {
+  error "global_route: no port buffer found for the functional slack file"
+}
+utl::info FLW 72 "Functional setup slack of $written port buffers written."
+
+# ----------------------------------------------------------------------------
 # Gate to detailed routing
 # ----------------------------------------------------------------------------
 # Detailed routing starts only from a database that is close: setup within

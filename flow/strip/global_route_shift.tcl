@@ -47,12 +47,34 @@ utl::info FLW 96 "[expr {[llength [$block getInsts]] - $before}] hold buffers fo
 # below are held, so the resizer adds no delay there. In shift mode the
 # partitions' clock pins lead the top's mean arrival, and 2,162 such paths
 # missed hold at FF by up to 18.4 ps at global routing (R17). Their port
-# buffers take a delay cell instead: HB2xp67 of the same width (5 ps slower
-# at FF) for small misses, HB4xp67 (21 ps slower, two sites wider) for the
-# rest. The inputs' functional setup slack was 260 ps or more at SS (R16).
+# buffers take a delay cell instead: HB2xp67 of the same width for small
+# misses, HB4xp67 (two sites wider) for the rest.
+#
+# A delay cell also slows the functional path, which this session does not
+# time: in R17 port 3's fev_valid lost 35.7 ps of setup at SS to an
+# HB4xp67. The functional session writes each port buffer's setup slack,
+# and a delay cell is taken only where that slack, less the cell's extra
+# delay measured here at SS, keeps a margin that covers the gap between
+# global routing and sign-off's extraction. Where neither delay cell fits,
+# the buffer keeps the largest one that does, and the path is reported.
 set db [ord::get_db]
-set small_delay [$db findMaster HB2xp67_ASAP7_75t_R]
-set large_delay [$db findMaster HB4xp67_ASAP7_75t_R]
+set block [ord::get_db_block]
+set plain_buffer [$db findMaster BUFx2_ASAP7_75t_R]
+set small_delay  [$db findMaster HB2xp67_ASAP7_75t_R]
+set large_delay  [$db findMaster HB4xp67_ASAP7_75t_R]
+set setup_margin 15.0
+
+set port_setup [dict create]
+set handle [open $build_dir/6_1_grt_port_setup.txt]
+foreach line [split [string trim [read $handle]] "\n"] {
+  if {[llength $line] != 2 || ![string match port_buffer_* [lindex $line 0]] ||
+      !([string is double -strict [lindex $line 1]] || [lindex $line 1] eq "none")} {
+    error "global_route_shift: unparsed line in 6_1_grt_port_setup.txt: $line"
+  }
+  dict set port_setup {*}$line
+}
+close $handle
+
 proc held_port_buffers {} {
   set found [dict create]
   foreach path_end [find_timing_paths -path_delay min -slack_max 4.0 -group_path_count 100000 \
@@ -72,6 +94,12 @@ proc held_port_buffers {} {
   return [dict values $found]
 }
 
+# The buffer's own delay, the worse edge, at the slowest corner loaded
+proc buffer_delay {name} {
+  set edge [get_timing_edges -from [get_pins $name/A] -to [get_pins $name/Y]]
+  return [expr {max([get_property $edge delay_max_rise], [get_property $edge delay_max_fall])}]
+}
+
 proc swap_port_buffer {buffer master} {
   set held [$buffer isDoNotTouch]
   $buffer setDoNotTouch 0
@@ -79,29 +107,58 @@ proc swap_port_buffer {buffer master} {
   $buffer setDoNotTouch $held
 }
 
-set swapped [dict create small 0 large 0]
+# Swaps the buffer to the master if the functional setup allows it, and
+# returns whether it did.
+proc try_delay_cell {buffer master} {
+  global port_setup plain_buffer setup_margin
+  set name [$buffer getName]
+  if {![dict exists $port_setup $name]} {
+    error "global_route_shift: no functional setup slack for $name"
+  }
+  set slack [dict get $port_setup $name]
+  set previous [$buffer getMaster]
+  swap_port_buffer $buffer $plain_buffer
+  set base [buffer_delay $name]
+  swap_port_buffer $buffer $master
+  set extra [expr {[buffer_delay $name] - $base}]
+  if {$slack ne "none" && $slack - $extra < $setup_margin} {
+    swap_port_buffer $buffer $previous
+    return 0
+  }
+  return 1
+}
+
+set swapped [dict create small 0 large 0 kept 0]
+set kept {}
 foreach entry [held_port_buffers] {
   lassign $entry buffer slack
   if {[[$buffer getMaster] getName] ne "BUFx2_ASAP7_75t_R"} {
     continue
   }
-  if {$slack < -4.0} {
-    swap_port_buffer $buffer $large_delay
+  if {$slack < -4.0 && [try_delay_cell $buffer $large_delay]} {
     dict incr swapped large
-  } else {
-    swap_port_buffer $buffer $small_delay
+  } elseif {[try_delay_cell $buffer $small_delay]} {
     dict incr swapped small
+  } else {
+    dict incr swapped kept
+    lappend kept [list [$buffer getName] $slack]
   }
 }
 foreach entry [held_port_buffers] {
   lassign $entry buffer slack
-  if {[[$buffer getMaster] getName] eq "HB2xp67_ASAP7_75t_R"} {
-    swap_port_buffer $buffer $large_delay
+  if {[[$buffer getMaster] getName] eq "HB2xp67_ASAP7_75t_R" && [try_delay_cell $buffer $large_delay]} {
     dict incr swapped large
     dict incr swapped small -1
+  } elseif {[[$buffer getMaster] getName] eq "HB2xp67_ASAP7_75t_R"} {
+    lappend kept [list [$buffer getName] $slack]
   }
 }
-utl::info FLW 97 "Port buffers as delay cells: [dict get $swapped small] HB2xp67, [dict get $swapped large] HB4xp67."
+utl::info FLW 97 [format "Port buffers as delay cells: %d HB2xp67, %d HB4xp67; %d left plain by functional setup." \
+  [dict get $swapped small] [dict get $swapped large] [dict get $swapped kept]]
+foreach entry $kept {
+  utl::warn FLW 99 [format "Port buffer %s short of a larger delay cell by functional setup, shift hold %.1f ps." \
+    {*}$entry]
+}
 
 # The band rows were removed after the grid, so the legalizer would take the
 # wider cells into the spine. Each band row is fitted here instead: a cell
