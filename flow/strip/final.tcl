@@ -9,6 +9,75 @@ read_db $build_dir/$::env(FINAL_INPUT).odb
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Grid vias beyond their straps
+# ----------------------------------------------------------------------------
+# Where pdngen trims an M9 strap at the keep-out, the strap can end inside
+# an M8 strap, and the via it leaves there reaches 23 nm beyond the M8 strap
+# (eleven V8 arrays under the keep-out's south edge, 31 V8.AUX.1 markers in
+# R17). A V7 or V8 via of the mesh that does not lie inside a strap on each
+# of its metal layers is removed; the straps stay joined through their other
+# vias.
+proc strap_vias_outside {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach net_name {VDD VSS} {
+    set straps [dict create]
+    set vias {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          lappend vias $box
+        } else {
+          dict lappend straps [[$box getTechLayer] getName] \
+            [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach box $vias {
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      set layers {}
+      foreach via_box [$via getBoxes] {
+        lappend layers [[$via_box getTechLayer] getName]
+      }
+      set layers [lsort -unique $layers]
+      if {"V7" ni $layers && "V8" ni $layers} {
+        continue
+      }
+      set inside 1
+      foreach layer $layers {
+        if {![string match M* $layer]} {
+          continue
+        }
+        set covered 0
+        if {[dict exists $straps $layer]} {
+          foreach strap [dict get $straps $layer] {
+            lassign $strap x1 y1 x2 y2
+            if {$x1 <= [$box xMin] && $y1 <= [$box yMin] && $x2 >= [$box xMax] && $y2 >= [$box yMax]} {
+              set covered 1
+              break
+            }
+          }
+        }
+        if {!$covered} {
+          set inside 0
+        }
+      }
+      if {!$inside} {
+        utl::info FLW 97 [format "Grid via %s of %s at (%.3f %.3f) lies beyond its straps, removed." \
+          [$via getName] $net_name [um [$box xMin]] [um [$box yMin]]]
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+  return $removed
+}
+utl::info FLW 98 "[strap_vias_outside] grid vias beyond their straps removed."
+
+# ----------------------------------------------------------------------------
 # Port buffer bands
 # ----------------------------------------------------------------------------
 # The band rows were removed after the grid, so their buffers stand alone:
