@@ -66,7 +66,7 @@ proc strap_vias_outside {} {
         }
       }
       if {!$inside} {
-        utl::info FLW 97 [format "Grid via %s of %s at (%.3f %.3f) lies beyond its straps, removed." \
+        utl::info FLW 112 [format "Grid via %s of %s at (%.3f %.3f) lies beyond its straps, removed." \
           [$via getName] $net_name [um [$box xMin]] [um [$box yMin]]]
         odb::dbSBox_destroy $box
         incr removed
@@ -75,7 +75,7 @@ proc strap_vias_outside {} {
   }
   return $removed
 }
-utl::info FLW 98 "[strap_vias_outside] grid vias beyond their straps removed."
+utl::info FLW 113 "[strap_vias_outside] grid vias beyond their straps removed."
 
 # ----------------------------------------------------------------------------
 # Port buffer bands
@@ -100,6 +100,39 @@ foreach inst [$block getInsts] {
     dict set band_rows $row_y [$inst getOrient]
   }
 }
+
+# The shift session widens port buffers into delay cells and fits them to
+# each other, but not to the floorplan's taps in the band rows: in R18 two
+# HB4xp67 cells overlapped a tap by one site, which put n-select on
+# p-select (NSELECT.PSELECT.AUX.1). A band tap that overlaps another cell is
+# removed here; the taps laid below take its place.
+set overlapping_taps 0
+dict for {row_y orient} $band_rows {
+  set in_row {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getBBox] yMin] == $row_y && ![[$inst getMaster] isBlock]} {
+      lappend in_row $inst
+    }
+  }
+  foreach tap $in_row {
+    if {![string match TAPCELL* [[$tap getMaster] getName]]} {
+      continue
+    }
+    set tap_box [$tap getBBox]
+    foreach other $in_row {
+      set box [$other getBBox]
+      if {$other ne $tap && [$box xMin] < [$tap_box xMax] && [$tap_box xMin] < [$box xMax]} {
+        utl::info FLW 110 [format "Band tap %s overlaps %s at %.3f um, removed." \
+          [$tap getName] [$other getName] [um [$tap_box xMin]]]
+        odb::dbInst_destroy $tap
+        incr overlapping_taps
+        break
+      }
+    }
+  }
+}
+utl::info FLW 111 "$overlapping_taps band taps overlapping other cells removed."
+
 set sites_per_row [expr {[$die xMax] / $site_width}]
 set created {}
 dict for {row_y orient} $band_rows {

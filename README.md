@@ -117,7 +117,7 @@ make all                 # partition: synthesis to GDS, views and picture
 make gds-strip           # strip: synthesis to GDS, on the partition's views
 make signoff             # both levels to GDS, signoff run at each level, own checks
 make handoff             # strip views for chip integration, each read back
-make eco-strip           # routed timing ECO of the strip (not in the chain to GDS)
+make eco-strip           # routed timing ECO of the strip (in the chain to GDS; STRIP_FINAL_INPUT=6_2_route leaves it out)
 make model-test          # reference model tests
 ```
 
