@@ -192,28 +192,32 @@ next to its port pins, and the port controllers clock their event, credit and
 alarm registers from it. The latency of its rising edge at the strip's pins,
 counted from the PLL's ``clk_out`` with the 5% derates, is given in the
 following table. It was measured in flat timing of both levels by their
-netlists and parasitics, one corner a session (R12 database; the final
-figures will be refreshed from the final database).
+netlists and parasitics, one corner a session, on the final database of R18
+(``make handoff``, ``build/handoff/reports/pc_clk_ss.rpt`` and ``_ff.rpt``).
 
 =============  ======================  ======================
 Pin            SS early to late (ps)   FF early to late (ps)
 =============  ======================  ======================
-``pc_clk[0]``  382.4 to 433.4          266.7 to 302.0
-``pc_clk[1]``  406.1 to 460.2          287.3 to 325.7
-``pc_clk[2]``  365.8 to 415.1          253.5 to 287.5
-``pc_clk[3]``  360.9 to 409.4          248.8 to 282.2
-``pc_clk[4]``  382.6 to 433.6          266.8 to 302.2
-``pc_clk[5]``  398.3 to 451.2          279.7 to 316.6
-``pc_clk[6]``  365.9 to 415.2          253.5 to 287.5
-``pc_clk[7]``  361.1 to 409.6          248.9 to 282.3
-All pins       360.9 to 460.2          248.8 to 325.7
+``pc_clk[0]``  413.7 to 468.4          283.2 to 320.3
+``pc_clk[1]``  418.4 to 473.6          286.8 to 324.3
+``pc_clk[2]``  398.5 to 452.1          273.2 to 309.6
+``pc_clk[3]``  392.8 to 445.5          267.5 to 303.2
+``pc_clk[4]``  413.8 to 468.5          283.3 to 320.5
+``pc_clk[5]``  418.4 to 473.6          286.9 to 324.4
+``pc_clk[6]``  398.5 to 452.2          273.3 to 309.7
+``pc_clk[7]``  392.8 to 445.6          267.6 to 303.3
+All pins       392.8 to 473.6          267.5 to 324.4
 =============  ======================  ======================
+
+The hand-off run of R18 reads the mean register arrival of the flat design
+as 420.1 ps at SS and 296.0 ps at FF. The R12 figures of the next paragraph
+are kept for the derivation; they were not measured again.
 
 The port budgets count from the mean ``clk_core`` arrival at the registers,
 which is 440.2 ps at SS and 302.3 ps at FF as sign-off reads the strip (the
 spine's registers, with the partitions by their timing models), and 416.6 ps
 at SS and 294.0 ps at FF over every register of both levels in flat timing.
-The late ``pc_clk`` arrivals at SS lie from 30.8 ps before to 20.0 ps after
+On R12 the late ``pc_clk`` arrivals at SS lay from 30.8 ps before to 20.0 ps after
 the first of these means, against the 30 ps port-skew window
 (``doc/plan.rst``, section 3.3), so the chip
 must time the port-controller paths with the ``pc_clk`` latency of this

@@ -8,20 +8,18 @@ exchange-table SRAMs and one 256x64 totals SRAM) sit around a spine top level
 initiators, holds the register-ring master and carries the core PLL. It is
 built in ASAP7 at 1.0625 GHz (941 ps).
 
-![Routed strip, R17: four partitions north and four mirrored south of the spine, PLL keep-out at the centre](runs/sdd_strip_routed.png)
+![Routed strip, R18: four partitions north and four mirrored south of the spine, PLL keep-out at the centre](runs/sdd_strip_routed.png)
 
 ![Routed partition sdd_port_group, R09: five upright SRAMs, port pins on the north edge](runs/sdd_port_group_routed.png)
 
-The design is **not signed off**. The partition `sdd_port_group` passes
-`signoff` (SIGNOFF PASS, R09). The strip was rebuilt by `make` with a
-corrected PLL timing view, a shift-mode hold session after global routing
-and the fixes of R16's open items, and judged by `signoff run` in both modes
-(R17). Its port skew, IR drop, gate-level runs, LVS, placement, routing and
-constraints pass, and the hand-off views read back. Setup misses by 35.7 ps
-on ten endpoints, hold in shift by 11.8 ps on one, three pins exceed the
-slew limit by 1.2 ps, 39 DRC markers remain, and the latency goal is open.
-Each stands in `signoff/pending` with its figure and cause, and below. The
-figures come from the R17 records.
+**Release 1.0 is commit `07d0dc4`** (record `runs/r18_release.rst`). The
+design is **not signed off**: the partition `sdd_port_group` passes
+`signoff` and its release bars (SIGNOFF PASS, R18); the strip `sdd_strip`
+does not (SIGNOFF FAIL in R18: every check that had finished passed, and `slack` and `electrical` failed only because nothing failed under their pending rows any more, which are now removed; `drc` had not finished when these figures were written). R18 rebuilt both levels from an empty build
+folder with `make`, from synthesis to GDS, judged them with `signoff run` at
+both levels and with `--release`, and built the hand-off views with `make
+handoff`, whose read-backs all pass. Every figure below comes from R18
+unless its row names another run.
 
 ## Targets and results
 
@@ -31,51 +29,70 @@ typical-only views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition, `signoff` | SIGNOFF PASS | SIGNOFF PASS | R09 |
-| Setup / hold, partition, `signoff`, both modes | no negative slack | +5.4 ps SS / +7.6 ps FF | R09 |
+| Partition, `signoff` and `--release` | SIGNOFF PASS | SIGNOFF PASS (29 and 30 checks passed) | R18 |
+| Setup / hold, partition, `signoff`, both modes | no negative slack | +5.4 ps SS / +7.6 ps FF | R18 |
 | Static IR, partition | 0.8% | 0.35% VDD, 0.41% VSS | R09 |
-| Strip, `signoff` | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, drc and goals open (pending rows); the `clocks` row had nothing left under it and is removed | R17 |
-| DRC / LVS / routing, strip, `signoff` | clean | 31 V8.AUX.1, 4 LIG.LISD.S.9A, 4 NSELECT.PSELECT.AUX.1 (sampled windows); LVS and routing clean | R17 |
-| Setup, strip, `signoff`, func | no negative slack | -35.7 ps SS (10 endpoints, 8 of them port 3's `fev_valid`) | R17 |
-| Hold, strip, `signoff` | no negative slack | func +4.0 ps FF; shift -11.8 ps SS, -10.3 ps TT, -11.1 ps FF on one endpoint | R17 |
-| Flat timing across both levels | no negative slack | setup -67.8 ps SS func; hold in shift -23.5 ps SS, -10.9 ps FF; func hold passes | R17 |
-| Insertion delay, PLL output to any flop | 595 ps | 502.8 ps (own script, SS derated, extracted) | R17 |
-| Skew across partitions | 100 ps | 104.3 ps (own script, SS derated, extracted) | R17 |
-| Clock latency / skew, strip, `signoff` | | 742 ps, 87.6 ps | R17 |
-| Port skew, strip, clk_core | 47.05 ps | 9.1 ps | R17 |
-| Static IR, strip, `signoff` | 1.2% | 1.18% | R17 |
-| Keep-out clear | nothing inside | one foreign net 0.026 um inside the corridor's north edge | R17 |
-| PLL supply drop | 2% | 0.0075% (own script) | R17 |
-| SLVT share of cells | 32% | 5.12% strip with its partitions | R17 |
+| Strip, `signoff` | SIGNOFF PASS | SIGNOFF FAIL in R18: every check that had finished passed, and `slack` and `electrical` failed only because nothing failed under their pending rows any more, which are now removed; `drc` had not finished when these figures were written | R18 |
+| Setup / hold, strip, `signoff`, func and shift | no negative slack | pass at SS, TT and FF in both modes | R18 |
+| Slew, capacitance, strip, `signoff` | Liberty and SDC limits | pass | R18 |
+| DRC / LVS / routing, strip, `signoff` | clean | LVS pass; DRC had not finished (see the open items) | R18 |
+| Flat timing across both levels (own script) | no negative slack | setup -17.9 ps SS func (an idle scan input), -4.3 ps on port 3's `fev_valid`; shift hold +21.1 ps SS, -6.1 ps FF; func hold passes | R18 |
+| Insertion delay, PLL output to any flop | 595 ps | 502.3 ps (own script, SS derated, extracted) | R18 |
+| Skew across partitions | 100 ps | 103.9 ps (own script, SS derated, extracted) | R18 |
+| Clock latency / skew, strip, `signoff` | | pass | R18 |
+| Static IR, strip, `signoff` | 1.2% | 1.18% VDD, 1.15% VSS | R18 |
+| Keep-out clear | nothing inside | one foreign net 0.026 um inside the corridor's north edge | R18 |
+| PLL supply drop | 2% | 0.0075% (own script) | R18 |
+| SLVT share of cells | 32% | 5.14% strip with its partitions | R18 |
 | Channels between partitions | 10 um | 3.888 um | R08 |
-| Strip power, workload, SS | | 253.57 mW | R17 |
-| Event to ranked-list update | 14 cycles, every event | 9 uncontended (east and west), 11 at most on the workload, 23 for eight at once, 103 in the overload burst | R17 |
-| Events per partition | 500 per 1000 cycles | 500 | R17 |
-| Cells | estimates 24,000 partition, 16,000 top | 26,013 partition (R09), 16,241 top at synthesis (R17) | R09, R17 |
-| Die area | 20,400 / 215,000 um2 | 19,897 / 211,795 um2 | R09, R17 |
+| Strip power, workload, SS | | 251 mW (total power of the IR check) | R18 |
+| Event to ranked-list update | 14 cycles, every event | 9 uncontended (east and west), 11 at most on the workload, 23 for eight at once, 103 in the overload burst | R18 |
+| Events per partition | 500 per 1000 cycles | 500 | R18 |
+| Cells | estimates 24,000 partition, 16,000 top | 26,013 partition, 16,241 top at synthesis | R18 |
+| Die area | 20,400 / 215,000 um2 | 19,897 / 211,795 um2 | R18 |
+| `pc_clk` latency at the strip's pins | | 392.8 to 473.6 ps SS, 267.5 to 324.4 ps FF | R18 |
 
 The locked cell counts are ceilings at twice the estimates. The partition
 is 8% and the top 1.5% above their estimates.
 
+## Release 1.0
+
+Release 1.0 is the hand-off of commit `07d0dc4`: the views that `make
+handoff` builds from R18's final strip database (GDS, LEF abstract, Liberty
+at SS, TT and FF, netlist, SPEF, one SDC a mode, PLL views), with the
+integration notes in `doc/integration.rst`. The release bars
+(`signoff run --release`) gave SIGNOFF PASS for the partition and
+no verdict for the strip. The strip is handed off as routed and
+not signed off; what stays open is listed below and in `signoff/pending`.
+
 ## Open items
 
-- Setup misses by up to 35.7 ps on port 3's `fev_valid` into each
-  partition, whose port buffer the shift session made an `HB4xp67` delay
-  cell for shift hold without seeing the functional slack, and by 28.4 and
-  21.7 ps on two list paths (R17).
-- Hold in shift misses by 11.8 ps from `scan_in[8]` into the first flop of
-  the top's chain 8, where the flow read +6.9 ps (R17).
-- Three pins exceed the 320 ps slew limit at SS by up to 1.2 ps (R17).
-- DRC: 31 V8 markers beside the keep-out's south-west corner and 8 markers
-  where delay cells, taps and fill abut in the edge bands (R17).
+- DRC of the strip had not finished in R18 when these figures were written. The 31 V8.AUX.1 markers of R17 had their
+  cause in eleven mesh vias under the keep-out's south edge, which the
+  final stage now removes (R18). Six floorplan taps in the edge band rows
+  overlap a widened port buffer by one site on R18's layout, the cause of
+  R17's LIG and select markers; commit `9fcdce8`, after the release,
+  removes them in the final stage, and has not yet been through sign-off.
+- Flat timing across both levels (own script) misses setup by 17.9 ps on
+  `scan_in[7]` into the SI pin of `u_pg7`'s first chain flop, a scan path
+  that the functional mode leaves idle and that sign-off's func mode does
+  not time, and by 4.3 ps on port 3's `fev_valid` into the arbiters of
+  `u_pg3` and `u_pg7`, which sign-off passes through the partition's
+  timing view. Hold in shift misses by 6.1 ps at FF on `fev_data` into the
+  ingress key registers of `u_pg1` and `u_pg5` (R18).
+- Skew across the partitions reads 103.9 ps against 100 ps in the own
+  flat clock check, latest in `u_pg5` and earliest in `u_pg3` (R18).
 - One foreign net reaches 0.026 um into the keep-out corridor from the
-  north (own check, R17).
-- Skew across the partitions reads 104.3 ps against 100 ps in the own
-  flat clock check (R17).
+  north (own check, R18).
 - The latency limit of 14 cycles is missed whenever four or more candidates
   meet at the merge (23 cycles for eight, 103 in the overload burst),
   because the list takes one candidate every second cycle. This is listed
   in `signoff/pending`.
+- The strip's `--release` run was stopped unfinished at the session's
+  landing time, after 22 checks had passed and with `slack` and
+  `electrical` failing only on their stale pending rows; its `drc`,
+  `routing`, `mutants`, `goals`, `faults`, `record` and `levels` did not
+  run. The strip's fault was judged alone (`--only faults`, result in `runs/r18_release.rst`).
 - The partition's own timing model comes from `write_timing_model` alone, so
   port-controller hold at the partitions' pins must be signed off flat at
   the chip (doc/integration.rst).
