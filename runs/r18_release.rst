@@ -1,11 +1,11 @@
 .. ============================================================================
 .. r18_release.rst -- both levels rebuilt from an empty build folder, ECO
-.. stage in the chain, sign-off, release bars and release 1.0
+.. stage in the chain, sign-off, release bars and release candidate 1.0
 .. ============================================================================
 
-==========================================
-R18 Clean Rebuild, Timing ECO, Release 1.0
-==========================================
+====================================================
+R18 Clean Rebuild, Timing ECO, Release Candidate 1.0
+====================================================
 
 1 Run
 =====
@@ -27,7 +27,9 @@ The times are UTC on 2026-12-23 and 24. Commit ``07d0dc4`` changed the
 strip's final stage while the strip's clock tree was being built, before make
 reached that stage, so every result of the run is that of ``07d0dc4``: the
 stages follow their inputs' checksums, and the partition's inputs are the
-same at all three commits. ``07d0dc4`` is the release commit.
+same at all three commits. ``07d0dc4`` is release candidate 1.0. Release
+1.0 is declared once the strip's ``--release`` run has run in full, which
+this session did not reach (section 6).
 
 The strip's stages took the times in the following table, at eight threads.
 
@@ -96,7 +98,7 @@ The partition passes: ``SIGNOFF PASS``, 29 checks passed, setup +5.4 ps and
 hold +7.6 ps, the figures of R09 on the same GDS.
 
 The strip's run (``build/signoff/sdd_strip.log``) gave the results in the
-following table. Its DRC had not finished when this record was written.
+following table.
 
 =============  ======================================================  ==============================
 Check          R18                                                     R17
@@ -105,11 +107,11 @@ slack          pass, both modes, every corner; nothing fails under     setup -35
                the pending row, which is removed                       shift hold -11.8 ps
 electrical     pass; nothing fails under the pending row, which is     3 pins 1.2 ps over the slew
                removed                                                 limit
-drc            not finished                                              31 V8.AUX.1, 4 LIG.LISD.S.9A,
-                                                                       4 NSELECT.PSELECT.AUX.1
-clocks         pass                                                      port skew 9.1 ps, skew 87.6 ps
+drc            4 LIG.LISD.S.9A, 4 NSELECT.PSELECT.AUX.1 at the band    31 V8.AUX.1, 4 LIG.LISD.S.9A,
+               taps (section 4); no V8.AUX.1; 430 of 2,150 windows     4 NSELECT.PSELECT.AUX.1
+clocks         pass                                                    port skew 9.1 ps, skew 87.6 ps
 ir             1.18% VDD, 1.15% VSS                                    1.18%
-goals          not finished                                              the same
+goals          103 cycles against 14 (listed, as the plan intends)     the same
 =============  ======================================================  ==============================
 
 Bench (13 of 13), coverage, gatesim, equivalence, crossings, lvs,
@@ -124,8 +126,8 @@ On this layout six floorplan taps in the edge band rows overlap an
 673.596 um in the north row, 498.960 and 598.752 um in the south row): the
 shift session fits the widened buffers to each other but not to the taps.
 A diagnosis script on the GDS (KLayout, not a sign-off check) found n-select
-over p-select at both south-row taps. These are the places of R17's LIG and
-select markers. Commit ``9fcdce8``, after this run, removes a band tap that
+over p-select at both south-row taps. Sign-off's DRC found its 4 LIG and 4
+select markers at these taps, the places of R17's markers too. Commit ``9fcdce8``, after this run, removes a band tap that
 overlaps another cell in the final stage, where the band taps are laid
 again. Run in a scratch folder on this run's ECO database, it removed the six
 taps, and both band rows were then free of overlaps. It has not yet been
@@ -173,7 +175,9 @@ stopped at 01:31, during its DRC, so that it would not hold the landing.
 Its log to that point: 22 checks passed, ``slack`` and ``electrical`` failed
 only on their stale pending rows, and ``drc``, ``routing``, ``mutants``,
 ``goals``, ``faults``, ``record`` and ``levels`` did not run. The strip's
-fault was then judged alone with ``--only faults``.
+fault was then judged alone with ``--only faults``: ``PASS faults, 1 of 1
+items passed, 386 s`` (the planted tie-order fault fails the strip's bench
+in a copy of the project).
 
 7 Hand-Off
 ==========

@@ -12,12 +12,13 @@ built in ASAP7 at 1.0625 GHz (941 ps).
 
 ![Routed partition sdd_port_group, R09: five upright SRAMs, port pins on the north edge](runs/sdd_port_group_routed.png)
 
-**Release 1.0 is commit `07d0dc4`** (record `runs/r18_release.rst`). The
+**Release candidate 1.0 is commit `07d0dc4`** (record `runs/r18_release.rst`);
+release 1.0 is declared once the strip's `--release` run has run in full. The
 design is **not signed off**: the partition `sdd_port_group` passes
 `signoff` and its release bars (SIGNOFF PASS, R18); the strip `sdd_strip`
-does not (SIGNOFF FAIL in R18: every check that had finished passed, and `slack` and `electrical` failed only because nothing failed under their pending rows any more, which are now removed; `drc` had not finished when these figures were written). R18 rebuilt both levels from an empty build
+does not (SIGNOFF FAIL in R18: every check that had finished passed, and `slack` and `electrical` failed only because nothing failed under their pending rows any more, which are now removed; `drc` open on 8 markers, `goals` open on the latency limit). R18 rebuilt both levels from an empty build
 folder with `make`, from synthesis to GDS, judged them with `signoff run` at
-both levels and with `--release`, and built the hand-off views with `make
+both levels and with `--release` (the strip's run stopped unfinished), and built the hand-off views with `make
 handoff`, whose read-backs all pass. Every figure below comes from R18
 unless its row names another run.
 
@@ -35,7 +36,7 @@ typical-only views and are estimates.
 | Strip, `signoff` | SIGNOFF PASS | SIGNOFF FAIL in R18: every check that had finished passed, and `slack` and `electrical` failed only because nothing failed under their pending rows any more, which are now removed; `drc` had not finished when these figures were written | R18 |
 | Setup / hold, strip, `signoff`, func and shift | no negative slack | pass at SS, TT and FF in both modes | R18 |
 | Slew, capacitance, strip, `signoff` | Liberty and SDC limits | pass | R18 |
-| DRC / LVS / routing, strip, `signoff` | clean | LVS pass; DRC had not finished (see the open items) | R18 |
+| DRC / LVS / routing, strip, `signoff` | clean | LVS and routing pass; DRC 4 LIG.LISD.S.9A and 4 NSELECT.PSELECT.AUX.1 at the band taps (430 of 2,150 windows) | R18 |
 | Flat timing across both levels (own script) | no negative slack | setup -17.9 ps SS func (an idle scan input), -4.3 ps on port 3's `fev_valid`; shift hold +21.1 ps SS, -6.1 ps FF; func hold passes | R18 |
 | Insertion delay, PLL output to any flop | 595 ps | 502.3 ps (own script, SS derated, extracted) | R18 |
 | Skew across partitions | 100 ps | 103.9 ps (own script, SS derated, extracted) | R18 |
@@ -55,23 +56,24 @@ typical-only views and are estimates.
 The locked cell counts are ceilings at twice the estimates. The partition
 is 8% and the top 1.5% above their estimates.
 
-## Release 1.0
+## Release candidate 1.0
 
-Release 1.0 is the hand-off of commit `07d0dc4`: the views that `make
+Release candidate 1.0 is the hand-off of commit `07d0dc4`: the views that `make
 handoff` builds from R18's final strip database (GDS, LEF abstract, Liberty
 at SS, TT and FF, netlist, SPEF, one SDC a mode, PLL views), with the
 integration notes in `doc/integration.rst`. The release bars
-(`signoff run --release`) gave SIGNOFF PASS for the partition and
-no verdict for the strip. The strip is handed off as routed and
+(`signoff run --release`) gave SIGNOFF PASS for the partition; the strip's
+run was stopped unfinished (below), so release 1.0 is not declared yet. The strip is handed off as routed and
 not signed off; what stays open is listed below and in `signoff/pending`.
 
 ## Open items
 
-- DRC of the strip had not finished in R18 when these figures were written. The 31 V8.AUX.1 markers of R17 had their
+- DRC of the strip: 4 LIG.LISD.S.9A and 4 NSELECT.PSELECT.AUX.1 markers
+  in the edge band rows (R18, on 430 of 2,150 windows). The 31 V8.AUX.1 markers of R17 had their
   cause in eleven mesh vias under the keep-out's south edge, which the
   final stage now removes (R18). Six floorplan taps in the edge band rows
-  overlap a widened port buffer by one site on R18's layout, the cause of
-  R17's LIG and select markers; commit `9fcdce8`, after the release,
+  overlap a widened port buffer by one site on R18's layout, at the places
+  of these markers; commit `9fcdce8`, after the candidate,
   removes them in the final stage, and has not yet been through sign-off.
 - Flat timing across both levels (own script) misses setup by 17.9 ps on
   `scan_in[7]` into the SI pin of `u_pg7`'s first chain flop, a scan path
@@ -92,7 +94,8 @@ not signed off; what stays open is listed below and in `signoff/pending`.
   landing time, after 22 checks had passed and with `slack` and
   `electrical` failing only on their stale pending rows; its `drc`,
   `routing`, `mutants`, `goals`, `faults`, `record` and `levels` did not
-  run. The strip's fault was judged alone (`--only faults`, result in `runs/r18_release.rst`).
+  run. The strip's fault was judged alone (`--only faults`): it passes,
+  the planted tie-order fault being caught by the bench.
 - The partition's own timing model comes from `write_timing_model` alone, so
   port-controller hold at the partitions' pins must be signed off flat at
   the chip (doc/integration.rst).
