@@ -17,7 +17,7 @@ levels from committed files, as the following commands, and judged them.
 Command                                                      Commit          Wall time
 ===========================================================  ==============  ===============
 ``make THREADS=8 gds-pg``                                    ``f56d530``     20:33 to 21:46
-``make -j2 signoff STRIP_THREADS=8 SIGNOFF_JOBS=6``          ``3baf9fe``     21:48 to 02:05  
+``make -j2 signoff STRIP_THREADS=8 SIGNOFF_JOBS=6``          ``3baf9fe``     21:48 to 02:03  
 ``make handoff`` (in a work tree of the release commit)      ``07d0dc4``     00:44 to 01:16  
 ``signoff run signoff/sdd_port_group.toml --release -j 4``   ``07d0dc4``     22:19 to 23:16
 ``signoff run signoff/sdd_strip.toml --release -j 3``        ``07d0dc4``     00:22, stopped  
@@ -97,7 +97,10 @@ are each caught by their level's bench.
 The partition passes: ``SIGNOFF PASS``, 29 checks passed, setup +5.4 ps and
 hold +7.6 ps, the figures of R09 on the same GDS.
 
-The strip's run (``build/signoff/sdd_strip.log``) gave the results in the
+The strip's run (``build/signoff/sdd_strip.log``) ended at 02:03 with
+``SIGNOFF FAIL sdd_strip (not signed off): 26 passed; failed: slack,
+electrical; open: drc, goals``. Setup slack is +9.7 ps and hold +4.9 ps
+(``runs/signoff.csv``), power 253.58 mW. The results are given in the
 following table.
 
 =============  ======================================================  ==============================
@@ -198,3 +201,10 @@ work tree started the strip's synthesis, and was stopped. Synthesis had
 rewritten ``synth.v`` with the same checksum as before (the floorplan
 stamp's ``e19cc9da``). The picture was then written by the image script
 alone.
+
+8 CI
+====
+
+``.ci/run`` on a clean clone of ``ef1b94e`` with an empty HOME passed 11 of
+11 steps in 1,138 s, while the strip's sign-off ran beside it (677 s on an
+idle machine in the previous landing).

@@ -16,7 +16,7 @@ built in ASAP7 at 1.0625 GHz (941 ps).
 release 1.0 is declared once the strip's `--release` run has run in full. The
 design is **not signed off**: the partition `sdd_port_group` passes
 `signoff` and its release bars (SIGNOFF PASS, R18); the strip `sdd_strip`
-does not (SIGNOFF FAIL in R18: every check that had finished passed, and `slack` and `electrical` failed only because nothing failed under their pending rows any more, which are now removed; `drc` open on 8 markers, `goals` open on the latency limit). R18 rebuilt both levels from an empty build
+does not (SIGNOFF FAIL in R18: 26 checks passed, `slack` and `electrical` failed only because nothing failed under their pending rows any more, which are now removed; `drc` open on 8 markers, `goals` open on the latency limit). R18 rebuilt both levels from an empty build
 folder with `make`, from synthesis to GDS, judged them with `signoff run` at
 both levels and with `--release` (the strip's run stopped unfinished), and built the hand-off views with `make
 handoff`, whose read-backs all pass. Every figure below comes from R18
@@ -34,7 +34,7 @@ typical-only views and are estimates.
 | Setup / hold, partition, `signoff`, both modes | no negative slack | +5.4 ps SS / +7.6 ps FF | R18 |
 | Static IR, partition | 0.8% | 0.35% VDD, 0.41% VSS | R09 |
 | Strip, `signoff` | SIGNOFF PASS | SIGNOFF FAIL in R18: every check that had finished passed, and `slack` and `electrical` failed only because nothing failed under their pending rows any more, which are now removed; `drc` had not finished when these figures were written | R18 |
-| Setup / hold, strip, `signoff`, func and shift | no negative slack | pass at SS, TT and FF in both modes | R18 |
+| Setup / hold, strip, `signoff`, func and shift | no negative slack | +9.7 ps setup, +4.9 ps hold; pass at SS, TT and FF in both modes | R18 |
 | Slew, capacitance, strip, `signoff` | Liberty and SDC limits | pass | R18 |
 | DRC / LVS / routing, strip, `signoff` | clean | LVS and routing pass; DRC 4 LIG.LISD.S.9A and 4 NSELECT.PSELECT.AUX.1 at the band taps (430 of 2,150 windows) | R18 |
 | Flat timing across both levels (own script) | no negative slack | setup -17.9 ps SS func (an idle scan input), -4.3 ps on port 3's `fev_valid`; shift hold +21.1 ps SS, -6.1 ps FF; func hold passes | R18 |
@@ -46,7 +46,7 @@ typical-only views and are estimates.
 | PLL supply drop | 2% | 0.0075% (own script) | R18 |
 | SLVT share of cells | 32% | 5.14% strip with its partitions | R18 |
 | Channels between partitions | 10 um | 3.888 um | R08 |
-| Strip power, workload, SS | | 251 mW (total power of the IR check) | R18 |
+| Strip power, workload, SS | | 253.58 mW | R18 |
 | Event to ranked-list update | 14 cycles, every event | 9 uncontended (east and west), 11 at most on the workload, 23 for eight at once, 103 in the overload burst | R18 |
 | Events per partition | 500 per 1000 cycles | 500 | R18 |
 | Cells | estimates 24,000 partition, 16,000 top | 26,013 partition, 16,241 top at synthesis | R18 |
