@@ -154,6 +154,8 @@ $(PG_BUILD)/views/$(PG).lef $(PG_VIEW_LIBS) &: $(PG_BUILD)/views.md5
 	    $(OPENROAD_RUN) -log $(PG_BUILD)/timing_$$corner.log flow/views.tcl || exit 1; \
 	  $(TIMED) env $(PG_ENV) CORNER=$$corner SDC_FILE=$(PG_SDC) WRITE_MODEL=1 \
 	    $(OPENROAD_RUN) -log $(PG_BUILD)/views_$$corner.log flow/views.tcl || exit 1; \
+	  $(TIMED) env $(PG_ENV) CORNER=$$corner SDC_FILE=$(PG_SDC) WRITE_MODEL=2 \
+	    $(OPENROAD_RUN) -log $(PG_BUILD)/derates_$$corner.log flow/views.tcl || exit 1; \
 	  lower=$$(echo $$corner | tr A-Z a-z); \
 	  $(PYTHON) flow/view_tables.py --out $(PG_BUILD)/views/$(PG)_$$lower.lib \
 	    $$(cat $(PG_BUILD)/views/slews/$(PG)_$$lower.list) || exit 1; \

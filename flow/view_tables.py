@@ -12,11 +12,21 @@ inputs. views.tcl writes the model once for each slew; this script reads those
 files, requires that they differ only in the checks' values, and writes the
 first file with each check's two values replaced by a table over the slews.
 
-Usage: view_tables.py --out VIEW MODEL@SLEW ...   (SLEW in ps, ascending)
+Usage: view_tables.py --out VIEW MODEL@SLEW[@DERATES] ...   (SLEW in ps, ascending)
+
+write_timing_model also leaves the constraints' timing derates out of the
+checks. DERATES, written by views.tcl beside each model, gives for every
+input pin, clock pin that its checks relate to, direction (max: setup and
+recovery; min: hold and removal) and data edge what the derates add to that
+pin's checks, in ps, or "none" where the pin had no timed path; the script
+adds it to each check's value. Either
+every model comes with its file or none does.
 
 The script stops with an error if the models differ anywhere but in the
 checks' values, if a check is missing from a model, if fewer than two models
-are given or their slews do not ascend, or if a check has no scalar values.
+are given or their slews do not ascend, if a check has no scalar values, or
+if a derates file misses a check's pin, direction or edge or has a line it
+cannot read.
 """
 
 import argparse
@@ -36,6 +46,57 @@ NUMBER = re.compile(r"-?\d+\.\d+(?:[eE][-+]?\d+)?")
 TOLERANCE_PS = 0.5
 
 CHECK_TYPES = re.compile(r'timing_type : (setup|hold|recovery|removal)_(rising|falling);')
+
+PIN = re.compile(r'pin\("([^"]+)"\)')
+RELATED = re.compile(r'related_pin : "([^"]+)";')
+TIMING_TYPE = re.compile(r'timing_type : (\w+);')
+DIRECTION = {"setup": "max", "recovery": "max", "hold": "min", "removal": "min"}
+
+
+def read_derates(path):
+    """(pin, related pin, direction, edge) -> ps, or None where untimed."""
+    derates = {}
+    text = read_model(path)
+    for number, line in enumerate(text.splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 5 or words[2] not in ("max", "min") or words[3] not in ("rise", "fall"):
+            fail(f"{path}:{number}: cannot read '{line}'")
+        if words[4] == "none":
+            value = None
+        else:
+            try:
+                value = float(words[4])
+            except ValueError:
+                fail(f"{path}:{number}: '{words[4]}' is not a number")
+        derates[tuple(words[:4])] = value
+    if not derates:
+        fail(f"{path} holds no derate")
+    return derates
+
+
+def check_keys(text):
+    """(pin, related pin, direction, edge) of each scalar check, in file order."""
+    checks = {m.start(): m for m in CHECK.finditer(text)}
+    marks = sorted([(m.start(), "pin", m.group(1)) for m in PIN.finditer(text)]
+                   + [(m.start(), "related", m.group(1)) for m in RELATED.finditer(text)]
+                   + [(m.start(), "type", m.group(1)) for m in TIMING_TYPE.finditer(text)]
+                   + [(start, "check", m.group("kind")) for start, m in checks.items()])
+    keys = []
+    state = {}
+    for start, what, value in marks:
+        if what != "check":
+            state[what] = value
+            continue
+        if not all(name in state for name in ("pin", "related", "type")):
+            fail(f"a check at offset {start} has no pin, related pin or timing type ahead of it")
+        kind = state["type"].split("_")[0]
+        if kind not in DIRECTION:
+            fail(f"check of pin {state['pin']} has timing type {state['type']}")
+        edge = "rise" if value == "rise_constraint" else "fall"
+        keys.append((state["pin"], state["related"], DIRECTION[kind], edge))
+    return keys
 
 
 def fail(message):
@@ -59,18 +120,23 @@ def skeleton(text):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("--out", required=True)
-    parser.add_argument("models", nargs="+", help="MODEL@SLEW, slew in ps")
+    parser.add_argument("models", nargs="+", help="MODEL@SLEW[@DERATES], slew in ps")
     args = parser.parse_args()
 
     models = []
+    derate_files = []
     for item in args.models:
-        path, sep, slew = item.rpartition("@")
-        if not sep:
-            fail(f"'{item}' is not MODEL@SLEW")
+        parts = item.split("@")
+        if len(parts) not in (2, 3):
+            fail(f"'{item}' is not MODEL@SLEW or MODEL@SLEW@DERATES")
+        path, slew = parts[0], parts[1]
         try:
             models.append((path, float(slew)))
         except ValueError:
             fail(f"slew '{slew}' of {path} is not a number")
+        derate_files.append(parts[2] if len(parts) == 3 else None)
+    if len(set(f is None for f in derate_files)) > 1:
+        fail("some models come with a derates file and some without")
     if len(models) < 2:
         fail("a table needs models at two slews at least")
     slews = [slew for _, slew in models]
@@ -112,6 +178,24 @@ def main():
                  f"more than {TOLERANCE_PS} ps")
         columns.append(values)
 
+    # The derates, added to each check's value at its own slew
+    keys = check_keys(texts[0])
+    derated = 0
+    untimed = 0
+    largest_derate = 0.0
+    if derate_files[0] is not None:
+        for column, path in zip(columns, derate_files):
+            derates = read_derates(path)
+            for number, key in enumerate(keys):
+                if key not in derates:
+                    fail(f"{path} has no derate for pin {key[0]} against {key[1]}, {key[2]}, {key[3]}")
+                if derates[key] is None:
+                    untimed += 1
+                    continue
+                column[number] += derates[key]
+                derated += 1
+                largest_derate = max(largest_derate, derates[key])
+
     index = ", ".join(f"{slew:.5f}" for slew in slews)
 
     # Replace each scalar check with its table, in file order.
@@ -143,7 +227,8 @@ def main():
     merged = merged.replace(
         'comment                        : "";',
         'comment                        : "Generated by flow/view_tables.py from write_timing_model '
-        'at data slews ' + " ".join(f"{s:g}" for s in slews) + ' ps";', 1)
+        'at data slews ' + " ".join(f"{s:g}" for s in slews) + ' ps'
+        + (', with the constraints\' derates added to the checks' if derated else '') + '";', 1)
 
     with open(args.out + ".tmp", "w") as handle:
         handle.write(merged)
@@ -155,6 +240,9 @@ def main():
           f"({', '.join(f'{s:g}' for s in slews)} ps) into {args.out}; "
           f"largest spread of a check over the slews {spread:.1f} ps, "
           f"largest difference elsewhere {largest:.3f} ps (values of the first model kept)")
+    if derate_files[0] is not None:
+        print(f"view_tables: derates added to {derated} check values, up to {largest_derate:.1f} ps; "
+              f"{untimed} check values without a timed path left as written")
 
 
 if __name__ == "__main__":

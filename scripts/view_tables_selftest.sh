@@ -8,6 +8,9 @@
 # must pass two models that differ only in the checks' values, and refuse
 # models that differ in a word outside the checks, in a number outside the
 # checks by more than its tolerance, or that come with slews out of order.
+# With derates files it must add each check's derate, and refuse a file that
+# misses a check or has a line it cannot read, and a set where only some
+# models have one.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -81,11 +84,32 @@ else
   status=1
 fi
 
-for case in word number order; do
+# Derates: hold (min) of d's falling edge 2.5 ps and rising 1.5 ps, setup
+# (max) 3 ps on both edges; at the second slew 1 ps everywhere.
+printf '# test\nd clk max rise 3.0\nd clk max fall 3.0\nd clk min rise 1.5\nd clk min fall 2.5\n' > "$dir/a_5.derates"
+printf 'd clk max rise 1.0\nd clk max fall 1.0\nd clk min rise 1.0\nd clk min fall 1.0\n' > "$dir/a_100.derates"
+printf 'd clk max rise 1.0\nd clk max fall 1.0\nd clk min rise 1.0\n' > "$dir/missing.derates"
+printf 'd clk max rise 1.0\nd clk max fall 1.0\nd clk min rise 1.0\nd clk min fall one\n' > "$dir/unread.derates"
+if $python flow/view_tables.py --out "$dir/derated.lib" "$dir/a_5.lib@5@$dir/a_5.derates" \
+     "$dir/a_100.lib@100@$dir/a_100.derates" > "$dir/derated.out" 2>&1 \
+   && grep -q 'values("23.00000,46.00000")' "$dir/derated.lib" \
+   && grep -q 'values("11.50000,5.00000")' "$dir/derated.lib" \
+   && grep -q 'values("12.50000,5.00000")' "$dir/derated.lib"; then
+  echo "selftest: the view merge added the derates of two good models"
+else
+  echo "selftest: the view merge did not add the derates of two good models"
+  cat "$dir/derated.out"
+  status=1
+fi
+
+for case in word number order missing unread partial; do
   case $case in
-    word)   inputs=("$dir/a_5.lib@5" "$dir/word.lib@100") ;;
-    number) inputs=("$dir/a_5.lib@5" "$dir/number.lib@100") ;;
-    order)  inputs=("$dir/a_100.lib@100" "$dir/a_5.lib@5") ;;
+    word)    inputs=("$dir/a_5.lib@5" "$dir/word.lib@100") ;;
+    number)  inputs=("$dir/a_5.lib@5" "$dir/number.lib@100") ;;
+    order)   inputs=("$dir/a_100.lib@100" "$dir/a_5.lib@5") ;;
+    missing) inputs=("$dir/a_5.lib@5@$dir/a_5.derates" "$dir/a_100.lib@100@$dir/missing.derates") ;;
+    unread)  inputs=("$dir/a_5.lib@5@$dir/a_5.derates" "$dir/a_100.lib@100@$dir/unread.derates") ;;
+    partial) inputs=("$dir/a_5.lib@5@$dir/a_5.derates" "$dir/a_100.lib@100") ;;
   esac
   if $python flow/view_tables.py --out "$dir/$case.lib" "${inputs[@]}" > "$dir/$case.out" 2>&1; then
     echo "selftest: the view merge accepted bad input ($case)"
