@@ -192,8 +192,12 @@ utl::info FLW 61 "Core clock sinks of the top by column: $column_counts."
 # ----------------------------------------------------------------------------
 # In shift mode the core clock is ref_clk through the PLL's bypass, so the
 # reference runs from the west-end pin to the PLL as a clock. It is
-# repeated about every 110 um along the spine's middle and enters the
-# corridor from just north of the keep-out.
+# repeated about every 110 um, 10 um north of the spine's middle, and enters
+# the corridor from just north of the keep-out. On the middle itself (R20)
+# its wires took the M4 tracks beside the west trunk, whose doubled spacing
+# then sent the router through M2 and M3 jogs (152 and 157 vias on the west
+# repeater and quarter nets, against 8 and 10 in the east), and the west
+# columns' clk pins were reached 32 to 53 ps after the east ones at SS.
 set reference_net [[$block findBTerm ref_clk] getNet]
 set reference_pin [$pll findITerm ref_clk]
 lassign [pin_centre $reference_pin] reference_x
@@ -205,7 +209,7 @@ for {set stop 1} {$stop <= $stops} {incr stop} {
     set repeater [place_buffer ref_clk_repeat_$stop $branch_master $reference_x [expr {$keep_y2 + 0.8}]]
   } else {
     set repeater [place_buffer ref_clk_repeat_$stop $branch_master \
-      [expr {$reference_x * $stop / double($stops)}] $spine_middle]
+      [expr {$reference_x * $stop / double($stops)}] [expr {$spine_middle + 10.0}]]
   }
   feed $repeater $upstream
   set upstream [[$repeater findITerm Y] getNet]
