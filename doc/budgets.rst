@@ -154,6 +154,23 @@ the eight partitions). The tree latencies, output arcs and pin loads do not
 depend on the data slew; the merge requires the five models to agree there
 within 0.5 ps and keeps the first model's values.
 
+``write_timing_model`` also leaves the constraints' timing derates out of
+every check: a model written with them and one written with every derate at
+1 are the same file (R21's partition at FF). The strip derates the model's
+arcs as cell delays, which covers its clock-to-output arcs, but a check is
+no cell delay. The hold check of ``crd_data[7]`` at FF read 75.1 ps in the
+model, where the partition's derated clock and data paths need 87.2 ps (5%
+of its 155 ps clock latency and of its 86 ps data path), and those 12 ps
+were the difference between the strip's hold at that pin (+4.7 ps) and flat
+hold (-9.7 ps) in R21. From R22 a third session a corner (``WRITE_MODEL=2``)
+times each input from its clock's edge at the clock pin, without the
+reference register, with and without the derates, for each clock that its
+checks relate to, each direction and each data edge; ``view_tables.py`` adds
+the difference to each check at each data slew. At FF it adds up to 15.6 ps.
+The strip's early views from the placed partition
+(``flow/strip/partition_views.tcl``), used only before the routed
+partition exists, are still written without it.
+
 A view that holds a check at one clock slew is exact only at that slew. A
 partition whose ``ring_clk`` pin sees more than the mean starts its ring
 registers later than its view says, which makes hold at its ring inputs

@@ -248,12 +248,17 @@ shift  ``scan_clk``  ``u_list.window_turn$_SDFF_PN0_/CLK``             0.2 ps
 shift  ``ring_clk``  ``u_ring_master.returned_data[6]$_DFFE_PP_/CLK``  0.1 ps
 =====  ============  ================================================  ==========================
 
-The read-back check (``reports/sdc_check.rpt``) reads each hand-off file in a
-fresh session without the helper and requires the worst setup and hold slack
-at each corner to lie within 1 ps of the project's own file. Total slack is
-reported beside it and not judged, because a fixed register may lie a
-fraction of a picosecond from the one that the helper picks at that corner,
-and every violating port path moves with it. The files still set
+The read-back check (``reports/sdc_check.rpt``) first requires each named
+register to be the one whose largest distance from the mean over the three
+corners is least, from the project's arrival tables. It then reads each
+hand-off file in a fresh session without the helper and requires the worst
+setup and hold slack at each corner to lie within 1 ps of the project's own
+file, plus the named register's distance from the one that the helper picks
+at that corner: every port path moves by that difference. On R21's layout
+the register chosen for ``clk_core`` in func lay 1.2 ps after the helper's
+at TT and 2.1 ps at FF, and setup slack moved by 1.5 and 2.2 ps; with the
+1 ps limit alone the read-back failed there. Total slack is reported beside
+it and not judged, since every violating port path moves with the register. The files still set
 ``set_driving_cell`` unless ``::model_without_drivers`` is 1, as the timing
 model's session sets it.
 

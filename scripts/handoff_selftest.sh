@@ -107,10 +107,24 @@ text = open(source).read()
 assert text.count("{%s}" % chosen) == 1
 open(target, "w").write(text.replace("{%s}" % chosen, "{%s}" % early))
 EOF
-  expect_failure far_reference "$SCRATCH/far_reference.rpt" "MISS func   SS hold" \
+  expect_failure far_reference "$SCRATCH/far_reference.rpt" "MISS func   reference: func: reference" \
     "$PYTHON" scripts/handoff_check_sdc.py --mode func="$SCRATCH/far_reference.func.sdc" \
     --reference "$ARRIVALS" --corners ss --odb "$ODB" \
     --spef "$SPEF" --partition-lib "$PARTITION_LIB" --out "$SCRATCH/sdc_far"
+fi
+
+# The nearest register, but 12 ps more setup uncertainty: every setup slack
+# moves by more than the tolerance and the reference's shift.
+sed 's|^set_clock_uncertainty -setup 28 \[all_clocks\]$|set_clock_uncertainty -setup 40 [all_clocks]|' \
+  "$HANDOFF/sdc/sdd_strip.func.sdc" > "$SCRATCH/uncertain.func.sdc"
+if cmp -s "$HANDOFF/sdc/sdd_strip.func.sdc" "$SCRATCH/uncertain.func.sdc"; then
+  echo "FAIL uncertainty: no setup uncertainty of 28 ps found to change"
+  failures=$((failures + 1))
+else
+  expect_failure uncertainty "$SCRATCH/uncertainty.rpt" "MISS func   SS setup" \
+    "$PYTHON" scripts/handoff_check_sdc.py --mode func="$SCRATCH/uncertain.func.sdc" \
+    --reference "$ARRIVALS" --corners ss --odb "$ODB" \
+    --spef "$SPEF" --partition-lib "$PARTITION_LIB" --out "$SCRATCH/sdc_uncertain"
 fi
 
 # ----------------------------------------------------------------------------
