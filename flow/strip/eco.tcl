@@ -5,7 +5,13 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
+# ECO_MODE: func or shift for a repair round; port_setup writes the
+# functional setup slack of each port buffer on the functional round's
+# extraction for the shift round, and changes nothing.
 set mode   $::env(ECO_MODE)
+if {$mode ni {func shift port_setup}} {
+  error "eco: ECO_MODE is $mode, not func, shift or port_setup"
+}
 set input  $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 
@@ -25,7 +31,7 @@ foreach corner {ss ff} {
 # reference pin, which OpenSTA can neither replace nor hold in two modes at
 # once (a second mode crashed in the arrival search).
 set ::clock_tree_built 1
-read_sdc $project_dir/sdc/$design.$mode.sdc
+read_sdc $project_dir/sdc/$design.[expr {$mode eq "shift" ? "shift" : "func"}].sdc
 set_propagated_clock [all_clocks]
 
 source $platform_dir/setRC.tcl
@@ -83,8 +89,10 @@ report_timing_summary routed
 # Repair
 # ----------------------------------------------------------------------------
 # Every change calls back into the global router, which must be in
-# incremental mode.
-global_route -start_incremental
+# incremental mode. The port_setup session changes nothing.
+if {$mode ne "port_setup"} {
+  global_route -start_incremental
+}
 
 # ----------------------------------------------------------------------------
 # Column balance on the routed extraction
@@ -212,9 +220,14 @@ if {$mode eq "func"} {
 # against an HB2xp67 costing over 77 ps), and missed hold in shift at FF by
 # up to 1.7 ps on the routed database's extraction, which the resizer then
 # left (RSZ-0064). This round reads the functional slack of each port buffer
-# from the functional round, which judged the same extraction, and takes
-# the HB2xp67 where that slack, less the cell's cost measured here as in the
-# shift session, keeps a margin of 5 ps.
+# on the functional round's extraction, from a session of its own
+# (ECO_MODE=port_setup), and takes the HB2xp67 where that slack, less the
+# cell's cost measured here as in the shift session, keeps a margin of 5 ps.
+# Until R22 the functional round wrote the slack itself, before its own
+# legalization and routing, from the routed database's extraction and ahead
+# of the column balance: with the derated partition views it gave port 3's
+# fev_valid 92.3 ps where its extraction gives 78.7 ps, and the HB2xp67,
+# which costs 87.0 ps there, would have left -8.3 ps of setup at SS.
 proc port_setup_file {path} {
   set slacks [dict create]
   set handle [open $path]
@@ -240,6 +253,29 @@ proc setup_through {name} {
 proc cell_delay {name} {
   set edge [get_timing_edges -from [get_pins $name/A] -to [get_pins $name/Y]]
   return [expr {max([get_property $edge delay_max_rise], [get_property $edge delay_max_fall])}]
+}
+
+# The port_setup session writes each port buffer's functional setup slack
+# for the shift round, "name slack_ps", with "none" for an untimed buffer,
+# and ends.
+if {$mode eq "port_setup"} {
+  set handle [open $build_dir/${output}_port_setup.txt w]
+  set written 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match port_buffer_* $name]} {
+      continue
+    }
+    set slack [setup_through $name]
+    puts $handle "$name [expr {$slack eq "" ? "none" : $slack}]"
+    incr written
+  }
+  close $handle
+  if {$written == 0} {
+    error "eco: no port buffer found for the functional slack file"
+  }
+  utl::info FLW 120 "Functional setup slack of $written port buffers written."
+  exit
 }
 
 if {$mode eq "shift"} {
@@ -314,26 +350,6 @@ if {$mode eq "shift"} {
 utl::info FLW 91 "Repair took [expr {[clock seconds] - $start}] s."
 report_timing_summary repaired
 
-# The functional round writes each port buffer's setup slack for the shift
-# round, "name slack_ps", with "none" for an untimed buffer.
-if {$mode eq "func"} {
-  set handle [open $build_dir/${output}_port_setup.txt w]
-  set written 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match port_buffer_* $name]} {
-      continue
-    }
-    set slack [setup_through $name]
-    puts $handle "$name [expr {$slack eq "" ? "none" : $slack}]"
-    incr written
-  }
-  close $handle
-  if {$written == 0} {
-    error "eco: no port buffer found for the functional slack file"
-  }
-  utl::info FLW 120 "Functional setup slack of $written port buffers written."
-}
 
 # ----------------------------------------------------------------------------
 # Legalization
