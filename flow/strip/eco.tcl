@@ -222,7 +222,12 @@ if {$mode eq "func"} {
 # left (RSZ-0064). This round reads the functional slack of each port buffer
 # on the functional round's extraction, from a session of its own
 # (ECO_MODE=port_setup), and takes the HB2xp67 where that slack, less the
-# cell's cost measured here as in the shift session, keeps a margin of 5 ps.
+# cell's cost measured here as in the shift session, keeps a margin of 5 ps,
+# or else the HB1xp67 on the same terms. With the derated partition views
+# port 3's fev_valid buffers could not take the HB2xp67 (78.7 ps of setup
+# against a cost of 87.0 ps) and missed hold in shift at FF by up to 5.2 ps
+# (R22's first shift round); an HB1xp67 there gave +20.7 ps of hold for
+# 43.9 ps of cell delay at SS (a trial session on the same database).
 # Until R22 the functional round wrote the slack itself, before its own
 # legalization and routing, from the routed database's extraction and ahead
 # of the column balance: with the derated partition views it gave port 3's
@@ -281,7 +286,9 @@ if {$mode eq "port_setup"} {
 if {$mode eq "shift"} {
   set port_setup [port_setup_file $build_dir/${input}_port_setup.txt]
   set plain [$db findMaster BUFx2_ASAP7_75t_R]
-  set delay [$db findMaster HB2xp67_ASAP7_75t_R]
+  # The delay cells, slowest first: the slowest whose cost the functional
+  # setup allows is taken.
+  set delays [list [$db findMaster HB2xp67_ASAP7_75t_R] [$db findMaster HB1xp67_ASAP7_75t_R]]
   set found [dict create]
   foreach path_end [find_timing_paths -path_delay min -slack_max 5.0 -group_path_count 100000 \
                       -endpoint_path_count 1] {
@@ -307,20 +314,29 @@ if {$mode eq "shift"} {
     set base_setup [setup_through $name]
     set held [$buffer isDoNotTouch]
     $buffer setDoNotTouch 0
-    $buffer swapMaster $delay
-    set cost [expr {[cell_delay $name] - $base_delay}]
-    set setup [setup_through $name]
-    if {$base_setup ne "" && $setup ne ""} {
-      set cost [expr {max($cost, $base_setup - $setup)}]
+    set costs {}
+    set chosen ""
+    foreach delay $delays {
+      $buffer swapMaster $delay
+      set cost [expr {[cell_delay $name] - $base_delay}]
+      set setup [setup_through $name]
+      if {$base_setup ne "" && $setup ne ""} {
+        set cost [expr {max($cost, $base_setup - $setup)}]
+      }
+      lappend costs [format "%s %.1f ps" [$delay getName] $cost]
+      if {$slack eq "none" || $slack - $cost >= 5.0} {
+        set chosen [$delay getName]
+        break
+      }
     }
-    if {$slack ne "none" && $slack - $cost < 5.0} {
+    if {$chosen eq ""} {
       $buffer swapMaster $plain
-      utl::warn FLW 118 [format "Port buffer %s kept plain: functional setup %.1f ps, HB2xp67 costs %.1f ps, shift hold %.1f ps." \
-        $name $slack $cost $hold]
+      utl::warn FLW 118 [format "Port buffer %s kept plain: functional setup %.1f ps, costs %s, shift hold %.1f ps." \
+        $name $slack [join $costs ", "] $hold]
     } else {
       incr taken
-      utl::info FLW 117 [format "Port buffer %s made an HB2xp67: functional setup %.1f ps, cost %.1f ps, shift hold was %.1f ps." \
-        $name $slack $cost $hold]
+      utl::info FLW 117 [format "Port buffer %s made an %s: functional setup %s ps, cost %.1f ps, shift hold was %.1f ps." \
+        $name $chosen [expr {$slack eq "none" ? "none" : [format %.1f $slack]}] $cost $hold]
     }
     $buffer setDoNotTouch $held
   }
