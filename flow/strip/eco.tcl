@@ -227,7 +227,10 @@ if {$mode eq "func"} {
 # port 3's fev_valid buffers could not take the HB2xp67 (78.7 ps of setup
 # against a cost of 87.0 ps) and missed hold in shift at FF by up to 5.2 ps
 # (R22's first shift round); an HB1xp67 there gave +20.7 ps of hold for
-# 43.9 ps of cell delay at SS (a trial session on the same database).
+# 43.9 ps of cell delay at SS (a trial session on the same database). A buffer
+# that an earlier stage made a delay cell moves on the same way (HB3xp67,
+# HB4xp67): R22's second shift round left hold at FF at -0.2 ps (TNS -0.4
+# ps) after the resizer, which reported RSZ-0064.
 # Until R22 the functional round wrote the slack itself, before its own
 # legalization and routing, from the routed database's extraction and ahead
 # of the column balance: with the derated partition views it gave port 3's
@@ -285,10 +288,18 @@ if {$mode eq "port_setup"} {
 
 if {$mode eq "shift"} {
   set port_setup [port_setup_file $build_dir/${input}_port_setup.txt]
-  set plain [$db findMaster BUFx2_ASAP7_75t_R]
-  # The delay cells, slowest first: the slowest whose cost the functional
-  # setup allows is taken.
-  set delays [list [$db findMaster HB2xp67_ASAP7_75t_R] [$db findMaster HB1xp67_ASAP7_75t_R]]
+  # A port buffer moves up this ladder by one or two steps, to the slowest
+  # cell whose cost the functional setup allows.
+  set ladder {}
+  foreach name {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
+                HB4xp67_ASAP7_75t_R} {
+    set master [$db findMaster $name]
+    if {$master eq "NULL" || $master eq ""} {
+      error "eco: no master $name"
+    }
+    lappend ladder $master
+  }
+  set rungs [lmap master $ladder {$master getName}]
   set found [dict create]
   foreach path_end [find_timing_paths -path_delay min -slack_max 5.0 -group_path_count 100000 \
                       -endpoint_path_count 1] {
@@ -306,9 +317,12 @@ if {$mode eq "shift"} {
   set taken 0
   dict for {name hold} $found {
     set buffer [$block findInst $name]
-    if {[[$buffer getMaster] getName] ne [$plain getName] || ![dict exists $port_setup $name]} {
+    set original [$buffer getMaster]
+    set rung [lsearch -exact $rungs [$original getName]]
+    if {$rung < 0 || $rung == [llength $ladder] - 1 || ![dict exists $port_setup $name]} {
       continue
     }
+    set delays [lreverse [lrange $ladder [expr {$rung + 1}] [expr {min($rung + 2, [llength $ladder] - 1)}]]]
     set slack [dict get $port_setup $name]
     set base_delay [cell_delay $name]
     set base_setup [setup_through $name]
@@ -330,9 +344,9 @@ if {$mode eq "shift"} {
       }
     }
     if {$chosen eq ""} {
-      $buffer swapMaster $plain
-      utl::warn FLW 118 [format "Port buffer %s kept plain: functional setup %.1f ps, costs %s, shift hold %.1f ps." \
-        $name $slack [join $costs ", "] $hold]
+      $buffer swapMaster $original
+      utl::warn FLW 118 [format "Port buffer %s kept as %s: functional setup %.1f ps, costs %s, shift hold %.1f ps." \
+        $name [$original getName] $slack [join $costs ", "] $hold]
     } else {
       incr taken
       utl::info FLW 117 [format "Port buffer %s made an %s: functional setup %s ps, cost %.1f ps, shift hold was %.1f ps." \
