@@ -57,9 +57,14 @@ utl::info FLW 96 "[expr {[llength [$block getInsts]] - $before}] hold buffers fo
 # delay measured here at SS, keeps a margin that covers the gap between
 # global routing and sign-off's extraction. Where neither delay cell fits,
 # the buffer keeps the largest one that does, and the path is reported.
+# Where the HB2xp67 does not fit either, the HB1xp67 is tried: with the
+# derated partition views port 3's eight fev_valid buffers stayed plain and
+# missed hold at FF by up to 6.0 ps, which stopped R23 at this gate; an
+# HB1xp67 costs about 44 ps of cell delay at SS against the HB2xp67's 68.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set plain_buffer [$db findMaster BUFx2_ASAP7_75t_R]
+set tiny_delay   [$db findMaster HB1xp67_ASAP7_75t_R]
 set small_delay  [$db findMaster HB2xp67_ASAP7_75t_R]
 set large_delay  [$db findMaster HB4xp67_ASAP7_75t_R]
 set setup_margin 15.0
@@ -152,7 +157,7 @@ proc try_delay_cell {buffer master} {
   return 1
 }
 
-set swapped [dict create small 0 large 0 kept 0]
+set swapped [dict create tiny 0 small 0 large 0 kept 0]
 set kept {}
 foreach entry [held_port_buffers] {
   lassign $entry buffer slack
@@ -163,6 +168,8 @@ foreach entry [held_port_buffers] {
     dict incr swapped large
   } elseif {[try_delay_cell $buffer $small_delay]} {
     dict incr swapped small
+  } elseif {[try_delay_cell $buffer $tiny_delay]} {
+    dict incr swapped tiny
   } else {
     dict incr swapped kept
     lappend kept [list [$buffer getName] $slack]
@@ -179,8 +186,8 @@ foreach entry [held_port_buffers] {
 }
 utl::info FLW 115 [format "Delay cells costed by setup slack through the buffer: %d, by delay alone: %d." \
   [dict get $extra_source slack] [dict get $extra_source delay]]
-utl::info FLW 97 [format "Port buffers as delay cells: %d HB2xp67, %d HB4xp67; %d left plain by functional setup." \
-  [dict get $swapped small] [dict get $swapped large] [dict get $swapped kept]]
+utl::info FLW 97 [format "Port buffers as delay cells: %d HB1xp67, %d HB2xp67, %d HB4xp67; %d left plain by functional setup." \
+  [dict get $swapped tiny] [dict get $swapped small] [dict get $swapped large] [dict get $swapped kept]]
 foreach entry $kept {
   utl::warn FLW 99 [format "Port buffer %s short of a larger delay cell by functional setup, shift hold %.1f ps." \
     {*}$entry]
