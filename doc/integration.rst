@@ -480,9 +480,12 @@ The 512 remaining port slacks have no path on either side, because those
 
 ``make handoff-flat-check`` compares the same model against both levels by
 their netlists and parasitics (``reports/model_flat.rpt``). The partition's
-own model is written by ``write_timing_model`` alone and keeps its faults at
-the partition's boundary, so the strip's model is optimistic there. On the
-R16 database at SS the hold at ``fev_ready`` reads 128.6 to 186.7 ps and at ``alarm``
+own model is written by ``write_timing_model``; since R22 its checks are
+tables over the input slew with the constraints' derates added (``write_timing_model``
+leaves the derates out of every check), but its arcs keep the faults that
+the strip's model has mended, so the strip's model is optimistic at the
+partition's boundary. The figures that follow were read before that change
+and were not measured again. On the R16 database at SS the hold at ``fev_ready`` reads 128.6 to 186.7 ps and at ``alarm``
 31.1 to 118.9 ps optimistic, and the port-controller inputs 7.0 to 28.5 ps,
 while the spine's own ports (``list_upd_*``, ``ring_*``) agree within 0.2 ps
 at every corner. The port controllers' hold against the strip must therefore

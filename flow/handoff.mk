@@ -221,8 +221,10 @@ $(HANDOFF)/reports/model_check.rpt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOF
 
 # The same comparison against both levels by their netlists and parasitics
 # shows what the partition's own model adds. It is not part of the hand-off's
-# pass, because the partition's model comes from write_timing_model alone and
-# keeps the faults that liberty.py mends in the strip's.
+# pass: the partition's model has its checks as tables over the input slew,
+# with the constraints' derates added (flow/views.tcl, flow/view_tables.py),
+# but its arcs keep the other faults of write_timing_model that liberty.py
+# mends in the strip's.
 handoff-flat-check: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(STRIP)_$(corner).lib)
 	-$(HANDOFF_MODEL_BASE) --netlist $(HANDOFF_PG_V) \
 	  --partition-spef $(HANDOFF_PG_SPEF) --instances $(HANDOFF_COPIES) \
