@@ -35,7 +35,7 @@ R19    Band taps, strip release bars     GDS, --release   +9.7       0          
 R20    Slew views, trunk, delay cells    GDS, signoff     +8.2       0          +1.1       0                211,795 (strip die)
 R21    Column balance on routed tree     GDS, signoff     +8.2       0          +3.2       0         0      211,795 (strip die)
 R22    Derated views, port ladder        ECO, GDS         +5.8                  -0.2                             211,795 (strip die)
-R23    Strip from tree, derated views    global route     -83.0                 -6.0       0                211,795 (strip die)
+R23    Strip from tree, derated views    global route     -83.0                 -6.0                             211,795 (strip die)
 =====  ================================  ===============  =========  =========  =========  ========  =====  ===============
 
 The pictures in this folder are written by the flow (``flow/image.py``) from
