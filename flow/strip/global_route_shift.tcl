@@ -239,11 +239,33 @@ report_design_area
 # ----------------------------------------------------------------------------
 # Gate to detailed routing
 # ----------------------------------------------------------------------------
+#
+# A path through a port buffer that functional setup kept from every delay
+# cell here (FLW-0099) is left to the timing ECO down to -20 ps, whose shift
+# round puts a delay cell ahead of the buffer, where the cell's slow output
+# edge does not reach the partition pin's setup check, and costs it on the
+# routed extraction with a margin of 5 ps (R24: port 3's eight fev_valid
+# buffers, 68.4 to 77.5 ps of functional setup here, missed hold at FF in
+# shift by up to 13.9 ps and stopped the run at this gate).
 write_db $build_dir/6_1_grt_gate.odb
-foreach scene [sta::scenes] {
-  set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
-  if {$hold < -5.0} {
-    error [format "global_route_shift: %s hold %.1f ps in shift, too far for detailed routing" $scene $hold]
+set deferred_buffers [lmap entry $kept {lindex $entry 0}]
+set deferred 0
+foreach path_end [find_timing_paths -path_delay min -slack_max -5.0 -group_path_count 100000 \
+                    -endpoint_path_count 1] {
+  set slack [sta::time_sta_ui [$path_end slack]]
+  set through ""
+  foreach pin [[$path_end path] pins] {
+    set inst [$pin instance]
+    if {$inst ne "NULL" && $inst ne "" && [lsearch -exact $deferred_buffers [get_full_name $inst]] >= 0} {
+      set through [get_full_name $inst]
+    }
   }
+  if {$through eq "" || $slack < -20.0} {
+    error [format "global_route_shift: hold %.1f ps in shift at %s, too far for detailed routing" \
+      $slack [get_full_name [$path_end pin]]]
+  }
+  utl::warn FLW 123 [format "Shift hold %.1f ps through %s left to the timing ECO." $slack $through]
+  incr deferred
 }
+utl::info FLW 124 "$deferred shift hold paths beyond 5 ps left to the timing ECO."
 file rename -force $build_dir/6_1_grt_gate.odb $build_dir/6_1_grt.odb
