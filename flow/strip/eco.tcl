@@ -286,6 +286,132 @@ if {$mode eq "port_setup"} {
   exit
 }
 
+# A delay cell ahead of the port buffer. A port buffer's own delay cell
+# drives the partition pin with its slow edge, which raises the pin's setup
+# check in the partition's view as well: an HB1xp67 in place of port 3's
+# fev_valid buffer cost about 65 ps of setup at SS for 20.7 ps of hold at FF
+# (R22), which R24's functional setup of 68.4 to 77.5 ps at global routing
+# could not pay with its margin. Ahead of the buffer, the cell drives only
+# the buffer's input, and the buffer keeps the pin's edge. The cell is
+# placed in the buffer's band row on the nearest free sites and fixed there
+# like the buffer, since the legalizer would take it into the spine. The
+# slowest of HB2xp67, HB1xp67 and BUFx2 whose cost, measured as on the
+# ladder, leaves 5 ps of functional setup is kept; otherwise the cell is
+# taken out again and the buffer's nets are as before.
+proc band_slot {buffer width} {
+  global block
+  set box [$buffer getBBox]
+  set y1 [$box yMin]
+  set y2 [$box yMax]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set taken {}
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$other yMax] > $y1 && [$other yMin] < $y2} {
+      lappend taken [list [$other xMin] [$other xMax]]
+    }
+  }
+  set die [$block getDieArea]
+  # East and west of the buffer in turn, one site further each time
+  for {set step 0} {$step <= 200} {incr step} {
+    set gap [expr {$step * $site_width}]
+    foreach x1 [list [expr {[$box xMax] + $gap}] [expr {[$box xMin] - $width - $gap}]] {
+      set x2 [expr {$x1 + $width}]
+      if {$x1 < [$die xMin] || $x2 > [$die xMax]} {
+        continue
+      }
+      set free 1
+      foreach interval $taken {
+        lassign $interval a b
+        if {$a < $x2 && $b > $x1} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        return [list $x1 $y1]
+      }
+    }
+  }
+  return ""
+}
+
+proc delay_ahead {buffer slack hold} {
+  global block db
+  set name [$buffer getName]
+  set input [$buffer findITerm A]
+  set port_net [$input getNet]
+  set base_setup [setup_through $name]
+  set costs {}
+  foreach cell {HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R} {
+    set master [$db findMaster $cell]
+    if {$master eq "NULL" || $master eq ""} {
+      error "eco: no master $cell"
+    }
+    set slot [band_slot $buffer [$master getWidth]]
+    if {$slot eq ""} {
+      utl::warn FLW 125 "No free sites in the band row of $name for an $cell."
+      continue
+    }
+    lassign $slot x y
+    set held_net [$port_net isDoNotTouch]
+    set held_buffer [$buffer isDoNotTouch]
+    $port_net setDoNotTouch 0
+    $buffer setDoNotTouch 0
+    insert_buffer -buffer_cell $cell -net [$port_net getName] -load_pins [get_pins $name/A] \
+      -location [list [um $x] [um $y]] -buffer_name ${name}_ahead -net_name ${name}_ahead_net
+    # The command may add a number to the names given: the new cell is the
+    # driver of the buffer's input net.
+    set inner [$input getNet]
+    set cell_inst ""
+    foreach iterm [$inner getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set cell_inst [$iterm getInst]
+      }
+    }
+    if {$inner eq $port_net || $cell_inst eq "" || [[$cell_inst findITerm A] getNet] ne $port_net} {
+      error "eco: no delay cell found ahead of $name"
+    }
+    $cell_inst setOrient [$buffer getOrient]
+    $cell_inst setLocation $x $y
+    $cell_inst setPlacementStatus FIRM
+    set cost [expr {[cell_delay [$cell_inst getName]] + 0.0}]
+    set setup [setup_through $name]
+    if {$base_setup ne "" && $setup ne ""} {
+      set cost [expr {max($cost, $base_setup - $setup)}]
+    }
+    lappend costs [format "%s %.1f ps" $cell $cost]
+    if {$slack eq "none" || $slack - $cost >= 5.0} {
+      # global_connect leaves held instances alone: join the supplies first.
+      global_connect
+      foreach pin {VDD VSS} {
+        if {[[$cell_inst findITerm $pin] getNet] eq "NULL"} {
+          error "eco: [$cell_inst getName] has no net on $pin"
+        }
+      }
+      foreach item [list $port_net $inner $cell_inst] {
+        $item setDoNotTouch 1
+      }
+      $buffer setDoNotTouch $held_buffer
+      utl::info FLW 126 [format "Port buffer %s: %s %s ahead of it, functional setup %s ps, cost %.1f ps, shift hold was %.1f ps." \
+        $name $cell [$cell_inst getName] [expr {$slack eq "none" ? "none" : [format %.1f $slack]}] $cost $hold]
+      return [$cell_inst getName]
+    }
+    # Taken out again: the buffer's input goes back on the port's net.
+    [$cell_inst findITerm A] disconnect
+    [$cell_inst findITerm Y] disconnect
+    $input disconnect
+    $input connect $port_net
+    odb::dbInst_destroy $cell_inst
+    odb::dbNet_destroy $inner
+    $port_net setDoNotTouch $held_net
+    $buffer setDoNotTouch $held_buffer
+  }
+  utl::warn FLW 127 [format "No delay cell ahead of %s fits: functional setup %.1f ps, costs %s." \
+    $name $slack [join $costs ", "]]
+  return ""
+}
+
 if {$mode eq "shift"} {
   set port_setup [port_setup_file $build_dir/${input}_port_setup.txt]
   # A port buffer moves up this ladder by one or two steps, to the slowest
@@ -345,6 +471,12 @@ if {$mode eq "shift"} {
     }
     if {$chosen eq ""} {
       $buffer swapMaster $original
+      $buffer setDoNotTouch $held
+      set ahead [delay_ahead $buffer $slack $hold]
+      if {$ahead ne ""} {
+        incr taken
+        continue
+      }
       utl::warn FLW 118 [format "Port buffer %s kept as %s: functional setup %.1f ps, costs %s, shift hold %.1f ps." \
         $name [$original getName] $slack [join $costs ", "] $hold]
     } else {
