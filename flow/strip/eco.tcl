@@ -67,16 +67,29 @@ utl::info FLW 90 "$held nets held."
 # ----------------------------------------------------------------------------
 # Snapshot
 # ----------------------------------------------------------------------------
-# Each net's pins, with the master, location and orientation of their
+# Each net's pins, with the footprint, location and orientation of their
 # instances, so that every net whose pins changed or moved is found after
-# the repair.
+# the repair. The footprint is the master without its threshold flavour:
+# the kit's R, L and SL cells of one name differ in their LEF only by the
+# threshold layers of their obstructions (compared for BUFx4f), so a swap of
+# flavour leaves the pins where they were and the net keeps its wires. In
+# R24 the closing round swapped fanout5256, which drives 33 list pins, from
+# one flavour to another; the net was routed again from scratch, and its
+# new tree gave one load 27 ps more delay at SS than the extraction that the
+# repair had read, so that sign-off found -13.3 ps where the round had
+# ended at +6.4 ps.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {} name
+  return $name
+}
+
 proc net_pins {} {
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
     set terms {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [footprint [$inst getMaster]] \
         [$inst getLocation] [$inst getOrient]]
     }
     dict set pins [$net getName] [lsort $terms]
