@@ -7,14 +7,14 @@ source [file join [file dirname [info script]] corners.tcl]
 
 # ECO_MODE: func or shift for a repair round; port_setup writes the
 # functional setup slack of each port buffer on the functional round's
-# extraction for the shift round, and changes nothing; close is a last
-# functional round on the shift round's extraction, without the column
-# balance. The functional round's own routing moves the nets that it
+# extraction for the shift round, and changes nothing; close is a
+# functional round without the column balance, run twice after the shift
+# round, each on the extraction of the round before. The functional round's own routing moves the nets that it
 # repairs: in R24 its estimate read +6.2 ps of setup at SS, and the
 # extraction of its routed result -18.6 ps from u_merge.select_sid[4] to
 # u_list.match_change, through a slew buffer that the round had added
-# (wire5335, whose routed net took 35.6 fF). The closing round repairs on
-# that extraction and leaves buffers in place.
+# (wire5335, whose routed net took 35.6 fF). The closing rounds repair on
+# the extraction and leave buffers in place.
 set mode   $::env(ECO_MODE)
 if {$mode ni {func shift port_setup close}} {
   error "eco: ECO_MODE is $mode, not func, shift, port_setup or close"
