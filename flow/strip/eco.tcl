@@ -8,8 +8,9 @@ source [file join [file dirname [info script]] corners.tcl]
 # ECO_MODE: func or shift for a repair round; port_setup writes the
 # functional setup slack of each port buffer on the functional round's
 # extraction for the shift round, and changes nothing; close is a
-# functional round without the column balance, run twice after the shift
-# round, each on the extraction of the round before. The functional round's own routing moves the nets that it
+# functional round without the column balance, run three times after the
+# shift round, each on the extraction of the round before; a round that
+# finds no miss changes nothing. The functional round's own routing moves the nets that it
 # repairs: in R24 its estimate read +6.2 ps of setup at SS, and the
 # extraction of its routed result -18.6 ps from u_merge.select_sid[4] to
 # u_list.match_change, through a slew buffer that the round had added
@@ -73,11 +74,13 @@ utl::info FLW 90 "$held nets held."
 # the kit's R, L and SL cells of one name differ in their LEF only by the
 # threshold layers of their obstructions (compared for BUFx4f), so a swap of
 # flavour leaves the pins where they were and the net keeps its wires. In
-# R24 the closing round swapped fanout5256, which drives 33 list pins, from
-# one flavour to another; the net was routed again from scratch, and its
-# new tree gave one load 27 ps more delay at SS than the extraction that the
-# repair had read, so that sign-off found -13.3 ps where the round had
-# ended at +6.4 ps.
+# R24 the closing round swapped the flavour of fanout5256, which drives 33
+# list pins, and resized up a load of the same net, which routed the net
+# again from scratch; its new tree gave another load 27 ps more delay at SS
+# than the extraction that the repair had read, and sign-off found -13.3 ps
+# where the round had ended at +6.4 ps. With this rule alone the round gave
+# the same database (R24b): the net was routed again all the same; the
+# later closing rounds (flow/strip.mk) repair on the new extraction.
 proc footprint {master} {
   regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {} name
   return $name
@@ -104,6 +107,24 @@ foreach inst [$block getInsts] {
 }
 
 report_timing_summary routed
+
+# A closing round whose extraction shows no setup or hold miss at either
+# corner changes nothing: it writes the database as read and ends.
+if {$mode eq "close"} {
+  set clean 1
+  foreach scene [sta::scenes] {
+    foreach path_delay {max min} {
+      if {[sta::time_sta_ui [sta::worst_slack_scene $scene $path_delay]] < 0.0} {
+        set clean 0
+      }
+    }
+  }
+  if {$clean} {
+    utl::info FLW 128 "No setup or hold miss on the extraction of $input; the closing round changes nothing."
+    write_db $build_dir/$output.odb
+    exit
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Repair
