@@ -153,14 +153,8 @@ $(STRIP_BUILD)/6_final.odb $(STRIP_BUILD)/6_final.def $(STRIP_BUILD)/6_final.v $
 	  $(STRIP_OPENROAD) -log $(STRIP_BUILD)/6_final.log flow/strip/final.tcl
 
 # Timing ECO on the routed strip, one round a mode, each from the extraction
-# of the round before, and three closing functional rounds, the first on
-# the shift round's extraction and each later one on the round before's
-# (eco.tcl, ECO_MODE=close); a round that finds no miss changes nothing.
-# A round routes again every net whose pins it changed,
-# and the new routes move delays that the round did not see: R24's closing
-# round changed cells on a 33-pin list net, whose new tree gave another
-# load 27 ps more at SS, and sign-off found -13.3 ps where the round had
-# ended at +6.4 ps. Between them a session writes each port buffer's
+# of the round before, and a closing functional round on the shift round's
+# extraction (eco.tcl, ECO_MODE=close). Between them a session writes each port buffer's
 # functional setup slack on the functional round's extraction, which the
 # shift round reads. It repairs what the estimates of global routing did
 # not show (R17: two list paths at -28.4 and -21.7 ps of setup, one scan
@@ -184,15 +178,7 @@ $(STRIP_BUILD)/6_3_eco.odb: $(STRIP_BUILD)/eco.md5
 	  $(STRIP_OPENROAD) -log $(STRIP_BUILD)/6_3_eco_shift.log flow/strip/eco.tcl
 	$(STRIP_ENV) EXTRACT_INPUT=$(STRIP_BUILD)/6_3_eco_shift.odb EXTRACT_OUTPUT=$(STRIP_BUILD)/6_3_eco_shift.spef \
 	  $(STRIP_OPENROAD) -log $(STRIP_BUILD)/6_3_eco_shift_extract.log flow/extract.tcl
-	$(STRIP_ENV) $(PARTITION_ENV) ECO_MODE=close ECO_INPUT=6_3_eco_shift ECO_OUTPUT=6_3_eco_close \
-	  $(STRIP_OPENROAD) -log $(STRIP_BUILD)/6_3_eco_close.log flow/strip/eco.tcl
-	$(STRIP_ENV) EXTRACT_INPUT=$(STRIP_BUILD)/6_3_eco_close.odb EXTRACT_OUTPUT=$(STRIP_BUILD)/6_3_eco_close.spef \
-	  $(STRIP_OPENROAD) -log $(STRIP_BUILD)/6_3_eco_close_extract.log flow/extract.tcl
-	$(STRIP_ENV) $(PARTITION_ENV) ECO_MODE=close ECO_INPUT=6_3_eco_close ECO_OUTPUT=6_3_eco_close2 \
-	  $(STRIP_OPENROAD) -log $(STRIP_BUILD)/6_3_eco_close2.log flow/strip/eco.tcl
-	$(STRIP_ENV) EXTRACT_INPUT=$(STRIP_BUILD)/6_3_eco_close2.odb EXTRACT_OUTPUT=$(STRIP_BUILD)/6_3_eco_close2.spef \
-	  $(STRIP_OPENROAD) -log $(STRIP_BUILD)/6_3_eco_close2_extract.log flow/extract.tcl
-	$(STRIP_ENV) $(PARTITION_ENV) ECO_MODE=close ECO_INPUT=6_3_eco_close2 ECO_OUTPUT=6_3_eco \
+	$(STRIP_ENV) $(PARTITION_ENV) ECO_MODE=close ECO_INPUT=6_3_eco_shift ECO_OUTPUT=6_3_eco \
 	  $(STRIP_OPENROAD) -log $(STRIP_BUILD)/6_3_eco.log flow/strip/eco.tcl
 
 # The partitions are streamed from their own GDS, the PLL as its outline.

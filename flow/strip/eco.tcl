@@ -7,15 +7,14 @@ source [file join [file dirname [info script]] corners.tcl]
 
 # ECO_MODE: func or shift for a repair round; port_setup writes the
 # functional setup slack of each port buffer on the functional round's
-# extraction for the shift round, and changes nothing; close is a
-# functional round without the column balance, run three times after the
-# shift round, each on the extraction of the round before; a round that
-# finds no miss changes nothing. The functional round's own routing moves the nets that it
+# extraction for the shift round, and changes nothing; close is a last
+# functional round on the shift round's extraction, without the column
+# balance. The functional round's own routing moves the nets that it
 # repairs: in R24 its estimate read +6.2 ps of setup at SS, and the
 # extraction of its routed result -18.6 ps from u_merge.select_sid[4] to
 # u_list.match_change, through a slew buffer that the round had added
-# (wire5335, whose routed net took 35.6 fF). The closing rounds repair on
-# the extraction and leave buffers in place.
+# (wire5335, whose routed net took 35.6 fF). The closing round repairs on
+# that extraction and leaves buffers in place.
 set mode   $::env(ECO_MODE)
 if {$mode ni {func shift port_setup close}} {
   error "eco: ECO_MODE is $mode, not func, shift, port_setup or close"
@@ -74,13 +73,13 @@ utl::info FLW 90 "$held nets held."
 # the kit's R, L and SL cells of one name differ in their LEF only by the
 # threshold layers of their obstructions (compared for BUFx4f), so a swap of
 # flavour leaves the pins where they were and the net keeps its wires. In
-# R24 the closing round swapped the flavour of fanout5256, which drives 33
-# list pins, and resized up a load of the same net, which routed the net
-# again from scratch; its new tree gave another load 27 ps more delay at SS
-# than the extraction that the repair had read, and sign-off found -13.3 ps
-# where the round had ended at +6.4 ps. With this rule alone the round gave
-# the same database (R24b): the net was routed again all the same; the
-# later closing rounds (flow/strip.mk) repair on the new extraction.
+# R24 the closing round routed 11 nets again and sign-off found -13.3 ps at
+# SS, from u_list.request_index[3] to u_list.access_data[1], where the round
+# had ended at +6.4 ps: one gate on the path, driven by a 33-load net whose
+# driver and one load had swapped flavour, took 27 ps more than in the
+# round's timing. With this rule the round routed 9 nets and wrote a
+# byte-identical database (R24b), so the two nets that the rule keeps were
+# not the cause; which change moved that gate was not traced.
 proc footprint {master} {
   regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {} name
   return $name
@@ -107,24 +106,6 @@ foreach inst [$block getInsts] {
 }
 
 report_timing_summary routed
-
-# A closing round whose extraction shows no setup or hold miss at either
-# corner changes nothing: it writes the database as read and ends.
-if {$mode eq "close"} {
-  set clean 1
-  foreach scene [sta::scenes] {
-    foreach path_delay {max min} {
-      if {[sta::time_sta_ui [sta::worst_slack_scene $scene $path_delay]] < 0.0} {
-        set clean 0
-      }
-    }
-  }
-  if {$clean} {
-    utl::info FLW 128 "No setup or hold miss on the extraction of $input; the closing round changes nothing."
-    write_db $build_dir/$output.odb
-    exit
-  }
-}
 
 # ----------------------------------------------------------------------------
 # Repair
