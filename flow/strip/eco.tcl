@@ -76,8 +76,8 @@ utl::info FLW 90 "$held nets held."
 # R24 the closing round routed 11 nets again and sign-off found -13.3 ps at
 # SS, from u_list.request_index[3] to u_list.access_data[1], where the round
 # had ended at +6.4 ps: one gate on the path, driven by a 33-load net whose
-# driver and one load had swapped flavour, took 27 ps more than in the
-# round's timing. With this rule the round routed 9 nets and wrote a
+# driver and one load had swapped flavour, took 27 ps more than in a
+# session that repeated the round's repair. With this rule the round routed 9 nets and wrote a
 # byte-identical database (R24b), so the two nets that the rule keeps were
 # not the cause; which change moved that gate was not traced.
 proc footprint {master} {
