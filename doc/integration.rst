@@ -209,7 +209,11 @@ All pins       392.8 to 473.6          267.5 to 324.4
 =============  ======================  ======================
 
 The hand-off run of R18 reads the mean register arrival of the flat design
-as 420.1 ps at SS and 296.0 ps at FF. The R12 figures of the next paragraph
+as 420.1 ps at SS and 296.0 ps at FF. The layout of R24, which is not a
+release, reads 379.3 to 447.0 ps at SS and 255.8 to 299.0 ps at FF over all
+pins, with the register mean at 399.2 and 276.9 ps (``make handoff`` on
+R24's final database); its routed columns lie closer together, since the
+``ref_clk`` chain no longer shares the trunk's row. The R12 figures of the next paragraph
 are kept for the derivation; they were not measured again.
 
 The port budgets count from the mean ``clk_core`` arrival at the registers,

@@ -19,7 +19,7 @@ R03    Strip placement (wrong delays)    placement        -1384.3    -77,970    
 R04    Testbenches at sign-off           RTL simulation
 R05    Spine restructure                 trial placement  -812       -445,000
 R06    Strip placement, second pass      placement        -126.7     -6,040                                 22,225 cells (spine)
-R07    Partition route (trial)           ECO, routed      +3.3       0          -1.1       0         0      
+R07    Partition route (trial)           ECO, routed      +3.3       0          -1.1       0         0
 R08    Strip placement closed            placement        +0.3       0                                      22,571 cells (spine)
 R09    Partition sign-off                GDS, signoff     +5.4       0          +7.6       0         0      19,897 (pg die)
 R10    Strip clock tree and routing      detailed route   -60.3      -60.3      +5.0       0         49     210,873 (strip die)
@@ -36,6 +36,8 @@ R20    Slew views, trunk, delay cells    GDS, signoff     +8.2       0          
 R21    Column balance on routed tree     GDS, signoff     +8.2       0          +3.2       0         0      211,795 (strip die)
 R22    Derated views, port ladder        ECO, GDS         +5.8                  -0.2                             211,795 (strip die)
 R23    Strip from tree, derated views    global route     -83.0                 -6.0                             211,795 (strip die)
+R24    Clean rebuild, ECO closing round  GDS, signoff     -13.3      -33.5      +5.0       0         0      211,795 (strip die)
+R25    Second closing round (stopped)    ECO              -13.3      -33.5
 =====  ================================  ===============  =========  =========  =========  ========  =====  ===============
 
 The pictures in this folder are written by the flow (``flow/image.py``) from

@@ -31,45 +31,58 @@ The flow on `main` has moved on since the release. R20
 timing views with checks as tables over the input slew, routes the clock
 trunk with double spacing and costs the port delay cells by setup slack.
 R21 (`runs/r21_column_balance.rst`, commit `bbc5ed0`) adds a column balance
-on the routed extraction to the strip's ECO: the routed trunk had left the
-east partitions' clk pins 53 ps early at SS. R21 passes the skew, insertion
-and keep-out checks that the release misses. Its flat timing still misses
-by 1.9 ps (setup) and 9.7 ps (hold in shift at FF), so it is not a release
-either. Its full sign-off run ended SIGNOFF OPEN, with only the latency goal
-open, and `runs/signoff.csv` holds its figures, since they are what the flow
+on the routed extraction to the strip's ECO. R22 and R23
+(`runs/r22_derated_views.rst`) found why R21's flat timing still missed
+where sign-off passed: OpenSTA's `write_timing_model` leaves the
+constraints' derates out of every check that it writes, so the partition's
+views were optimistic by up to 27 ps at SS; the views now carry the derates.
+
+R24 (`runs/r24_clean_rebuild.rst`) rebuilt both levels from an empty build
+folder on a new machine with that flow, mending three faults of the flow on
+the way. The partition passes `signoff` and its release bars again
+(SIGNOFF PASS, 29 and 30 checks). The strip's sign-off ended **SIGNOFF
+FAIL**: 28 checks passed, `goals` stays open on the listed latency goal,
+and `slack` fails by 13.3 ps of setup at SS in func on four list endpoints
+(TNS -33.5 ps), which the ECO's closing round left after its own routing
+(cause not traced to a gate or net; a second round stopped in the resizer).
+Flat timing now agrees with sign-off across the partition boundary and
+misses only on that spine path; skew, insertion, keep-out, PLL drop and the
+SLVT share pass, and `make handoff` passes every read-back. R24 is not a
+release; `runs/signoff.csv` holds its figures, since they are what the flow
 on `main` builds.
 
 ## Targets and results
 
 Each figure names the run that gave it (`runs/`): R18 and R19 are results of
-the flow of `07d0dc4` and `9fcdce8`, R21 of `bbc5ed0` (R20's figures are in
-its record). Slack is at SS with
-5% OCV unless a row says otherwise. Figures on paths through the SRAMs rest
-on their typical-only views and are estimates.
+the flow of `07d0dc4` and `9fcdce8`, R24 of `649184a` (R20's, R21's and
+R22's figures are in their records). Slack is at SS with 5% OCV unless a
+row says otherwise. Figures on paths through the SRAMs rest on their
+typical-only views and are estimates.
 
-| Target | Limit | Release 1.0 (R19, R18 where named) | R21 |
+| Target | Limit | Release 1.0 (R19, R18 where named) | R24 |
 |---|---|---|---|
-| Partition, `signoff` and `--release` | SIGNOFF PASS | SIGNOFF PASS (29 and 30 checks passed, R18) | same partition |
-| Setup / hold, partition, `signoff`, both modes | no negative slack | +5.4 ps SS / +7.6 ps FF (R18) | same partition |
-| Static IR, partition | 0.8% | 0.35% VDD, 0.41% VSS (R09) | same partition |
-| Strip, `signoff --release` | SIGNOFF PASS | 29 passed; `goals` open (listed), `drc` failed only on its stale pending row | full run: SIGNOFF OPEN, 29 passed, open only `goals` (listed); `--release` not run |
-| Setup / hold, strip, `signoff`, func and shift | no negative slack | +9.7 ps setup, +4.9 ps hold, all corners | +8.2 ps setup (func SS), +3.2 ps hold (shift FF), all corners |
+| Partition, `signoff` and `--release` | SIGNOFF PASS | SIGNOFF PASS (29 and 30 checks passed, R18) | SIGNOFF PASS (29 and 30 checks passed) |
+| Setup / hold, partition, `signoff`, both modes | no negative slack | +5.4 ps SS / +7.6 ps FF (R18) | +5.4 ps SS / +7.6 ps FF |
+| Static IR, partition | 0.8% | 0.35% VDD, 0.41% VSS (R09) | same partition layout |
+| Strip, `signoff --release` | SIGNOFF PASS | 29 passed; `goals` open (listed), `drc` failed only on its stale pending row | full run: SIGNOFF FAIL, 28 passed, `slack` failed, `goals` open (listed); `--release` not run |
+| Setup / hold, strip, `signoff`, func and shift | no negative slack | +9.7 ps setup, +4.9 ps hold, all corners | **-13.3 ps setup (func SS, four list endpoints)**, +5.0 ps hold (shift FF) |
 | Slew, capacitance, strip, `signoff` | Liberty and SDC limits | pass | pass |
 | DRC / LVS / routing, strip, `signoff` | clean | pass; DRC no marker on 430 of 2,150 windows | pass; DRC no marker on 430 of 2,150 windows |
-| Flat timing across both levels (own script) | no negative slack | setup -17.9 ps SS func (an idle scan input), -4.3 ps on port 3's `fev_valid`; hold -6.1 ps FF shift (R18) | setup -1.9 ps SS func (port 3's `fev_valid`); hold -9.7 ps FF shift (`crd_data` into `u_pg1`, `u_pg5`), +3.6 ps FF func, +13.3 ps SS shift |
-| Insertion delay, PLL output to any flop | 595 ps | 502.3 ps (own script, SS derated, R18) | 519.0 ps |
-| Skew across partitions | 100 ps | 103.9 ps (own script, SS derated, R18) | 89.1 ps (tap to tap 13.2 ps) |
-| Static IR, strip, `signoff` | 1.2% | 1.18% VDD, 1.15% VSS | 1.18% |
+| Flat timing across both levels (own script) | no negative slack | setup -17.9 ps SS func (an idle scan input), -4.3 ps on port 3's `fev_valid`; hold -6.1 ps FF shift (R18) | **setup -13.3 ps SS func** (the same spine path); across the partition boundary setup +13.5 ps, hold +4.8 ps FF shift |
+| Insertion delay, PLL output to any flop | 595 ps | 502.3 ps (own script, SS derated, R18) | 475.8 ps |
+| Skew across partitions | 100 ps | 103.9 ps (own script, SS derated, R18) | 91.9 ps (tap to tap 15.6 ps) |
+| Static IR, strip, `signoff` | 1.2% | 1.18% VDD, 1.15% VSS | 1.18% VDD, 1.15% VSS |
 | Keep-out clear | nothing inside | one foreign net 0.026 um inside the corridor's north edge (R18) | clear |
 | PLL supply drop | 2% | 0.0075% (own script, R18) | 0.0075% |
-| SLVT share of cells | 32% | 5.14% (R18) | 5.10% |
+| SLVT share of cells | 32% | 5.14% (R18) | 5.06% |
 | Channels between partitions | 10 um | 3.888 um (R08) | same floorplan |
-| Strip power, workload, SS | | 253.58 mW | 253.56 mW |
+| Strip power, workload, SS | | 253.58 mW | 253.53 mW |
 | Event to ranked-list update | 14 cycles, every event | 9 uncontended (east and west), 11 at most on the workload, 23 for eight at once, 103 in the overload burst | same RTL |
 | Events per partition | 500 per 1000 cycles | 500 | same RTL |
 | Cells | estimates 24,000 partition, 16,000 top | 26,013 partition, 16,241 top at synthesis (R18) | same netlist |
 | Die area | 20,400 / 215,000 um2 | 19,897 / 211,795 um2 | same floorplan |
-| `pc_clk` latency at the strip's pins | | 392.8 to 473.6 ps SS, 267.5 to 324.4 ps FF (R18) | not measured |
+| `pc_clk` latency at the strip's pins | | 392.8 to 473.6 ps SS, 267.5 to 324.4 ps FF (R18) | 379.3 to 447.0 ps SS, 255.8 to 299.0 ps FF |
+| CI on a clean clone | about 20 minutes | | 11 minutes (R24) |
 
 The locked cell counts are ceilings at twice the estimates. The partition
 is 8% and the top 1.5% above their estimates.
@@ -97,47 +110,54 @@ and `doc/port_slack.rst`.
   meet at the merge (23 cycles for eight, 103 in the overload burst),
   because the list takes one candidate every second cycle. This is listed
   in `signoff/pending`, and with it the strip's release bars cannot pass.
+- Strip setup in func at SS: -13.3 ps on four list endpoints (TNS -33.5
+  ps, from `u_list.request_index[3]` to `u_list.access_data[1]`), in
+  sign-off and flat timing alike (R24). The ECO's closing round ended at
+  +6.4 ps on its own timing; after its routing, one gate on the path, whose
+  33-load input net had cells swapped, took 27 ps more. Keying the rerouted
+  nets on the cell footprint left the database byte-identical, and a
+  second closing round stopped in the resizer (`RSZ-0074`), so the flow
+  keeps one round; the change that moved the gate was not traced. Next:
+  time the closing round's changed nets on a fresh extraction inside the ECO
+  stage, and find why the resizer cannot build that net's tree from the
+  global routes in a second round.
 - Flat timing across both levels (own script). Release (R18/R19): setup
   -17.9 ps on `scan_in[7]` into the SI pin of `u_pg7`'s first chain flop (a
-  scan path idle in func) and -4.3 ps on port 3's `fev_valid`, which
-  sign-off passed through the partition's timing view; hold in shift -6.1
-  ps at FF on `fev_data` into the ingress key registers of `u_pg1` and
-  `u_pg5`. The cause of the setup misses was the view: its checks held one
-  value computed at zero input slew, while the strip drove the pins with up
-  to 164 ps. R20's views carry tables over the slew. R20's flat hold then
-  missed by up to 24.9 ps: with the columns' clk pins 53 ps apart after
-  routing, the mean register arrival that the port budgets count from was
-  not the same over both levels (flat timing) as over the spine alone
-  (sign-off). R21 balances the columns on the routed extraction, and its
-  flat timing misses by 1.9 ps (setup at SS in func, port 3's `fev_valid`
-  into `u_pg1` and `u_pg5`) and 9.7 ps (hold at FF in shift, `crd_data`
-  into the credit monitors of `u_pg1` and `u_pg5`, TNS -1,662.5 ps), where
-  sign-off reads +8.2 and +3.2 ps. Both fall on column 1's partitions,
-  whose clk pins stay 9 to 12 ps later than the other columns' at FF, since
-  the balance is made at SS. Next steps: move the `ref_clk` chain off the
-  trunk's row in the tree stage, so that the routed trunk matches its
-  estimate, and balance at both corners.
-- Skew across the partitions: 103.9 ps in the release (R18) against 100 ps.
-  R21 passes (89.1 ps, tap to tap 13.2 ps). The cause was the routed west
-  trunk, which jogs through M2 and M3 beside the `ref_clk` chain (R20: 157
-  and 152 vias on the west quarter and repeater nets, 10 and 8 on the east
-  ones); the tree stage still builds it so, and the ECO mends it.
+  scan path idle in func) and -4.3 ps on port 3's `fev_valid`; hold in
+  shift -6.1 ps at FF on `fev_data` into `u_pg1` and `u_pg5`. The causes
+  were the partition's timing views, whose checks held one value at zero
+  input slew (tables over the slew since R20) and left out the constraints'
+  derates (`write_timing_model` writes every check without them; derated
+  since R22), and the routed clock trunk, which put the columns' clk pins
+  53 ps apart (balanced in the ECO since R21, and the `ref_clk` chain off
+  the trunk's row since R23, which left the routed columns within 11 ps in
+  R24). R24 passes across the partition boundary (port 3's `fev_valid` setup
+  +13.5 ps, hold at FF in shift +4.8 ps) and misses only on the spine path
+  above.
+- Skew across the partitions: 103.9 ps in the release (R18) against 100 ps;
+  R21 and R24 pass (89.1 and 91.9 ps).
 - One foreign net reaches 0.026 um into the keep-out corridor from the
-  north in the release (own check, R18); R20's and R21's layouts are clear.
-  A guard band at the corridor's edge was tried on R18's database and
+  north in the release (own check, R18); R20's, R21's and R24's layouts are
+  clear. A guard band at the corridor's edge was tried on R18's database and
   dropped, because three PLL nets leave the corridor off their pins' tracks.
-- `make signoff` and `make handoff` from a clean checkout of the release
-  commit were not run as one: R18 rebuilt both levels from an empty build
-  folder at `07d0dc4`, and R19 made the strip's final stage again and ran
-  `make handoff` on it in the working tree. R21's layout was built in a
-  working copy from R20's routed database, not from a clean checkout, and
-  the strip's `--release` run was not made on R20 or R21.
-- `make handoff` on R21's database fails its SDC read-back: the
-  self-contained SDC's worst setup slack differs from the project's SDC by
-  1.4 ps at TT and 2.2 ps at FF in func (limit 1.0 ps; slack 181 and 245 ps
-  there). It names one reference register where the project's SDC picks one
-  at every corner; not traced further. The GDS, LEF, netlist and model
-  read-backs pass. R19's hand-off (release 1.0) passed every read-back.
+- `make signoff` and `make handoff` from a clean checkout were not run as
+  one chain. R24 rebuilt both levels from an empty build folder in a clean
+  clone, but stopped three times on faults of the flow, carried on from the
+  changed stage under later commits, and ran its closing ECO round by hand
+  with make's command before make took over again (`runs/r24_clean_rebuild.rst`).
+  The strip's `--release` run was not made on R20 to R24.
+- `make handoff` on R21's database failed its SDC read-back by 1.4 and 2.2
+  ps at TT and FF; the read-back now allows for the named reference
+  register's distance from the project's pick at each corner, and R24's
+  hand-off passes every read-back. Its SDC read-back session reads hold at
+  FF in shift at -10.6 ps with both SDCs, where sign-off and flat timing
+  read +5.0 and +4.8 ps; how that session times the partitions was not
+  traced.
+- The strip's early views (`flow/strip/partition_views.tcl`, from the
+  placed partition, used before the routed partition exists) are written
+  without the derates in their checks (`doc/budgets.rst`).
+- R22's and R23's build folders and logs were lost with the machine before
+  their runs ended; their record gives the figures read while they ran.
 - A total saturates only after 2^39 cycles of charge, which no bench run
   reaches. The saturation logic is covered by the reference model alone.
 - Surviving mutants are listed with their reasons in `doc/verification.rst`.
