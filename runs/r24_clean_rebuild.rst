@@ -160,19 +160,24 @@ session that repeated the round's repair on the shift round's database
 predicted +8.0 ps at that endpoint. The difference is one gate:
 ``_20255_`` (``NOR2x2``), driven by ``fanout5256`` (33 loads, 46 fF), took
 103.4 ps in that session and 130.9 ps in sign-off, with the same load and
-input slew. The round had swapped ``fanout5256`` and one of its loads
-(``clone5337``) to other threshold flavours and resized ``_21952_`` up, and
-routed 11 nets again.
+input slew, so the rest is wire. The round had sized ``fanout5256`` from
+``BUFx3`` (SL) to ``BUFx4f`` (L), swapped ``clone5337``, one of its loads,
+from R to SL, and sized ``_21952_`` up. A session on the databases before
+and after the round shows what followed: the wider ``fanout5256`` was
+legalized one row up (y 104.490 to 104.760 um), and its net was routed
+again from scratch, with 989 wire elements before and 1,111 after. The
+repair had timed the net with its old parasitics; the new tree gave the
+``NOR2x2``'s input a longer branch.
 
-R24b (``2126986``) tested one cause: the ECO routes again every net whose
-pins changed, a change of master included, and a flavour swap keeps the
-pins (the kit's R, L and SL cells of one name differ in their LEF only by
-the threshold layers of their obstructions, compared for ``BUFx4f``). With
-the comparison keyed on the footprint the round routed 9 nets, and its
-database was byte-identical to R24a's (same MD5), so the two nets left
-alone were not the cause. The rule stays in the flow, since it spares
-routing that a flavour swap does not need. Which change moved the gate's
-delay was not traced.
+R24b (``2126986``) was made before that session, on the guess that a
+flavour swap alone had routed the net again: the ECO routes again every net
+whose pins changed, a change of master included, while a flavour swap keeps
+the pins (the kit's R, L and SL cells of one name differ in their LEF only
+by the threshold layers of their obstructions, compared for ``BUFx4f``).
+With the comparison keyed on the footprint the round routed 9 nets instead
+of 11 and wrote a byte-identical database (same MD5): the size change
+routes the net again all the same. The rule stays in the flow, since it
+spares routing that a flavour swap does not need.
 
 R25 tried a second closing round on the extraction of R24a's closing
 round, by hand in the copy (``3a98ab3``, and ``559bf3e`` with a round that
@@ -282,9 +287,10 @@ chain (section 1). The partition's release run passed (section 2).
 =======
 
 - Setup -13.3 ps at SS in func on four list endpoints (TNS -33.5 ps), in
-  sign-off and flat timing alike; cause traced to the closing ECO round's
-  routed result, not to a gate or net (section 5). Next: time the closing
-  round's changed nets on a fresh extraction inside the ECO stage before
-  the final stage, and find why the resizer cannot build ``_04367_``'s tree
-  from the global routes in a second round.
+  sign-off and flat timing alike: the closing ECO round sized the driver of
+  a 33-load list net up, the cell moved a row and the net was routed again
+  with a longer branch than the round had timed (section 5). Next: keep a
+  resized cell in place where it fits, or hold such a net's routing, and
+  find why the resizer cannot build ``_04367_``'s tree from the global
+  routes in a second round.
 - The listed latency goal.

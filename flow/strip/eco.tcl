@@ -73,13 +73,14 @@ utl::info FLW 90 "$held nets held."
 # the kit's R, L and SL cells of one name differ in their LEF only by the
 # threshold layers of their obstructions (compared for BUFx4f), so a swap of
 # flavour leaves the pins where they were and the net keeps its wires. In
-# R24 the closing round routed 11 nets again and sign-off found -13.3 ps at
-# SS, from u_list.request_index[3] to u_list.access_data[1], where the round
-# had ended at +6.4 ps: one gate on the path, driven by a 33-load net whose
-# driver and one load had swapped flavour, took 27 ps more than in a
-# session that repeated the round's repair. With this rule the round routed 9 nets and wrote a
-# byte-identical database (R24b), so the two nets that the rule keeps were
-# not the cause; which change moved that gate was not traced.
+# R24 the closing round ended at +6.4 ps of setup at SS and sign-off found
+# -13.3 ps, from u_list.request_index[3] to u_list.access_data[1]: the round
+# had sized fanout5256, the driver of a 33-load list net, from BUFx3 (SL)
+# to BUFx4f (L); the wider cell was legalized one row up, the net was routed
+# again from scratch (989 wire elements before, 1,111 after), and a load
+# gate took 27 ps more than in a session that repeated the round's repair
+# on the old parasitics. This rule changes nothing there (R24b wrote a
+# byte-identical database): it spares only the routing of flavour swaps.
 proc footprint {master} {
   regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {} name
   return $name

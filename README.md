@@ -43,8 +43,10 @@ the way. The partition passes `signoff` and its release bars again
 (SIGNOFF PASS, 29 and 30 checks). The strip's sign-off ended **SIGNOFF
 FAIL**: 28 checks passed, `goals` stays open on the listed latency goal,
 and `slack` fails by 13.3 ps of setup at SS in func on four list endpoints
-(TNS -33.5 ps), which the ECO's closing round left after its own routing
-(cause not traced to a gate or net; a second round stopped in the resizer).
+(TNS -33.5 ps), which the ECO's closing round left: it sized up the driver
+of a 33-load list net, the cell moved a row, and the net's new route gave a
+load 27 ps more than the round had timed; a second round stopped in the
+resizer.
 Flat timing now agrees with sign-off across the partition boundary and
 misses only on that spine path; skew, insertion, keep-out, PLL drop and the
 SLVT share pass, and `make handoff` passes every read-back. R24 is not a
@@ -113,14 +115,14 @@ and `doc/port_slack.rst`.
 - Strip setup in func at SS: -13.3 ps on four list endpoints (TNS -33.5
   ps, from `u_list.request_index[3]` to `u_list.access_data[1]`), in
   sign-off and flat timing alike (R24). The ECO's closing round ended at
-  +6.4 ps on its own timing; after its routing, one gate on the path, whose
-  33-load input net had cells swapped, took 27 ps more. Keying the rerouted
-  nets on the cell footprint left the database byte-identical, and a
-  second closing round stopped in the resizer (`RSZ-0074`), so the flow
-  keeps one round; the change that moved the gate was not traced. Next:
-  time the closing round's changed nets on a fresh extraction inside the ECO
-  stage, and find why the resizer cannot build that net's tree from the
-  global routes in a second round.
+  +6.4 ps on its own timing. It had sized `fanout5256`, the driver of a
+  33-load list net, from `BUFx3` to `BUFx4f`; the wider cell was legalized
+  one row up and the net was routed again from scratch, and one of its
+  loads then took 27 ps more than the round had timed. A second closing
+  round stopped in the resizer (`RSZ-0074`), so the flow keeps one round.
+  Next: keep a resized cell in place where it fits, or hold such a net's
+  routing, and find why the resizer cannot build that gate's output tree
+  from the global routes in a second round.
 - Flat timing across both levels (own script). Release (R18/R19): setup
   -17.9 ps on `scan_in[7]` into the SI pin of `u_pg7`'s first chain flop (a
   scan path idle in func) and -4.3 ps on port 3's `fev_valid`; hold in
