@@ -1,7 +1,7 @@
 .. ============================================================================
 .. r24_clean_rebuild.rst -- both levels rebuilt from an empty build folder
-.. with the derated partition views, three ECO faults found and mended on
-.. the way, sign-off, own checks, hand-off and the partition's release bars
+.. with the derated partition views, three faults of the flow found on the
+.. way, sign-off, own checks, hand-off and the partition's release bars
 .. ============================================================================
 
 =====================================================
@@ -13,8 +13,9 @@ R24 Clean Rebuild with Derated Views, ECO Corrections
 
 R24 started from an empty build folder on a new machine, in a clean clone
 of the project, and rebuilt both levels from committed files. It stopped
-three times on faults of the flow, each mended by a commit and the run
-carried on from the stage that changed (sections 3 to 5). R24a is the
+three times on faults of the flow (sections 3 to 5): after the first two a
+commit mended the fault and the run carried on from the stage that
+changed, and the third stays open. R24a is the
 layout of the closing ECO round, and the strip's figures of this record are
 R24a's. R24b and R25 were attempts on the closing round, made in a copy of
 R24's build folder, that changed no layout (section 5).

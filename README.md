@@ -38,16 +38,16 @@ constraints' derates out of every check that it writes, so the partition's
 views were optimistic by up to 27 ps at SS; the views now carry the derates.
 
 R24 (`runs/r24_clean_rebuild.rst`) rebuilt both levels from an empty build
-folder on a new machine with that flow, mending three faults of the flow on
-the way. The partition passes `signoff` and its release bars again
+folder on a new machine with that flow. It stopped three times on faults
+of the flow; the first two were mended and the run carried on, and the
+third is the setup miss below. The partition passes `signoff` and its release bars again
 (SIGNOFF PASS, 29 and 30 checks). The strip's sign-off ended **SIGNOFF
 FAIL**: 28 checks passed, `goals` stays open on the listed latency goal,
 and `slack` fails by 13.3 ps of setup at SS in func on four list endpoints
 (TNS -33.5 ps), which the ECO's closing round left: it sized up the driver
 of a 33-load list net, the cell moved a row, and the net's new route gave a
 load 27 ps more than the round had timed; a second round stopped in the
-resizer.
-Flat timing now agrees with sign-off across the partition boundary and
+resizer. Flat timing now agrees with sign-off across the partition boundary and
 misses only on that spine path; skew, insertion, keep-out, PLL drop and the
 SLVT share pass, and `make handoff` passes every read-back. R24 is not a
 release; `runs/signoff.csv` holds its figures, since they are what the flow
