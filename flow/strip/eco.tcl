@@ -529,8 +529,31 @@ if {$mode eq "shift"} {
   set_case_analysis 0 $case_ports
   # Buffers are not removed for setup, because the shift round's hold
   # buffers sit on scan paths that this mode does not time.
+  # In the closing round the drivers of nets with more than 16 loads keep
+  # their cells: in R24 the round sized fanout5256 (33 loads) from BUFx3 to
+  # BUFx4f, the wider cell moved a row, the net was routed again, and a load
+  # took 27 ps more than the round had timed (-13.3 ps in sign-off).
+  set kept_drivers {}
+  if {$mode eq "close"} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= 17} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && ![$inst isDoNotTouch] && ![$inst isBlock]} {
+          $inst setDoNotTouch 1
+          lappend kept_drivers $inst
+        }
+      }
+    }
+    utl::info FLW 128 "[llength $kept_drivers] drivers of nets with more than 16 loads keep their cells."
+  }
   repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
   repair_timing -hold -hold_margin 5
+  foreach inst $kept_drivers {
+    $inst setDoNotTouch 0
+  }
 }
 utl::info FLW 91 "Repair took [expr {[clock seconds] - $start}] s."
 report_timing_summary repaired
