@@ -50,8 +50,16 @@ load 27 ps more than the round had timed; a second round stopped in the
 resizer. Flat timing now agrees with sign-off across the partition boundary and
 misses only on that spine path; skew, insertion, keep-out, PLL drop and the
 SLVT share pass, and `make handoff` passes every read-back. R24 is not a
-release; `runs/signoff.csv` holds its figures, since they are what the flow
-on `main` builds.
+release; `runs/signoff.csv` holds its figures.
+
+R26 (`runs/r26_kept_drivers.rst`, commit `7c94cbf`) ran the closing round
+again on R24's shift-round database with the drivers of nets of more than
+16 loads held. Sign-off's `slack` and `electrical` checks then pass (setup
++7.2 ps at SS in func, hold +5.0 ps at FF in shift), and flat timing passes
+at both corners in both modes (setup +6.2 ps). Only those checks were run on
+R26, in a copy of R24's build folder; its full sign-off run, the other own
+checks, the hand-off and a clean-checkout rebuild with this flow are still
+to be made.
 
 ## Targets and results
 
@@ -67,10 +75,10 @@ typical-only views and are estimates.
 | Setup / hold, partition, `signoff`, both modes | no negative slack | +5.4 ps SS / +7.6 ps FF (R18) | +5.4 ps SS / +7.6 ps FF |
 | Static IR, partition | 0.8% | 0.35% VDD, 0.41% VSS (R09) | same partition layout |
 | Strip, `signoff --release` | SIGNOFF PASS | 29 passed; `goals` open (listed), `drc` failed only on its stale pending row | full run: SIGNOFF FAIL, 28 passed, `slack` failed, `goals` open (listed); `--release` not run |
-| Setup / hold, strip, `signoff`, func and shift | no negative slack | +9.7 ps setup, +4.9 ps hold, all corners | **-13.3 ps setup (func SS, four list endpoints)**, +5.0 ps hold (shift FF) |
+| Setup / hold, strip, `signoff`, func and shift | no negative slack | +9.7 ps setup, +4.9 ps hold, all corners | **-13.3 ps setup (func SS, four list endpoints)**, +5.0 ps hold (shift FF); R26: +7.2 ps setup, +5.0 ps hold (`--only slack,electrical`) |
 | Slew, capacitance, strip, `signoff` | Liberty and SDC limits | pass | pass |
 | DRC / LVS / routing, strip, `signoff` | clean | pass; DRC no marker on 430 of 2,150 windows | pass; DRC no marker on 430 of 2,150 windows |
-| Flat timing across both levels (own script) | no negative slack | setup -17.9 ps SS func (an idle scan input), -4.3 ps on port 3's `fev_valid`; hold -6.1 ps FF shift (R18) | **setup -13.3 ps SS func** (the same spine path); across the partition boundary setup +13.5 ps, hold +4.8 ps FF shift |
+| Flat timing across both levels (own script) | no negative slack | setup -17.9 ps SS func (an idle scan input), -4.3 ps on port 3's `fev_valid`; hold -6.1 ps FF shift (R18) | **setup -13.3 ps SS func** (the same spine path); across the partition boundary setup +13.5 ps, hold +4.8 ps FF shift; R26: pass, setup +6.2 ps, hold +4.8 ps |
 | Insertion delay, PLL output to any flop | 595 ps | 502.3 ps (own script, SS derated, R18) | 475.8 ps |
 | Skew across partitions | 100 ps | 103.9 ps (own script, SS derated, R18) | 91.9 ps (tap to tap 15.6 ps) |
 | Static IR, strip, `signoff` | 1.2% | 1.18% VDD, 1.15% VSS | 1.18% VDD, 1.15% VSS |
@@ -112,17 +120,17 @@ and `doc/port_slack.rst`.
   meet at the merge (23 cycles for eight, 103 in the overload burst),
   because the list takes one candidate every second cycle. This is listed
   in `signoff/pending`, and with it the strip's release bars cannot pass.
-- Strip setup in func at SS: -13.3 ps on four list endpoints (TNS -33.5
-  ps, from `u_list.request_index[3]` to `u_list.access_data[1]`), in
-  sign-off and flat timing alike (R24). The ECO's closing round ended at
-  +6.4 ps on its own timing. It had sized `fanout5256`, the driver of a
-  33-load list net, from `BUFx3` to `BUFx4f`; the wider cell was legalized
-  one row up and the net was routed again from scratch, and one of its
-  loads then took 27 ps more than the round had timed. A second closing
-  round stopped in the resizer (`RSZ-0074`), so the flow keeps one round.
-  Next: keep a resized cell in place where it fits, or hold such a net's
-  routing, and find why the resizer cannot build that gate's output tree
-  from the global routes in a second round.
+- Strip setup in func at SS: -13.3 ps on four list endpoints in R24 (TNS
+  -33.5 ps, from `u_list.request_index[3]` to `u_list.access_data[1]`), in
+  sign-off and flat timing alike. The ECO's closing round had sized
+  `fanout5256`, the driver of a 33-load list net, from `BUFx3` to
+  `BUFx4f`; the wider cell was legalized one row up, the net was routed
+  again from scratch, and one of its loads took 27 ps more than the round
+  had timed. A second closing round stopped in the resizer (`RSZ-0074`,
+  R25). R26 holds the drivers of nets with more than 16 loads in the
+  closing round and passes sign-off's slack check (+7.2 ps) and flat timing
+  (+6.2 ps), but only those checks were run on it, on R24's database in a
+  copy; the full sign-off run and a clean rebuild with this flow are open.
 - Flat timing across both levels (own script). Release (R18/R19): setup
   -17.9 ps on `scan_in[7]` into the SI pin of `u_pg7`'s first chain flop (a
   scan path idle in func) and -4.3 ps on port 3's `fev_valid`; hold in
