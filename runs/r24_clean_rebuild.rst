@@ -293,5 +293,6 @@ chain (section 1). The partition's release run passed (section 2).
   with a longer branch than the round had timed (section 5). Next: keep a
   resized cell in place where it fits, or hold such a net's routing, and
   find why the resizer cannot build ``_04367_``'s tree from the global
-  routes in a second round.
+  routes in a second round. R26 (``runs/r26_kept_drivers.rst``) holds the
+  drivers of large nets in the closing round, and its timing checks pass.
 - The listed latency goal.
