@@ -267,9 +267,20 @@ it and not judged, since every violating port path moves with the register. The 
 model's session sets it.
 
 In shift mode plain OpenSTA passes no clock edge through a clock gate whose
-test enable is held at 1, so it clocks only 947 of the spine's 4,523 core
-registers, and the shift-mode mean and reference pin come from those. The
-sign-off command times the gated registers too.
+test enable is held at 1, because the kit's clock gates enable their clock
+arc only when ``(ENA) + (!ENA * SE)``; it then clocks only 947 of the
+spine's 4,523 core registers. The hand-off sessions therefore read the
+sequential libraries from run-time copies without that condition, as the
+sign-off command and the flat timing check read them, so that the
+shift-mode mean and reference pin come from every register. Until commit
+``1a2088f`` they did not: on R24's database the shift-mode mean at FF lay
+at 464.8 ps, 17.1 ps before the mean over every register (481.9 ps), and
+the read-back session gave hold at FF in shift -10.9 ps on ``fev_data``
+into ``u_pg3`` where sign-off read +5.0 ps; with the copies the same
+session reads +5.0 ps, and func is unchanged, since the gates' SE is held
+at 0 there (sessions by ``flow/handoff/arrivals.tcl`` on R24's database,
+2026-12-24). A chip team that times the strip in shift mode with the kit's
+libraries as shipped must do the same.
 
 5 Supplies
 ==========

@@ -16,10 +16,40 @@ set lower  [string tolower $corner]
 # ----------------------------------------------------------------------------
 # Strip with its partitions and PLL by their Liberty views
 # ----------------------------------------------------------------------------
+# The kit's clock gates enable their clock arc only "(ENA) + (!ENA * SE)",
+# and OpenSTA passes no edge through a gate whose SE is held at 1. In shift
+# mode that left every gated register unclocked, so that the mean clock
+# arrival came from the 947 ungated spine registers of 4,523, some 20 ps
+# before the mean over all of them, and shift-mode hold on every input port
+# read about 20 ps worse than sign-off and flat timing read it. The
+# sequential libraries are read from run-time copies without the condition,
+# as sign-off and the flat timing check read them. In func the gates' SE is
+# held at 0 and the arc's condition is ENA alone, so func is not changed.
+proc open_gate_lib {path} {
+  set copy $::env(HANDOFF_OUT)/liberty/[file tail $path]
+  file mkdir [file dirname $copy]
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set count [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
+  if {$count == 0} {
+    error "handoff: no clock gate condition in $path"
+  }
+  # Sessions that share a folder write their own copy and rename it.
+  set handle [open $copy.[pid] w]
+  puts -nonewline $handle $text
+  close $handle
+  file rename -force $copy.[pid] $copy
+  return $copy
+}
+
 proc read_strip {} {
   global corner lower project_dir sram_libs
   set partition_lib [string map [list CORNER $lower] $::env(HANDOFF_PARTITION_LIB)]
   foreach path [concat [cell_libs $corner] $sram_libs $project_dir/views/core_pll_$lower.lib $partition_lib] {
+    if {[string match *_SEQ_* $path]} {
+      set path [open_gate_lib $path]
+    }
     read_liberty $path
   }
   read_db $::env(HANDOFF_ODB)

@@ -159,10 +159,15 @@ and `doc/port_slack.rst`.
 - `make handoff` on R21's database failed its SDC read-back by 1.4 and 2.2
   ps at TT and FF; the read-back now allows for the named reference
   register's distance from the project's pick at each corner, and R24's
-  hand-off passes every read-back. Its SDC read-back session reads hold at
+  hand-off passes every read-back. Its SDC read-back session read hold at
   FF in shift at -10.6 ps with both SDCs, where sign-off and flat timing
-  read +5.0 and +4.8 ps; how that session times the partitions was not
-  traced.
+  read +5.0 and +4.8 ps. The cause was the kit's clock gates: plain OpenSTA
+  passes no edge through a gate whose test enable is held at 1, so the
+  session's shift-mode mean came from the 947 ungated spine registers, 17.1
+  ps before the mean over all of them. The hand-off sessions now read the
+  sequential libraries without the gates' condition, as sign-off does, and
+  the same session on R24's database reads +5.0 ps, with func unchanged
+  (`doc/integration.rst`, section 4.3).
 - The strip's early views (`flow/strip/partition_views.tcl`, from the
   placed partition, used before the routed partition exists) are written
   without the derates in their checks (`doc/budgets.rst`).
