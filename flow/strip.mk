@@ -178,8 +178,14 @@ $(STRIP_BUILD)/6_3_eco.odb: $(STRIP_BUILD)/eco.md5
 	  $(STRIP_OPENROAD) -log $(STRIP_BUILD)/6_3_eco_shift.log flow/strip/eco.tcl
 	$(STRIP_ENV) EXTRACT_INPUT=$(STRIP_BUILD)/6_3_eco_shift.odb EXTRACT_OUTPUT=$(STRIP_BUILD)/6_3_eco_shift.spef \
 	  $(STRIP_OPENROAD) -log $(STRIP_BUILD)/6_3_eco_shift_extract.log flow/extract.tcl
-	$(STRIP_ENV) $(PARTITION_ENV) ECO_MODE=close ECO_INPUT=6_3_eco_shift ECO_OUTPUT=6_3_eco \
-	  $(STRIP_OPENROAD) -log $(STRIP_BUILD)/6_3_eco.log flow/strip/eco.tcl
+	rm -f $(STRIP_BUILD)/6_3_eco_stopped_nets.txt $(STRIP_BUILD)/6_3_eco_attempt*.log
+	for attempt in 1 2 3 4; do \
+	  $(STRIP_ENV) $(PARTITION_ENV) ECO_MODE=close ECO_INPUT=6_3_eco_shift ECO_OUTPUT=6_3_eco \
+	    $(STRIP_OPENROAD) -log $(STRIP_BUILD)/6_3_eco.log flow/strip/eco.tcl && exit 0; \
+	  cp $(STRIP_BUILD)/6_3_eco.log $(STRIP_BUILD)/6_3_eco_attempt$$attempt.log; \
+	  grep -q "FLW-0129" $(STRIP_BUILD)/6_3_eco.log || exit 1; \
+	done; \
+	echo "eco: the closing round stopped in four attempts"; exit 1
 
 # The partitions are streamed from their own GDS, the PLL as its outline.
 $(STRIP_BUILD)/6_final.gds: $(STRIP_BUILD)/gds.md5

@@ -549,10 +549,64 @@ if {$mode eq "shift"} {
     }
     utl::info FLW 128 "[llength $kept_drivers] drivers of nets with more than 16 loads keep their cells."
   }
-  repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
+  # The resizer estimates each net that it changes from the global routes,
+  # and can stop on a net whose tree it cannot build from them. In R25 and
+  # R27 the closing round stopped at its first move with
+  #   RSZ-0074 Failed to build tree from global routes for pin '_20255_/Y'
+  #   and net '_04367_' ... found route to 1 pins, expected 2
+  # (a NOR2x2 whose output pin reaches across the edge of its routing-grid
+  # cell, one of its two loads in the same cell; not traced further). In R27
+  # a full global route ahead of the repair and placement estimates (set
+  # before or after the router's incremental start) stopped on the same net;
+  # a repair without the incremental router crashed; and holding the net's
+  # cells after the stop did not help, because the stopped move had left
+  # the net's parasitics out of date. Such a net is therefore written to a
+  # file and the session stops; make runs the round again, and each net in
+  # the file is held from the start, with its cells. A net held so is listed
+  # by FLW-0130.
+  set held_nets {}
+  set stopped_file $build_dir/${output}_stopped_nets.txt
+  if {[file exists $stopped_file]} {
+    set handle [open $stopped_file]
+    set stopped_nets [split [string trim [read $handle]] "\n"]
+    close $handle
+    foreach name $stopped_nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: no net $name, named in $stopped_file"
+      }
+      if {![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$inst isDoNotTouch] && ![$inst isBlock]} {
+          $inst setDoNotTouch 1
+          lappend kept_drivers $inst
+        }
+      }
+      utl::warn FLW 130 "Net $name, on which an earlier attempt of this round stopped, is held with its cells."
+    }
+  }
+  utl::teeStringBegin
+  set failed [catch {repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal} message]
+  set repair_output [utl::teeStringEnd]
+  if {$failed} {
+    if {$mode eq "close" && [regexp {RSZ-0074\] [^\n]* net '([^']+)'} $repair_output -> stopped_net]} {
+      set handle [open $stopped_file a]
+      puts $handle $stopped_net
+      close $handle
+      utl::warn FLW 129 "Setup repair stopped on net $stopped_net (RSZ-0074); it is written to $stopped_file for the next attempt."
+    }
+    error "eco: setup repair stopped: $message"
+  }
   repair_timing -hold -hold_margin 5
   foreach inst $kept_drivers {
     $inst setDoNotTouch 0
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
   }
 }
 utl::info FLW 91 "Repair took [expr {[clock seconds] - $start}] s."
