@@ -191,29 +191,28 @@ next to its port pins, and the port controllers clock their event, credit and
 alarm registers from it. The latency of its rising edge at the strip's pins,
 counted from the PLL's ``clk_out`` with the 5% derates, is given in the
 following table. It was measured in flat timing of both levels by their
-netlists and parasitics, one corner a session, on the final database of R18
+netlists and parasitics, one corner a session, on the final database of R27
 (``make handoff``, ``build/handoff/reports/pc_clk_ss.rpt`` and ``_ff.rpt``).
 
 =============  ======================  ======================
 Pin            SS early to late (ps)   FF early to late (ps)
 =============  ======================  ======================
-``pc_clk[0]``  413.7 to 468.4          283.2 to 320.3
-``pc_clk[1]``  418.4 to 473.6          286.8 to 324.3
-``pc_clk[2]``  398.5 to 452.1          273.2 to 309.6
-``pc_clk[3]``  392.8 to 445.5          267.5 to 303.2
-``pc_clk[4]``  413.8 to 468.5          283.3 to 320.5
-``pc_clk[5]``  418.4 to 473.6          286.9 to 324.4
-``pc_clk[6]``  398.5 to 452.2          273.3 to 309.7
-``pc_clk[7]``  392.8 to 445.6          267.6 to 303.3
-All pins       392.8 to 473.6          267.5 to 324.4
+``pc_clk[0]``  379.7 to 431.5          256.8 to 291.6
+``pc_clk[1]``  386.3 to 439.2          262.6 to 298.4
+``pc_clk[2]``  388.4 to 442.0          259.9 to 295.3
+``pc_clk[3]``  392.7 to 446.8          263.0 to 298.8
+``pc_clk[4]``  379.8 to 431.7          256.9 to 291.8
+``pc_clk[5]``  379.3 to 430.9          255.8 to 290.4
+``pc_clk[6]``  388.6 to 442.2          260.1 to 295.5
+``pc_clk[7]``  393.0 to 447.0          263.2 to 299.0
+All pins       379.3 to 447.0          255.8 to 299.0
 =============  ======================  ======================
 
-The hand-off run of R18 reads the mean register arrival of the flat design
-as 420.1 ps at SS and 296.0 ps at FF. The layout of R24, which is not a
-release, reads 379.3 to 447.0 ps at SS and 255.8 to 299.0 ps at FF over all
-pins, with the register mean at 399.2 and 276.9 ps (``make handoff`` on
-R24's final database); its routed columns lie closer together, since the
-``ref_clk`` chain no longer shares the trunk's row. The R12 figures of the next paragraph
+The hand-off run of R27 reads the mean register arrival of the flat design
+as 399.2 ps at SS and 276.9 ps at FF; R24's layout read the same figures.
+The release 1.0 layout (R18, R19) read 392.8 to 473.6 ps at SS and 267.5 to
+324.4 ps at FF, with the mean at 420.1 and 296.0 ps; its routed columns lay
+further apart, since the ``ref_clk`` chain then shared the trunk's row. The R12 figures of the next paragraph
 are kept for the derivation; they were not measured again.
 
 The port budgets count from the mean ``clk_core`` arrival at the registers,
@@ -240,16 +239,18 @@ arrival, and naming the one register that lies nearest the mean at all three
 corners as a fixed ``-reference_pin``. The helper's other effect, propagating
 every clock once the tree is built, is written out as
 ``set_propagated_clock [all_clocks]``. Each file states its register's and
-the mean's arrival at each corner. The registers chosen are given in the
-following table.
+the mean's arrival at each corner. The registers chosen on R27's layout
+(``build/handoff/reports/sdc_func_pins.rpt`` and ``sdc_shift_pins.rpt``)
+are given in the following table; in shift mode the register is now picked
+over every register (see below).
 
 =====  ============  ================================================  ==========================
 Mode   Clock         Reference pin                                     Off the mean, worst corner
 =====  ============  ================================================  ==========================
-func   ``clk_core``  ``u_list.g_slot_sum[5].sum[12]$_DFF_P_/CLK``      0.2 ps
-func   ``ring_clk``  ``u_ring_master.returned_data[6]$_DFFE_PP_/CLK``  0.1 ps
-shift  ``scan_clk``  ``u_list.window_turn$_SDFF_PN0_/CLK``             0.2 ps
-shift  ``ring_clk``  ``u_ring_master.returned_data[6]$_DFFE_PP_/CLK``  0.1 ps
+func   ``clk_core``  ``u_list.g_shadow[15].sid[18]$_DFF_P_/CLK``       0.2 ps
+func   ``ring_clk``  ``u_ring_master.cross_index[0]$_DFFE_PP_/CLK``    0.5 ps
+shift  ``scan_clk``  ``u_list.g_shadow[15].sid[18]$_DFF_P_/CLK``       0.2 ps
+shift  ``ring_clk``  ``u_ring_master.cross_index[0]$_DFFE_PP_/CLK``    0.5 ps
 =====  ============  ================================================  ==========================
 
 The read-back check (``reports/sdc_check.rpt``) first requires each named
@@ -527,25 +528,24 @@ Port-controller pin order                              Assumed west to east on b
 10 Open Items
 =============
 
-Release 1.0 is R19's layout. The strip's release run (R19) passed every
-check but the latency goal, and the items that the chip team meets are the
-following.
+Release 1.1 is R27's layout. The strip's sign-off run (R27) passed every
+check but the latency goal, and every own check passed on it, flat timing
+across both levels at SS and FF in both modes among them. The items that
+the chip team meets are the following.
 
 - The event-to-list latency exceeds 14 cycles when four or more candidates
   meet at the merge (``doc/interface.rst``, section 6.3).
-- Flat timing across both levels misses setup by 4.3 ps at SS on port 3's
-  ``fev_valid`` into the arbiters and by 17.9 ps on the idle ``scan_in[7]``
-  path, and shift hold by 6.1 ps at FF on ``fev_data`` into the ingress key
-  registers (R18, the release's netlist and parasitics), although sign-off,
-  which times the partitions by their views, passes them. The chip's own
-  flat timing should include these paths.
-- Skew across partitions is 103.9 ps against 100 ps (R18).
-- One foreign net reaches 0.026 um into the keep-out from the north (R18).
-- The timing model's ``pc_clk``, reset and insertion-delay arcs are nominal,
-  and the partition's own model in the release keeps the faults of
-  ``write_timing_model`` (section 8); the flow after the release writes the
-  partition's checks as tables over the input slew (``doc/budgets.rst``,
-  section 5).
+- Flat timing on R27 passes with +6.2 ps of setup at SS in func (inside
+  the spine) and +4.8 ps of hold at FF in both modes; across the partition
+  boundary the worst setup is +13.5 ps (port 3's ``fev_valid``) and the
+  worst hold at FF in shift +8.8 ps (``fev_data`` into ``u_pg3``). The
+  margins are a few picoseconds: the chip's own flat timing should include
+  these paths.
+- The timing model's ``pc_clk``, reset and insertion-delay arcs are nominal
+  (section 8); the partition's checks are tables over the input slew with
+  the derates added (``doc/budgets.rst``, section 5).
+- The current and drop figures of section 5 are R18's; R27's sign-off
+  read the same (253.53 mW, 1.18% on ``VDD``, 1.15% on ``VSS``).
 - The SRAMs and the PLL are outlines in the GDS (section 2).
 
 The following were not checked: the GDS against the kit's DRC and LVS decks

@@ -25,16 +25,16 @@ sdd_strip,bench_uncontended_event_to_rank_east,9
 sdd_strip,bench_uncontended_event_to_rank_west,9
 sdd_strip,bench_workload_event_to_rank_max,11
 sdd_strip,bench_workload_event_to_rank_median,9
-sdd_strip,cell_area_um2,3123.59
+sdd_strip,cell_area_um2,3123.79
 sdd_strip,core_area_um2,47988.5
 sdd_strip,die_area_um2,211795
 sdd_strip,excepted_endpoints,1710
 sdd_strip,exceptions,25
-sdd_strip,hold_slack_ns,0.005031
+sdd_strip,hold_slack_ns,0.004973
 sdd_strip,max_delays_ns,10.941
 sdd_strip,period_ns,9.412
 sdd_strip,power_mw,253.529
-sdd_strip,setup_slack_ns,-0.013269
+sdd_strip,setup_slack_ns,0.00691
 sdd_strip,synth_cells,16241
 sdd_strip,timed_endpoints,20563
-sdd_strip,wire_length_um,285220
+sdd_strip,wire_length_um,285304

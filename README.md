@@ -8,111 +8,87 @@ exchange-table SRAMs and one 256x64 totals SRAM) sit around a spine top level
 initiators, holds the register-ring master and carries the core PLL. It is
 built in ASAP7 at 1.0625 GHz (941 ps).
 
-![Routed strip, R19: four partitions north and four mirrored south of the spine, PLL keep-out at the centre](runs/sdd_strip_routed.png)
+![Routed strip, R27: four partitions north and four mirrored south of the spine, PLL keep-out at the centre](runs/sdd_strip_routed_r27.png)
 
 ![Routed partition sdd_port_group, R09: five upright SRAMs, port pins on the north edge](runs/sdd_port_group_routed.png)
 
-**Release 1.0 is the layout of R19, built by the flow of commit `9fcdce8`**
-(records `runs/r18_release.rst` and `runs/r19_release_bars.rst`). The design
-is **not signed off**. The partition `sdd_port_group` passes `signoff` and
-its release bars (SIGNOFF PASS, R18). The strip `sdd_strip` passes every
-sign-off check but the latency goal, which the plan cannot meet and which
-stays listed in `signoff/pending`: its release run (R19) passed 29 checks and
-failed `goals` and `drc`, the latter only because nothing failed under its
-pending row any more (no DRC marker), and that row is now removed. The own
-flat checks still miss (flat timing, skew across partitions, keep-out; see
-the open items). Every figure below names its run; R18 rebuilt both levels
-from an empty build folder, and R19 made the strip's final stage again on
-R18's ECO database, so R19's netlist and parasitics are R18's and its own-check
-figures are R18's.
+**Release 1.1 is the layout of R27, built by `make signoff` and `make
+handoff` with the flow of commit `26148a0`** (record
+`runs/r27_clean_chain.rst`). Release 1.0 (R19, flow of `9fcdce8`, records
+`runs/r18_release.rst` and `runs/r19_release_bars.rst`) is superseded. The
+design is **not signed off**. The partition `sdd_port_group` passes
+`signoff` and its release bars (SIGNOFF PASS, 29 and 30 checks, R27). The
+strip `sdd_strip` passes every sign-off check but the latency goal, which
+the plan cannot meet and which stays listed in `signoff/pending`: its sign-off run (R27) ended SIGNOFF OPEN, 29 checks passed and `goals` open.
+Every own check passes on R27's layout: flat timing across both levels at
+SS and FF in both modes, insertion and skew, the keep-out, the PLL supply
+drop, the SLVT share, scan shift and the four-state run.
 
-The flow on `main` has moved on since the release. R20
-(`runs/r20_views_trunk_eco.rst`, commit `9a2bbfe`) writes the partition's
-timing views with checks as tables over the input slew, routes the clock
-trunk with double spacing and costs the port delay cells by setup slack.
-R21 (`runs/r21_column_balance.rst`, commit `bbc5ed0`) adds a column balance
-on the routed extraction to the strip's ECO. R22 and R23
-(`runs/r22_derated_views.rst`) found why R21's flat timing still missed
-where sign-off passed: OpenSTA's `write_timing_model` leaves the
-constraints' derates out of every check that it writes, so the partition's
-views were optimistic by up to 27 ps at SS; the views now carry the derates.
-
-R24 (`runs/r24_clean_rebuild.rst`) rebuilt both levels from an empty build
-folder on a new machine with that flow. It stopped three times on faults
-of the flow; the first two were mended and the run carried on, and the
-third is the setup miss below. The partition passes `signoff` and its release bars again
-(SIGNOFF PASS, 29 and 30 checks). The strip's sign-off ended **SIGNOFF
-FAIL**: 28 checks passed, `goals` stays open on the listed latency goal,
-and `slack` fails by 13.3 ps of setup at SS in func on four list endpoints
-(TNS -33.5 ps), which the ECO's closing round left: it sized up the driver
-of a 33-load list net, the cell moved a row, and the net's new route gave a
-load 27 ps more than the round had timed; a second round stopped in the
-resizer. Flat timing now agrees with sign-off across the partition boundary and
-misses only on that spine path; skew, insertion, keep-out, PLL drop and the
-SLVT share pass, and `make handoff` passes every read-back. R24 is not a
-release; `runs/signoff.csv` holds its figures.
-
-R26 (`runs/r26_kept_drivers.rst`, commit `7c94cbf`) ran the closing round
-again on R24's shift-round database with the drivers of nets of more than
-16 loads held. Sign-off's `slack` and `electrical` checks then pass (setup
-+7.2 ps at SS in func, hold +5.0 ps at FF in shift), and flat timing passes
-at both corners in both modes (setup +6.2 ps). Only those checks were run on
-R26, in a copy of R24's build folder; its full sign-off run, the other own
-checks, the hand-off and a clean-checkout rebuild with this flow are still
-to be made.
+R27 started from an empty build folder on a new machine, in a clean clone.
+Its `make signoff` stopped once, in the strip's closing ECO round, where the
+resizer could not build one net's tree from the global routes (`RSZ-0074`,
+the stop that R25 had met). Commit `26148a0` makes the round write such a
+net down and run again with the net and its cells held; the same `make
+signoff` command, run again, carried on from the strip's ECO stage to the
+sign-off runs of both levels, and `make handoff` built every view and passed every read-back.
+So R27 is make's work throughout, but its `make signoff` ran under two
+commits; a single uninterrupted run at `26148a0` was not made. The
+strip's `--release` run was not made on R27 (section 7 of its record).
 
 ## Targets and results
 
-Each figure names the run that gave it (`runs/`): R18 and R19 are results of
-the flow of `07d0dc4` and `9fcdce8`, R24 of `649184a` (R20's, R21's and
-R22's figures are in their records). Slack is at SS with 5% OCV unless a
-row says otherwise. Figures on paths through the SRAMs rest on their
-typical-only views and are estimates.
+Each figure names the run that gave it (`runs/`): R27 is the result of the
+flow of `26148a0` (its stages before the strip's ECO ran at `18cc004`, whose
+flow differs only in that round), R18 and R19 of `07d0dc4` and `9fcdce8`
+(the figures of R20 to R26 are in their records). Slack is at SS with 5%
+OCV unless a row says otherwise. Figures on paths through the SRAMs rest on
+their typical-only views and are estimates.
 
-| Target | Limit | Release 1.0 (R19, R18 where named) | R24 |
+| Target | Limit | Release 1.1 (R27) | Release 1.0 (R19, R18 where named) |
 |---|---|---|---|
-| Partition, `signoff` and `--release` | SIGNOFF PASS | SIGNOFF PASS (29 and 30 checks passed, R18) | SIGNOFF PASS (29 and 30 checks passed) |
-| Setup / hold, partition, `signoff`, both modes | no negative slack | +5.4 ps SS / +7.6 ps FF (R18) | +5.4 ps SS / +7.6 ps FF |
-| Static IR, partition | 0.8% | 0.35% VDD, 0.41% VSS (R09) | same partition layout |
-| Strip, `signoff --release` | SIGNOFF PASS | 29 passed; `goals` open (listed), `drc` failed only on its stale pending row | full run: SIGNOFF FAIL, 28 passed, `slack` failed, `goals` open (listed); `--release` not run |
-| Setup / hold, strip, `signoff`, func and shift | no negative slack | +9.7 ps setup, +4.9 ps hold, all corners | **-13.3 ps setup (func SS, four list endpoints)**, +5.0 ps hold (shift FF); R26: +7.2 ps setup, +5.0 ps hold (`--only slack,electrical`) |
+| Partition, `signoff` and `--release` | SIGNOFF PASS | SIGNOFF PASS (29 and 30 checks passed) | SIGNOFF PASS (29 and 30 checks passed, R18) |
+| Setup / hold, partition, `signoff`, both modes | no negative slack | +5.4 ps SS / +7.6 ps FF | +5.4 ps SS / +7.6 ps FF (R18) |
+| Static IR, partition | 0.8% | 0.35% VDD, 0.41% VSS (R09, same partition layout) | 0.35% VDD, 0.41% VSS (R09) |
+| Strip, `signoff` | SIGNOFF PASS | SIGNOFF OPEN: 29 passed, `goals` open (listed); `--release` not run | `--release`: 29 passed; `goals` open (listed), `drc` failed only on its stale pending row |
+| Setup / hold, strip, `signoff`, func and shift | no negative slack | +6.9 ps setup (func SS), +5.0 ps hold (shift FF), +5.3 ps hold (func FF) | +9.7 ps setup, +4.9 ps hold |
 | Slew, capacitance, strip, `signoff` | Liberty and SDC limits | pass | pass |
-| DRC / LVS / routing, strip, `signoff` | clean | pass; DRC no marker on 430 of 2,150 windows | pass; DRC no marker on 430 of 2,150 windows |
-| Flat timing across both levels (own script) | no negative slack | setup -17.9 ps SS func (an idle scan input), -4.3 ps on port 3's `fev_valid`; hold -6.1 ps FF shift (R18) | **setup -13.3 ps SS func** (the same spine path); across the partition boundary setup +13.5 ps, hold +4.8 ps FF shift; R26: pass, setup +6.2 ps, hold +4.8 ps |
-| Insertion delay, PLL output to any flop | 595 ps | 502.3 ps (own script, SS derated, R18) | 475.8 ps |
-| Skew across partitions | 100 ps | 103.9 ps (own script, SS derated, R18) | 91.9 ps (tap to tap 15.6 ps) |
+| DRC / LVS / routing, strip, `signoff` | clean | pass; DRC no marker on 430 of 2,150 windows; 0 router violations | pass; DRC no marker on 430 of 2,150 windows |
+| Flat timing across both levels (own script) | no negative slack | pass: setup +6.2 ps SS func, hold +4.8 ps FF (func and shift); across the partition boundary setup +13.5 ps | setup -17.9 ps SS func (an idle scan input), -4.3 ps on port 3's `fev_valid`; hold -6.1 ps FF shift (R18) |
+| Insertion delay, PLL output to any flop | 595 ps | 475.8 ps (own script, SS derated) | 502.3 ps (R18) |
+| Skew across partitions | 100 ps | 91.9 ps (tap to tap 15.6 ps) | 103.9 ps (R18) |
 | Static IR, strip, `signoff` | 1.2% | 1.18% VDD, 1.15% VSS | 1.18% VDD, 1.15% VSS |
-| Keep-out clear | nothing inside | one foreign net 0.026 um inside the corridor's north edge (R18) | clear |
-| PLL supply drop | 2% | 0.0075% (own script, R18) | 0.0075% |
-| SLVT share of cells | 32% | 5.14% (R18) | 5.06% |
-| Channels between partitions | 10 um | 3.888 um (R08) | same floorplan |
-| Strip power, workload, SS | | 253.58 mW | 253.53 mW |
-| Event to ranked-list update | 14 cycles, every event | 9 uncontended (east and west), 11 at most on the workload, 23 for eight at once, 103 in the overload burst | same RTL |
-| Events per partition | 500 per 1000 cycles | 500 | same RTL |
-| Cells | estimates 24,000 partition, 16,000 top | 26,013 partition, 16,241 top at synthesis (R18) | same netlist |
-| Die area | 20,400 / 215,000 um2 | 19,897 / 211,795 um2 | same floorplan |
-| `pc_clk` latency at the strip's pins | | 392.8 to 473.6 ps SS, 267.5 to 324.4 ps FF (R18) | 379.3 to 447.0 ps SS, 255.8 to 299.0 ps FF |
-| CI on a clean clone | about 20 minutes | | 11 minutes (R24) |
+| Keep-out clear | nothing inside | clear | one foreign net 0.026 um inside the corridor's north edge (R18) |
+| PLL supply drop | 2% | 0.0075% | 0.0075% (R18) |
+| SLVT share of cells | 32% | 5.06% | 5.14% (R18) |
+| Channels between partitions | 10 um | 3.888 um (R08, same floorplan) | 3.888 um (R08) |
+| Strip power, workload, SS | | 253.53 mW | 253.58 mW |
+| Event to ranked-list update | 14 cycles, every event | 9 uncontended (east and west), 11 at most on the workload, 23 for eight at once, 103 in the overload burst | 9 uncontended (east and west), 11 at most on the workload, 23 for eight at once, 103 in the overload burst |
+| Events per partition | 500 per 1000 cycles | 500 | 500 |
+| Cells | estimates 24,000 partition, 16,000 top | 26,013 partition, 16,241 top at synthesis | 26,013 partition, 16,241 top at synthesis (R18) |
+| Die area | 20,400 / 215,000 um2 | 19,897 / 211,795 um2 | 19,897 / 211,795 um2 |
+| `pc_clk` latency at the strip's pins | | 379.3 to 447.0 ps SS, 255.8 to 299.0 ps FF | 392.8 to 473.6 ps SS, 267.5 to 324.4 ps FF (R18) |
+| CI on a clean clone | about 20 minutes | 13 minutes (R27, beside the partition's flow) | 11 minutes (R24) |
 
 The locked cell counts are ceilings at twice the estimates. The partition
 is 8% and the top 1.5% above their estimates.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the hand-off of the flow of commit `9fcdce8`: R18's layout
-with the six overlapping band taps removed (R19). The views that `make
+Release 1.1 is the hand-off of R27's layout, built by the flow of commit
+`26148a0` in a clean clone from an empty build folder. The views that `make
 handoff` builds (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF,
-one SDC a mode, PLL views) were built from R19's final database in the
-project's own tree (07:08 to 07:44 on 2026-12-24, at commit `78687d1`,
-whose hand-off scripts are those of `9fcdce8`), and every read-back passes
-(`PASS: 0 misses` in the GDS, LEF, netlist, SDC and model checks); the
-`pc_clk` latency equals R18's. The release bars (`signoff run
---release`) gave SIGNOFF PASS for the partition (R18); for the strip they
-fail only on the latency goal, which the plan cannot meet (R19). The strip is
-handed off as routed and not signed off; what stays open is listed below and
-in `signoff/pending`. Integration notes are in `doc/integration.rst`, the
-partition budgets and the slack at each partition port in `doc/budgets.rst`
-and `doc/port_slack.rst`.
+one SDC a mode, PLL views) were built from R27's final databases (04:36 to
+04:55 on 2026-12-25), and every read-back passes (`PASS: 0 misses` in the
+GDS, LEF, netlist, SDC and model checks); the SDC read-back now reads hold
+at FF in shift at +5.0 ps, as sign-off does (`doc/integration.rst`, section
+4.3). The partition's release bars (`signoff run --release`) gave SIGNOFF
+PASS (R27); the strip's were not run on R27, and on release 1.0 (R19) they
+failed only on the latency goal, which with `--release` fails as an open
+item. The strip is handed off as routed and not signed off; what stays
+open is listed below and in `signoff/pending`. Integration notes are in
+`doc/integration.rst`, the partition budgets and the slack at each
+partition port in `doc/budgets.rst` and `doc/port_slack.rst` (R19's
+layout).
 
 ## Open items
 
@@ -120,54 +96,18 @@ and `doc/port_slack.rst`.
   meet at the merge (23 cycles for eight, 103 in the overload burst),
   because the list takes one candidate every second cycle. This is listed
   in `signoff/pending`, and with it the strip's release bars cannot pass.
-- Strip setup in func at SS: -13.3 ps on four list endpoints in R24 (TNS
-  -33.5 ps, from `u_list.request_index[3]` to `u_list.access_data[1]`), in
-  sign-off and flat timing alike. The ECO's closing round had sized
-  `fanout5256`, the driver of a 33-load list net, from `BUFx3` to
-  `BUFx4f`; the wider cell was legalized one row up, the net was routed
-  again from scratch, and one of its loads took 27 ps more than the round
-  had timed. A second closing round stopped in the resizer (`RSZ-0074`,
-  R25). R26 holds the drivers of nets with more than 16 loads in the
-  closing round and passes sign-off's slack check (+7.2 ps) and flat timing
-  (+6.2 ps), but only those checks were run on it, on R24's database in a
-  copy; the full sign-off run and a clean rebuild with this flow are open.
-- Flat timing across both levels (own script). Release (R18/R19): setup
-  -17.9 ps on `scan_in[7]` into the SI pin of `u_pg7`'s first chain flop (a
-  scan path idle in func) and -4.3 ps on port 3's `fev_valid`; hold in
-  shift -6.1 ps at FF on `fev_data` into `u_pg1` and `u_pg5`. The causes
-  were the partition's timing views, whose checks held one value at zero
-  input slew (tables over the slew since R20) and left out the constraints'
-  derates (`write_timing_model` writes every check without them; derated
-  since R22), and the routed clock trunk, which put the columns' clk pins
-  53 ps apart (balanced in the ECO since R21, and the `ref_clk` chain off
-  the trunk's row since R23, which left the routed columns within 11 ps in
-  R24). R24 passes across the partition boundary (port 3's `fev_valid` setup
-  +13.5 ps, hold at FF in shift +4.8 ps) and misses only on the spine path
-  above.
-- Skew across the partitions: 103.9 ps in the release (R18) against 100 ps;
-  R21 and R24 pass (89.1 and 91.9 ps).
-- One foreign net reaches 0.026 um into the keep-out corridor from the
-  north in the release (own check, R18); R20's, R21's and R24's layouts are
-  clear. A guard band at the corridor's edge was tried on R18's database and
-  dropped, because three PLL nets leave the corridor off their pins' tracks.
-- `make signoff` and `make handoff` from a clean checkout were not run as
-  one chain. R24 rebuilt both levels from an empty build folder in a clean
-  clone, but stopped three times on faults of the flow, carried on from the
-  changed stage under later commits, and ran its closing ECO round by hand
-  with make's command before make took over again (`runs/r24_clean_rebuild.rst`).
-  The strip's `--release` run was not made on R20 to R24.
-- `make handoff` on R21's database failed its SDC read-back by 1.4 and 2.2
-  ps at TT and FF; the read-back now allows for the named reference
-  register's distance from the project's pick at each corner, and R24's
-  hand-off passes every read-back. Its SDC read-back session read hold at
-  FF in shift at -10.6 ps with both SDCs, where sign-off and flat timing
-  read +5.0 and +4.8 ps. The cause was the kit's clock gates: plain OpenSTA
-  passes no edge through a gate whose test enable is held at 1, so the
-  session's shift-mode mean came from the 947 ungated spine registers, 17.1
-  ps before the mean over all of them. The hand-off sessions now read the
-  sequential libraries without the gates' condition, as sign-off does, and
-  the same session on R24's database reads +5.0 ps, with func unchanged
-  (`doc/integration.rst`, section 4.3).
+- The strip's `--release` run was not made on R27, nor on R20 to R26; its
+  checks beyond those of `signoff` (`faults`, `rebuilt`, `record`) last ran
+  on R19.
+- `make signoff` from a clean checkout ran as one command in R27 but under
+  two commits: it stopped in the strip's closing ECO round (`RSZ-0074`) and
+  carried on at `26148a0` from that stage. Why the resizer cannot build the
+  tree of `_04367_` (from `_20255_/Y`, a `NOR2x2` whose output pin reaches
+  across its routing-grid cell's edge) from the global routes was not
+  traced; the round holds such a net and runs again.
+- `doc/port_slack.rst` and the power and grid figures of
+  `doc/integration.rst` are R18's and R19's; R27's sign-off figures are in
+  `runs/signoff.csv` and its record.
 - The strip's early views (`flow/strip/partition_views.tcl`, from the
   placed partition, used before the routed partition exists) are written
   without the derates in their checks (`doc/budgets.rst`).
