@@ -17,8 +17,7 @@ handoff``. The chain stopped once, in the strip's closing ECO round, on the
 resizer fault that had stopped R25 (section 3). ``26148a0`` mended it, the
 clone was brought to that commit, and the same ``make signoff`` command,
 run again, carried on from the changed stage; ``make handoff`` then ran beside the strip's
-sign-off. Nothing was run by hand between the stages: every database of
-R27 is make's.
+sign-off. No stage ran outside make: every database of R27 is make's.
 
 =================================================================  ===========  ==================  =======================================
 Command                                                            Commit       Wall time (UTC)     Result
@@ -29,10 +28,8 @@ Command                                                            Commit       
 ``make handoff`` (same chain)                                      ``18cc004``  03:06               stopped at once: no final database
 ``.ci/run`` in a second clean clone, empty HOME                    ``18cc004``  01:40 to 01:53      11 passed, 0 failed
 ``signoff run signoff/sdd_port_group.toml --release -j 3``         ``18cc004``  01:58 to 02:21      SIGNOFF PASS, 30 passed
-Trial closing rounds A to G, by hand in the clone (own outputs)    ``18cc004``
-                                                                   (G: the
-                                                                   round of
-                                                                   ``26148a0``)  03:26 to 04:10      section 3; no database of them is used
+Trial closing rounds A to G outside make, own output names         ``18cc004``  03:26 to 04:10      section 3; G ran the closing round of
+                                                                                                    ``26148a0``; no trial database is used
 ``make -j2 signoff THREADS=8 STRIP_THREADS=8 SIGNOFF_JOBS=5``      ``26148a0``  03:49 to 05:44      partition SIGNOFF PASS (29); strip
                                                                                                     SIGNOFF OPEN (29 passed, ``goals``
                                                                                                     open); own checks pass (section 5)
@@ -97,7 +94,7 @@ in the driver's cell, and the driver's output pin reaches from x 346,104 to
 346,608 nm, across that cell's east edge. Why the resizer's tree builder
 finds only one pin was not traced further.
 
-Trials on the shift round's database, each a closing round by hand with
+Trials on the shift round's database, each a closing round run outside make with
 its own output name (A to E and G at four threads, F at eight):
 
 =====  ========================================================  =============================================
