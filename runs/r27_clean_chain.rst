@@ -204,6 +204,15 @@ The routed strip's picture is ``runs/sdd_strip_routed_r27.png``, written by
 ``make image-strip`` from R27's final database after the chain
 (``flow/strip/image.tcl``, 05:03).
 
+``make port-slack-strip RUN=R27 CHECKS_THREADS=4`` ran after the chain, at
+``1ef4f8d`` (05:48 to 05:59), and wrote ``doc/port_slack.rst`` from R27's
+layout: every partition port has non-negative flat slack in both modes; the
+least are +8.8 ps of hold at FF in shift on ``fev_data`` (``u_pg3``) and +10.2
+ps on ``crd_data`` and ``fev_valid`` (``u_pg6``), +12.7 ps of hold at FF on
+``cand_data`` (``u_pg5``) and +13.5 ps of setup at SS on ``fev_valid``
+(``u_pg2``). R19's table had -17.9 ps on ``scan_in``, -4.3 ps on
+``fev_valid`` and -6.1 ps on ``fev_data``.
+
 6 Hand-Off
 ==========
 
@@ -243,7 +252,7 @@ in R24.
 - One uninterrupted ``make signoff`` at ``26148a0`` from an empty build
   folder: the stages before the strip's ECO ran at ``18cc004``, whose flow
   differs from ``26148a0``'s only in the closing round and its make rule.
-- ``make port-slack-strip`` (``doc/port_slack.rst`` stays R19's).
+
 
 8 Open
 ======

@@ -87,8 +87,10 @@ failed only on the latency goal, which with `--release` fails as an open
 item. The strip is handed off as routed and not signed off; what stays
 open is listed below and in `signoff/pending`. Integration notes are in
 `doc/integration.rst`, the partition budgets and the slack at each
-partition port in `doc/budgets.rst` and `doc/port_slack.rst` (R19's
-layout).
+partition port in `doc/budgets.rst` and `doc/port_slack.rst` (R27's
+layout, `make port-slack-strip RUN=R27`: every partition port has
+non-negative flat slack in both modes, the least +8.8 ps of hold at FF in
+shift on `fev_data`).
 
 ## Open items
 
@@ -105,9 +107,9 @@ layout).
   tree of `_04367_` (from `_20255_/Y`, a `NOR2x2` whose output pin reaches
   across its routing-grid cell's edge) from the global routes was not
   traced; the round holds such a net and runs again.
-- `doc/port_slack.rst` and the power and grid figures of
-  `doc/integration.rst` are R18's and R19's; R27's sign-off figures are in
-  `runs/signoff.csv` and its record.
+- The current and drop figures of `doc/integration.rst` (section 5) are
+  R18's; R27's sign-off read the same totals (253.53 mW, 1.18% and 1.15%),
+  and its figures are in `runs/signoff.csv` and its record.
 - The strip's early views (`flow/strip/partition_views.tcl`, from the
   placed partition, used before the routed partition exists) are written
   without the derates in their checks (`doc/budgets.rst`).
