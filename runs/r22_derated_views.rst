@@ -27,7 +27,7 @@ Command                                                        Commit       Resu
 ECO on R20's routed database, func round (R22)                 ``954abeb``  as R21's (section 4)
 ECO shift round, first (R22)                                   ``954abeb``  hold FF -5.2 ps, stopped
 ECO shift round, second, final stage and GDS (R22)             ``61da4ff``  hold FF -0.2 ps, GDS written
-``signoff run signoff/sdd_strip.toml --record -j 4`` (R22)     ``61da4ff``  stopped by hand, not ended
+``signoff run signoff/sdd_strip.toml --record -j 4`` (R22)     ``61da4ff``  stopped before its end   
 ``make gds-strip``, from the clock tree (R23, second make)     ``e20d871``  failed at the shift gate
 ``make gds-strip``, from global route (R23, third make)        ``99c6ea4``  not ended (machine replaced)
 =============================================================  ===========  ====================================

@@ -33,15 +33,15 @@ Command                                                         Commit       Wal
 ``make gds-strip image-strip STRIP_THREADS=8``                  ``12ad862``  20:23 to 20:51      ECO func, port setup and shift
                                                                                                  rounds; stopped in the final stage
                                                                                                  (section 4)
-Closing ECO round by hand, then ``make gds-strip image-strip``  ``649184a``  20:51 to 21:09      R24a
+ECO closing round outside make; ``make gds-strip image-strip``  ``649184a``  20:51 to 21:09      R24a
 ``signoff run signoff/sdd_strip.toml -j 5 --record`` (R24a)     ``649184a``  21:09 to 22:23      SIGNOFF FAIL, 28 passed; failed
                                                                                                  ``slack``; open ``goals`` (section 8)
 ``make -k checks checks-selftest checks-strip-selftest``        ``649184a``  21:09 to 21:33      flat timing fails; the rest pass
                                                                                                  (section 6)
 ``make handoff HANDOFF_THREADS=4 STRIP_THREADS=4`` (R24a)       ``649184a``  21:09 to 21:27      every read-back passes (section 7)
-Closing round again by hand in a copy, ``make gds-strip``       ``2126986``  21:35 to 21:51      R24b: byte-identical database
+Closing round again outside make in a copy; ``make gds-strip``  ``2126986``  21:35 to 21:51      R24b: byte-identical database
                                                                                                  (section 5); its sign-off stopped
-Second closing round by hand on R24a's closing round (R25)      ``559bf3e``  22:19 to 22:20      stopped with ``RSZ-0074``
+Second closing round outside make, on R24a's round (R25)        ``559bf3e``  22:19 to 22:20      stopped with ``RSZ-0074``
                                                                                                  (section 5); flow reverted
 ==============================================================  ===========  ==================  =====================================
 
@@ -51,7 +51,7 @@ inputs' checksums: placement and the clock tree are those of ``99c6ea4``,
 global and detailed routing those of ``174539c``, and the ECO's functional,
 port-setup and shift rounds ran with the ``eco.tcl`` of ``12ad862``.
 ``649184a`` adds the closing round and leaves the code of the other rounds
-as it was. The closing round was run by hand with the command that make
+as it was. The closing round was run outside make with the command that make
 gives for it (``make -n``), and the stage's checksum was then brought up to
 date, so that make took the result as its own. ``2126986`` later changed
 which nets a round routes again (section 5); whether that would change the
@@ -181,7 +181,7 @@ routes the net again all the same. The rule stays in the flow, since it
 spares routing that a flavour swap does not need.
 
 R25 tried a second closing round on the extraction of R24a's closing
-round, by hand in the copy (``3a98ab3``, and ``559bf3e`` with a round that
+round, outside make in the copy (``3a98ab3``, and ``559bf3e`` with a round that
 ends unchanged when it finds no miss). It stopped in the repair::
 
   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_20255_/Y' and net '_04367_' at grid (346275, 122835): found route to 1 pins, expected 2

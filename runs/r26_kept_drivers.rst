@@ -14,7 +14,7 @@ R26 ran the strip's closing ECO round again on R24's shift-round database
 (``6_3_eco_shift.odb`` and its extraction), in the copy of R24's build
 folder used for R24b and R25, with the ``eco.tcl`` of ``7c94cbf``; then the
 final stage and GDS by make, a sign-off run of the timing checks alone and
-the flat timing check. The round was run by hand with make's command, and
+the flat timing check. The round was run outside make with make's command, and
 the stage's checksum brought up to date, as in R24.
 
 ===============================================================  ===========  ===================  =================================
