@@ -42,7 +42,7 @@ The release run ended with ``SIGNOFF FAIL sdd_strip (not signed off): 29
 passed; failed: drc, goals; not applicable: frozen, antenna, rebuilt``
 (``build/signoff/r19_strip``).
 
-``drc`` found no marker on the deck's 430 of 2,150 windows (``drc_violations
+``drc`` found no judged marker on the deck's 430 of 2,150 windows (``drc_violations
 0``), and failed only because nothing failed under its pending row any
 more: ``fail pending/*: nothing fails under the pending row sdd_strip:drc:
 remove the row``. The row is removed. The four LIG.LISD.S.9A and four

@@ -101,7 +101,7 @@ The full run with ``--record`` (``build/signoff/sdd_strip``, 06:19 to 08:07)
 ended with ``SIGNOFF OPEN sdd_strip (not signed off): 29 passed; open:
 goals``. Setup is +8.2 ps at SS in func and hold +1.1 ps at FF in shift,
 every corner passing; ``electrical``, ``ir`` (1.18% on VDD), ``power``
-(253.55 mW), ``lvs``, ``routing``, ``drc`` (no marker on the deck's 430 of
+(253.55 mW), ``lvs``, ``routing``, ``drc`` (no judged marker on the deck's 430 of
 2,150 windows), ``faults`` and ``levels`` pass. Its figures are now in
 ``runs/signoff.csv``. The ``--release`` run beside it, at nice 15, was
 stopped at 08:08 during its DRC, after 27 checks had passed, so that the

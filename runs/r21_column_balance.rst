@@ -127,7 +127,7 @@ shift    FF      +4440.3 ps  +3.2 ps
 =======  ======  ==========  ==========
 
 ``electrical``, ``clocks``, ``constrained``, ``lvs``, ``routing``,
-``drc`` (no marker on the deck's 430 of 2,150 windows), ``ir`` (1.18%),
+``drc`` (no judged marker on the deck's 430 of 2,150 windows), ``ir`` (1.18%),
 ``power`` (253.56 mW), ``faults``, ``mutants`` and ``levels`` pass. The
 only open check is the listed latency goal. The ``--release`` run was not
 made on R21 (section 7).

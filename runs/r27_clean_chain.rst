@@ -34,6 +34,9 @@ Trial closing rounds A to G outside make, own output names         ``18cc004``  
                                                                                                     SIGNOFF OPEN (29 passed, ``goals``
                                                                                                     open); own checks pass (section 5)
 ``make handoff HANDOFF_THREADS=4 STRIP_THREADS=4``                 ``26148a0``  04:36 to 04:55      every read-back passes (section 6)
+``signoff run signoff/sdd_strip.toml --release -j 4``              ``26148a0``  06:16 to 07:37      SIGNOFF FAIL, 30 passed; failed
+                                                                                                    ``goals`` (listed latency goal only,
+                                                                                                    section 7)
 =================================================================  ===========  ==================  =======================================
 
 The times are on 2026-12-25. ``26148a0`` changes only the strip's ECO
@@ -152,7 +155,7 @@ partitions are timed by their views)::
   shift  FF  hold   +5.0 ps  fev_data[1072] -> u_pg3
 
 ``electrical``, ``clocks``, ``constrained``, ``lvs``, ``routing``, ``drc``
-(no marker on the deck's 430 of 2,150 windows), ``ir`` (1.18% on ``VDD``,
+(no judged marker on the deck's 430 of 2,150 windows), ``ir`` (1.18% on ``VDD``,
 1.15% on ``VSS``, 0.00% on the PLL's supplies), ``power`` (253.53 mW),
 ``gatesim``, ``mutants``, ``faults`` and ``levels`` passed. The figures
 equal R24's but for setup at SS in func (R24 -13.3 ps, R26 +7.2 ps) and
@@ -242,16 +245,32 @@ The latency of ``pc_clk`` at the strip's pins: 379.3 to 447.0 ps at SS,
 255.8 to 299.0 ps at FF, with the register mean at 399.2 and 276.9 ps, as
 in R24.
 
-7 Not Run
-=========
+7 Release Bars of the Strip
+===========================
 
-- The strip's ``--release`` run: the session kept its time for the record.
-  Its checks beyond those of ``signoff`` are ``faults`` (which passed in
-  the plain run too), ``rebuilt`` (not applicable) and ``record``; with
-  ``--release`` the open latency goal fails, as in R19.
-- One uninterrupted ``make signoff`` at ``26148a0`` from an empty build
-  folder: the stages before the strip's ECO ran at ``18cc004``, whose flow
-  differs from ``26148a0``'s only in the closing round and its make rule.
+``signoff run signoff/sdd_strip.toml --release -j 4 --out
+build/signoff/r27_strip_release`` ran on R27's layout after the chain, in
+the same clone (flow of ``26148a0``; 06:16 to 07:37, 1 h 21 min, peak
+memory 15.0 GB, while R28 ran beside it). It ended::
+
+  FAIL  goals        2 of 3 items passed, 0 s
+          fail bench_max_event_to_rank_cycles: 103 (at most 14) [open: ...]
+  PASS  faults       1 of 1 items passed, 172 s
+  PASS  record       26 of 26 items passed, 0 s
+  SIGNOFF FAIL sdd_strip (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, rebuilt
+
+With ``--release`` an item listed in ``signoff/pending`` fails instead of
+staying open, so the latency goal, and only it, fails: every other check
+passed, ``faults`` (the project's planted faults, each caught) and
+``record`` among them. The figures equal those of the plain run (section
+4). ``drc`` passed on the same 430 of the die's 2,150 windows, with
+1,026,511 markers in 22 rules that stock blocks break too, which it does not
+judge.
+
+Not run: one uninterrupted ``make signoff`` at ``26148a0`` from an empty
+build folder (the stages before the strip's ECO ran at ``18cc004``, whose
+flow differs from ``26148a0``'s only in the closing round and its make
+rule); R28 makes that run.
 
 
 8 Open

@@ -52,7 +52,7 @@ their typical-only views and are estimates.
 | Strip, `signoff` | SIGNOFF PASS | SIGNOFF OPEN: 29 passed, `goals` open (listed); `--release` not run | `--release`: 29 passed; `goals` open (listed), `drc` failed only on its stale pending row |
 | Setup / hold, strip, `signoff`, func and shift | no negative slack | +6.9 ps setup (func SS), +5.0 ps hold (shift FF), +5.3 ps hold (func FF) | +9.7 ps setup, +4.9 ps hold |
 | Slew, capacitance, strip, `signoff` | Liberty and SDC limits | pass | pass |
-| DRC / LVS / routing, strip, `signoff` | clean | pass; DRC no marker on 430 of 2,150 windows; 0 router violations | pass; DRC no marker on 430 of 2,150 windows |
+| DRC / LVS / routing, strip, `signoff` | clean | pass; DRC no judged marker on 430 of 2,150 windows (22 rules that stock blocks break too are not judged); 0 router violations | pass; DRC no judged marker on 430 of 2,150 windows |
 | Flat timing across both levels (own script) | no negative slack | pass: setup +6.2 ps SS func, hold +4.8 ps FF (func and shift); across the partition boundary setup +13.5 ps | setup -17.9 ps SS func (an idle scan input), -4.3 ps on port 3's `fev_valid`; hold -6.1 ps FF shift (R18) |
 | Insertion delay, PLL output to any flop | 595 ps | 475.8 ps (own script, SS derated) | 502.3 ps (R18) |
 | Skew across partitions | 100 ps | 91.9 ps (tap to tap 15.6 ps) | 103.9 ps (R18) |
