@@ -313,14 +313,14 @@ pins are exactly these M9 straps and the two PLL pads.
 5.2 Current
 -----------
 
-The R18 sign-off power at SS (0.63 V, 100 C) with the workload's activity
-was 253.58 mW, of which 3.0 mW is the PLL's estimate. The currents that
-follow from it are given in the following table.
+The R28 sign-off power at SS (0.63 V, 100 C) with the workload's activity
+was 253.53 mW (R27 the same), of which 3.0 mW is the PLL's estimate. The
+currents that follow from it are given in the following table.
 
 ==========  ===========  ===============  ======================================
 Net         Power        Current          Per bump
 ==========  ===========  ===============  ======================================
-``VDD``     250.6 mW     398 mA           5.9 mA (68 bumps)
+``VDD``     250.5 mW     398 mA           5.9 mA (68 bumps)
 ``VSS``                  398 mA           4.7 mA (84 bumps)
 ``VDDPLL``  3.0 mW       4.8 mA           4.8 mA, estimate
 ==========  ===========  ===============  ======================================
@@ -335,12 +335,13 @@ The core rail may drop 2% in all. The specification shares it out as 0.8%
 inside the partition and 1.2% at the top, and the top's share runs from the
 bumps down to the partitions' pins, so the chip's own grid and package are
 given no share of the limit: the supply must reach each bump at its nominal
-voltage. The R18 sign-off read 1.18% on ``VDD`` and 1.15% on ``VSS`` at the
-top with the assumed bumps, within the top's 1.2% with 0.02 points to
+voltage. The R28 sign-off read 1.18% on ``VDD`` (7.42 mV, worst in
+``u_pg5``) and 1.15% on ``VSS`` (7.25 mV, in ``u_pg2``) at the top with the
+assumed bumps, as R18 and R27 did, within the top's 1.2% with 0.02 points to
 spare, so there is no margin for the chip to take. The PLL supply may drop
 2% at the PLL's pins, of which the strip holds itself to 1.2%, so by the
 budget the chip's path to the PLL's bump pair may add 0.8%. The strip's own
-drop there read 0.0075% (own script, R18 database).
+drop there read 0.0075% (own script, R28 database, as R18's).
 
 6 Reset, PLL Bring-Up and Ring Host
 ===================================
@@ -544,8 +545,6 @@ the chip team meets are the following.
 - The timing model's ``pc_clk``, reset and insertion-delay arcs are nominal
   (section 8); the partition's checks are tables over the input slew with
   the derates added (``doc/budgets.rst``, section 5).
-- The current and drop figures of section 5 are R18's; R27's sign-off
-  read the same (253.53 mW, 1.18% on ``VDD``, 1.15% on ``VSS``).
 - The SRAMs and the PLL are outlines in the GDS (section 2).
 
 The following were not checked: the GDS against the kit's DRC and LVS decks

@@ -40,6 +40,7 @@ R24    Clean rebuild, ECO closing round  GDS, signoff     -13.3      -33.5      
 R25    Second closing round (stopped)    ECO              -13.3      -33.5
 R26    Closing round, large nets kept    GDS, slack only  +7.2       0          +5.0                             211,795 (strip die)
 R27    Clean chain, signoff and handoff  GDS, signoff     +6.9       0          +5.0       0         0      211,795 (strip die)
+R28    Uninterrupted chain, final flow   GDS, signoff     +6.9       0          +5.0       0         0      211,795 (strip die)
 =====  ================================  ===============  =========  =========  =========  ========  =====  ===============
 
 The pictures in this folder are written by the flow (``flow/image.py``) from
