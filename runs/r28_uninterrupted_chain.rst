@@ -27,6 +27,10 @@ Command                                                           Commit       W
 ``signoff run signoff/sdd_port_group.toml --release -j 3``        ``ab36111``  07:17 to 07:38      SIGNOFF PASS, 30 passed
 ``make handoff HANDOFF_THREADS=4 STRIP_THREADS=4``                ``ab36111``  08:19 to 08:34      every read-back passes (section 6)
 ``make image-pg image-strip THREADS=4 STRIP_THREADS=4``           ``ab36111``  09:20               pictures equal the committed ones
+``signoff run signoff/sdd_strip.toml --release -j 5``             ``ab36111``  09:20 to 10:28      SIGNOFF FAIL, 30 passed; failed
+                                                                                                   ``goals`` (listed latency goal only,
+                                                                                                   section 4)
+``.ci/run`` in a third clean clone, empty HOME                    ``cbcc427``  09:27 to 09:39      11 passed, 0 failed (11 min 48 s)
 ================================================================  ===========  ==================  ========================================
 
 The times are on 2026-12-25. ``make signoff`` took 3 h 02 min, with a
@@ -121,6 +125,19 @@ markers in 22 rules that stock blocks break too are not judged);
 ``levels`` read the partition's ``--release`` report, which ended
 ``PASS``.
 
+The strip's ``--release`` run (``build/signoff/r28_strip_release``, 1 h 07
+min, peak 15.5 GB) ended as R27's did::
+
+  FAIL  goals        2 of 3 items passed, 0 s
+          fail bench_max_event_to_rank_cycles: 103 (at most 14) [open: ...]
+  PASS  faults       1 of 1 items passed, 215 s
+  PASS  record       26 of 26 items passed, 0 s
+  SIGNOFF FAIL sdd_strip (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, rebuilt
+
+With ``--release`` a listed item fails instead of staying open, so the
+latency goal, and only it, fails; every other check passed, the project's
+planted faults (``faults``) and ``record`` among them.
+
 5 Own Checks
 ============
 
@@ -203,6 +220,6 @@ cells, run the round again) stays.
 ======
 
 - The listed latency goal (``signoff/pending``); with ``--release`` it
-  fails the strip's release bars (R27's record, section 7).
+  fails the strip's release bars (section 4; R27's record, section 7).
 - Why the resizer finds no route segment for ``_04367_`` (section 8) is
   not traced; the flow holds the net and repairs again, as in R27.

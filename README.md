@@ -23,7 +23,7 @@ design is **not signed off**. The partition `sdd_port_group` passes
 strip `sdd_strip` passes every sign-off check but the latency goal, which
 the plan cannot meet and which stays listed in `signoff/pending`: its
 sign-off run (R27, R28) ended SIGNOFF OPEN, 29 checks passed and `goals`
-open, and its release bars (`--release`, R27) SIGNOFF FAIL, 30 checks
+open, and its release bars (`--release`, R27 and R28) SIGNOFF FAIL, 30 checks
 passed and only `goals` failed, since with `--release` a listed item fails.
 Every own check passes on R27's and R28's layout: flat timing across both levels at
 SS and FF in both modes, insertion and skew, the keep-out, the PLL supply
@@ -55,7 +55,7 @@ their typical-only views and are estimates.
 | Partition, `signoff` and `--release` | SIGNOFF PASS | SIGNOFF PASS (29 and 30 checks passed, R27 and R28) | SIGNOFF PASS (29 and 30 checks passed, R18) |
 | Setup / hold, partition, `signoff`, both modes | no negative slack | +5.4 ps SS / +7.6 ps FF | +5.4 ps SS / +7.6 ps FF (R18) |
 | Static IR, partition | 0.8% | 0.35% VDD, 0.41% VSS (R09, same partition layout) | 0.35% VDD, 0.41% VSS (R09) |
-| Strip, `signoff` | SIGNOFF PASS | SIGNOFF OPEN: 29 passed, `goals` open (listed); `--release` (R27): SIGNOFF FAIL, 30 passed, only `goals` failed (listed) | `--release`: 29 passed; `goals` open (listed), `drc` failed only on its stale pending row |
+| Strip, `signoff` | SIGNOFF PASS | SIGNOFF OPEN: 29 passed, `goals` open (listed); `--release` (R27, R28): SIGNOFF FAIL, 30 passed, only `goals` failed (listed) | `--release`: 29 passed; `goals` open (listed), `drc` failed only on its stale pending row |
 | Setup / hold, strip, `signoff`, func and shift | no negative slack | +6.9 ps setup (func SS), +5.0 ps hold (shift FF), +5.3 ps hold (func FF) | +9.7 ps setup, +4.9 ps hold |
 | Slew, capacitance, strip, `signoff` | Liberty and SDC limits | pass | pass |
 | DRC / LVS / routing, strip, `signoff` | clean | pass; DRC no judged marker on 430 of 2,150 windows (22 rules that stock blocks break too are not judged); 0 router violations | pass; DRC no judged marker on 430 of 2,150 windows |
@@ -73,7 +73,7 @@ their typical-only views and are estimates.
 | Cells | estimates 24,000 partition, 16,000 top | 26,013 partition, 16,241 top at synthesis | 26,013 partition, 16,241 top at synthesis (R18) |
 | Die area | 20,400 / 215,000 um2 | 19,897 / 211,795 um2 | 19,897 / 211,795 um2 |
 | `pc_clk` latency at the strip's pins | | 379.3 to 447.0 ps SS, 255.8 to 299.0 ps FF | 392.8 to 473.6 ps SS, 267.5 to 324.4 ps FF (R18) |
-| CI on a clean clone | about 20 minutes | 14 minutes (R28, beside the partition's flow; 13 minutes in R27) | 11 minutes (R24) |
+| CI on a clean clone | about 20 minutes | 12 minutes (at `cbcc427`, beside the strip's release run; 14 minutes at `a118079` beside R28's partition flow) | 11 minutes (R24) |
 
 The locked cell counts are ceilings at twice the estimates. The partition
 is 8% and the top 1.5% above their estimates.
@@ -89,9 +89,10 @@ R27's final databases (04:36 to 04:55 on 2026-12-25) and again from R28's
 GDS, LEF, netlist, SDC and model checks); the SDC read-back now reads hold
 at FF in shift at +5.0 ps, as sign-off does (`doc/integration.rst`, section
 4.3). The partition's release bars (`signoff run --release`) gave SIGNOFF
-PASS (R27, R28); the strip's gave SIGNOFF FAIL on R27's layout with 30
-checks passed and only the latency goal failed, which with `--release`
-fails as a listed item (R27's record, section 7). The strip is handed off as routed and not signed off; what stays
+PASS (R27, R28); the strip's gave SIGNOFF FAIL on R27's and R28's layout
+with 30 checks passed and only the latency goal failed, which with
+`--release` fails as a listed item (R27's record, section 7; R28's,
+section 4). The strip is handed off as routed and not signed off; what stays
 open is listed below and in `signoff/pending`. Integration notes are in
 `doc/integration.rst`, the partition budgets and the slack at each
 partition port in `doc/budgets.rst` and `doc/port_slack.rst` (R27's
