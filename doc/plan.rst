@@ -107,7 +107,17 @@ The core clock is an H-tree from the PLL output. Its root lies just north of
 the keep-out at the spine's centre. The branches reach each quarter of the
 strip and then each partition column, where a tap in the spine drives the
 ``clk`` pins of the north and south partitions and the top's registers
-nearby. SRAM clock pins hang on the register tree.
+nearby.
+
+Each SRAM is clocked through a clock gate of its own (``clock_gate`` in the
+SRAM wrapper), enabled by the macro's chip enable and held open by
+``test_mode``. The SRAM's timing view charges every clock edge whether the
+macro is enabled or not, and at the sustained workload a way SRAM is enabled
+in about five cycles of eight. The gate is placed beside the macro's clock
+pin and fed from the net that feeds the nearest leaf buffer of the register
+tree, so the macro is clocked at that leaf's depth plus the gate's delay. The
+SRAM inputs need about 50 ps of hold at every corner, which the hold repair
+meets against this later clock.
 
 The insertion delay, from the PLL output pin to any flip-flop, is limited to
 595 ps at SS with the 5% late derate. It is shared as given in the following

@@ -50,17 +50,21 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins off the tree builder
+# SRAM clock gates off the tree builder
 # ----------------------------------------------------------------------------
-# The tree builder gives macros a tree of their own, which clocks them well
-# before the registers that they talk to. Their pins join the register tree
-# after it is built.
-set sram_clocks {}
+# Each SRAM is clocked through a gate of its own. The tree builder would give
+# the gates a subtree that clocks the macros well before the registers that
+# they talk to, so their inputs join the register tree after it is built.
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set iterm [$inst findITerm clk]
-    lappend sram_clocks $iterm [$iterm getNet]
-    $iterm disconnect
+    set pin [$inst findITerm clk]
+    set gate [[driver_of [$pin getNet]] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      error "cts: [$inst getName]/clk is driven by [$gate getName], not by a clock gate"
+    }
+    [$gate findITerm CLK] disconnect
+    lappend sram_gates $gate $pin
   }
 }
 
@@ -159,17 +163,15 @@ proc leaf_arrival {sinks} {
 }
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins on the register tree
+# SRAM clock gates on the register tree
 # ----------------------------------------------------------------------------
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
-# that feeds the nearest leaf buffer, so it is clocked at the depth of that
+# Each gate is placed beside its SRAM's clock pin and fed from the net that
+# feeds the nearest leaf buffer, so the macro is clocked at the depth of that
 # leaf's flops. Hung on the leaf itself, the 25 fF clock pins of two SRAMs
 # slowed the leaf's edges to 136 ps at the typical corner.
 set leaves [core_leaves]
 puts "Register tree: [dict size $leaves] leaves of clk_core"
-set sram_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
-set index 0
-foreach {iterm old_net} $sram_clocks {
+foreach {gate iterm} $sram_gates {
   lassign [centre_of [$iterm getBBox]] px py
   set best ""
   set best_distance 0
@@ -183,27 +185,22 @@ foreach {iterm old_net} $sram_clocks {
     }
   }
   set feed [[[[driver_of $best] getInst] findITerm A] getNet]
-
-  set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$index]
-  set clock_net [odb::dbNet_create $block sram_clock_$index]
-  $clock_net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $clock_net
-  $iterm connect $clock_net
+  [$gate findITerm CLK] connect $feed
 
   # Outside the macro edge that holds the pin, where legalization finds a site
   set macro_box [[$iterm getInst] getBBox]
-  set width [$sram_buffer_master getWidth]
+  set gate_master [$gate getMaster]
+  set width [$gate_master getWidth]
   if {$px < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
     set x [expr {[$macro_box xMin] - 2 * $width}]
   } else {
     set x [expr {[$macro_box xMax] + $width}]
   }
-  $buffer setLocation $x [expr {$py - [$sram_buffer_master getHeight] / 2}]
-  $buffer setPlacementStatus PLACED
-  puts [format "SRAM clock %s/clk from %s, beside leaf %s %.1f um away" \
-    [[$iterm getInst] getName] [$feed getName] [$best getName] [expr {double($best_distance) / $dbu}]]
-  incr index
+  $gate setLocation $x [expr {$py - [$gate_master getHeight] / 2}]
+  $gate setPlacementStatus PLACED
+  puts [format "SRAM clock %s/clk through %s from %s, beside leaf %s %.1f um away" \
+    [[$iterm getInst] getName] [$gate getName] [$feed getName] [$best getName] \
+    [expr {double($best_distance) / $dbu}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -230,7 +227,7 @@ proc tree_nets {} {
         break
       }
     }
-    if {$upstream eq $clock_port_net && $net ne $clock_port_net && ![string match sram_clock_* [$net getName]]} {
+    if {$upstream eq $clock_port_net && $net ne $clock_port_net} {
       lappend found $net
     }
   }
@@ -347,7 +344,7 @@ foreach scene {ss ff} {
       $scene $clock [llength $values] $low $mean $high [expr {$high - $low}]]
   }
 }
-foreach {iterm old_net} $sram_clocks {
+foreach {gate iterm} $sram_gates {
   set pin [get_pins "[[$iterm getInst] getName]/clk"]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   puts $handle [format "SRAM  ss  %-50s clock arrival %6.1f ps" [[$iterm getInst] getName] \

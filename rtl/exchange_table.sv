@@ -141,6 +141,7 @@ module exchange_table
 
     sram_256x128 u_sram (
       .clk          (clk),
+      .test_enable  (test_mode),
       .chip_enable  (chip_enable[w]),
       .write_enable (write_enable[w]),
       .address      (address[w]),

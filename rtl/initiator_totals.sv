@@ -87,6 +87,7 @@ module initiator_totals
 
   sram_256x64 u_sram (
     .clk          (clk),
+    .test_enable  (test_mode),
     .chip_enable  (chip_enable),
     .write_enable (write_enable),
     .address      (address),

@@ -140,3 +140,12 @@ reason = "a new request never finds the previous acknowledge still high: it fall
 [[fault]]
 patch = "tests/faults/late_alarm.patch"
 fails = "bench"
+
+# ----------------------------------------------------------------------------
+# Goals of this configuration
+# ----------------------------------------------------------------------------
+# Power on the sustained workload at SS, with the SRAM clocks gated by their
+# enables.
+[[goal]]
+figure = "power_mw"
+max    = 27.0

@@ -191,3 +191,11 @@ reason = "a new request never finds the previous acknowledge still high: it fall
 [[fault]]
 patch = "tests/faults/rank_tie_order.patch"
 fails = "bench"
+
+# ----------------------------------------------------------------------------
+# Goals of this configuration
+# ----------------------------------------------------------------------------
+# Power on the sustained workload at SS, eight partitions and the spine
+[[goal]]
+figure = "power_mw"
+max    = 221.0
