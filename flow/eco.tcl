@@ -6,8 +6,8 @@ source [file dirname [info script]]/settings.tcl
 set_thread_count $threads
 
 # Setup is judged in a session with the slow corner alone, hold in one with
-# the fast corner alone, as sign-off times them: with both loaded, the fast
-# corner's hold read 2 ps better than alone.
+# the fast corner alone, as sign-off times them, because with both loaded
+# the fast corner's hold reads a few ps better than alone.
 set corner $::env(CORNER)
 read_db $build_dir/6_2_route.odb
 read_timing_libs $corner
@@ -16,8 +16,8 @@ read_timing_libs $corner
 # drops the router's patches from the database in memory. The threshold
 # flavours share their footprints and pins, so a swap leaves every wire in
 # place and the one extraction serves both sessions. They are read ahead of
-# the SDC, whose port budgets count from the mean register arrival: read
-# after it, that mean came from unloaded clock nets and sat 7 ps early.
+# the SDC, whose port budgets count from the mean register arrival. Read
+# after it, that mean would come from unloaded clock nets and sit early.
 read_spef $build_dir/6_2_route.spef
 set ::flow_scan_timed 1
 set ::clock_tree_built 1
@@ -44,8 +44,8 @@ global_route -start_incremental
 # Setup
 # ----------------------------------------------------------------------------
 # The resizer picks the swaps at the slow corner, but its parasitic update
-# strips the detailed wires from every net that it touches (204 nets were
-# left open). This session therefore writes only the list of swaps, and the
+# strips the detailed wires from every net that it touches, which leaves
+# them open. This session therefore writes only the list of swaps, and the
 # fast corner's session applies them to the routed database by swapMaster,
 # which keeps the wires.
 set swap_list $build_dir/6_3_eco_setup_swaps.txt
@@ -59,8 +59,9 @@ if {$corner eq "SS"} {
   }
   # The swaps aim 5 ps above zero, for the difference between this session
   # and the sign-off extraction. The threshold sequence also changes drive
-  # strengths (SDFHx1 to SDFHx2), whose pins differ and left two nets open,
-  # so such a resize is undone, its cell is held, and the repair runs again.
+  # strengths (SDFHx1 to SDFHx2), whose pins differ and would leave nets
+  # open, so such a resize is undone, its cell is held, and the repair runs
+  # again.
   for {set round 1} {$round <= 3} {incr round} {
     repair_timing -setup -setup_margin 5 -skip_pin_swap -sequence "vt_swap"
     set reverted 0

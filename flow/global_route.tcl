@@ -49,17 +49,17 @@ estimate_parasitics -global_routing
 report_timing_summary routed
 
 # test_mode's constant is lifted for the design repair, as at placement.
-# The repair runs again after the timing repair, whose threshold swaps and
-# hold buffers had left slew misses (469 ps at hold6126/A). Some detailed
-# routes came out up to 4% slower than these estimates, hence the margin.
+# The repair runs again after the timing repair, because threshold swaps
+# and hold buffers can leave slew misses. Detailed routes can be up to 4%
+# slower than these estimates, hence the margin.
 #
 # The block needs 8 ps of hold because flat timing loses 4 to 6 ps inside
 # it. Hold is repaired to 12 ps here, to cover the difference between these
 # estimates and the extracted routes.
 #
-# Rerouting the repaired nets after legalization cost 24 ps of setup and
-# 30 ps of hold in one round, so the repair is repeated on the new routes
-# until both corners are within the gate below.
+# Rerouting the repaired nets after legalization can cost tens of ps of
+# setup and hold, so the repair is repeated on the new routes until both
+# corners are within the gate below.
 set slew_margin 10
 set hold_margin 12
 for {set round 1} {$round <= 3} {incr round} {

@@ -25,8 +25,8 @@ estimate_parasitics -placement
 report_timing_summary stitched
 
 # The repair skips nets held constant by case analysis, so test_mode, which
-# reaches every clock gate's SE pin and the reset bypass, kept a slew of
-# 0.84 ns at the slow corner. Its constant is lifted for the repair alone.
+# reaches every clock gate's SE pin and the reset bypass, would keep a slew
+# near 1 ns at the slow corner. Its constant is lifted for the repair alone.
 # scan_en is already free in the flow.
 unset_case_analysis [get_ports test_mode]
 repair_design
@@ -43,8 +43,8 @@ repair_timing -setup -setup_margin 0 -skip_pin_swap
 detailed_placement
 
 # Legalization moves cells up to 20 um out of the macro halos and blockages,
-# which cost the repaired paths about 25 ps, so a second round starts from
-# the legal positions.
+# which can cost the repaired paths some 25 ps, so a second round starts
+# from the legal positions.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -skip_pin_swap
 detailed_placement

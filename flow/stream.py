@@ -54,7 +54,7 @@ if top is None:
 # ----------------------------------------------------------------------------
 # The router ends some wires with a segment shorter than half the wire width
 # and an extension of zero. KLayout joins that segment to the one before and
-# drops the half-width extension of the joint, so six 6 nm ends on M2 were
+# drops the half-width extension of the joint, so such short ends go
 # missing from the GDS. A square of the wire width is added at each such
 # joint, which the joint's own segment covers in the database.
 def layer_widths(path):

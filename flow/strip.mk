@@ -154,14 +154,13 @@ $(STRIP_BUILD)/6_final.odb $(STRIP_BUILD)/6_final.def $(STRIP_BUILD)/6_final.v $
 
 # Timing ECO on the routed strip, one round a mode, each from the extraction
 # of the round before, and a closing functional round on the shift round's
-# extraction (eco.tcl, ECO_MODE=close). Between them a session writes each port buffer's
-# functional setup slack on the functional round's extraction, which the
-# shift round reads. It repairs what the estimates of global routing did
-# not show (R17: two list paths at -28.4 and -21.7 ps of setup, one scan
-# input at -11.8 ps of hold, three pins 1.2 ps over the slew limit). Since
-# the shift session after global routing, few hold misses reach it: R12's
-# database, which had none, took 10,082 hold buffers here. The final stage
-# reads its result; STRIP_FINAL_INPUT=6_2_route leaves it out.
+# extraction (eco.tcl, ECO_MODE=close). Between them a session writes each
+# port buffer's functional setup slack on the functional round's extraction,
+# which the shift round reads. The rounds repair the setup, hold and slew
+# misses that the estimates of global routing did not show. Most hold misses
+# are repaired by the shift session after global routing, so few reach this
+# stage. The final stage reads its result; STRIP_FINAL_INPUT=6_2_route
+# leaves it out.
 $(eval $(call stamp,$(STRIP_BUILD)/eco.md5,$(STRIP_BUILD)/6_2_route.odb flow/extract.tcl \
   flow/strip/eco.tcl sdc/$(STRIP).shift.sdc $(STRIP_TIMING) $(STRIP_COMMON)))
 

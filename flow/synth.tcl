@@ -89,8 +89,7 @@ foreach path $slow_libs {
 
 # Delay-driven script: after a first mapping, five rounds of SOP balancing
 # (&if -g) and remapping break the ripple chains that the stock script
-# leaves in the comparators and adders. On the totals unit this took the
-# worst stage from -390 ps to -80 ps for 9% more area.
+# leaves in the comparators and adders, for about 9% more area.
 set core_period 941
 set remap "&st; &syn2; &if -g -K 6; &synch2; &nf -D $core_period"
 set abc_script "strash; &get -n; &st; &dch; &nf -D $core_period"

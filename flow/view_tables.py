@@ -153,8 +153,8 @@ def main():
         fail(f"{models[0][0]}: {checks} checks with {constraints} constraints, "
              f"of which {len(first_values)} are scalar values")
     # Outside the checks the models must agree in every word, and in every
-    # number within TOLERANCE_PS: the input slews reach the output arcs only
-    # by a fraction of a ps (0.24 ps at most in the first run at FF).
+    # number within TOLERANCE_PS, because the input slews reach the output
+    # arcs only by a fraction of a ps.
     first_words = NUMBER.split(first_skeleton)
     first_numbers = [float(n) for n in NUMBER.findall(first_skeleton)]
     columns = [first_values]

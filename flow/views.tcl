@@ -152,14 +152,14 @@ if {$write_model == 0} {
 
   # write_timing_model gives each setup, hold, recovery and removal check one
   # value, computed at the input slews that the SDC sets. Without them the
-  # pins switch in zero time, and the top read port 3's fev_valid 34 ps
-  # better than flat timing did, where an HB2xp67 gave the pin a slew of
-  # 164 ps (R18). The model is therefore written once for each data slew
-  # below, and view_tables.py makes each check a table over the constrained
-  # pin's transition.
+  # pins switch in zero time, and the top reads a pin that a delay cell
+  # drives (some 160 ps of slew) tens of ps better than flat timing does.
+  # The model is therefore written once for each data slew below, and
+  # view_tables.py makes each check a table over the constrained pin's
+  # transition.
   #
   # The clock pins take the slews that the top's trees give them, measured on
-  # R18's routed strip with its extraction, one corner a session: clk 57.9 to
+  # the routed strip with its extraction, one corner a session: clk 57.9 to
   # 58.3 ps at SS, 46.4 to 46.7 at TT and 41.3 to 41.8 at FF (rising; the
   # largest, rounded up, is used); ring_clk 64 to 290 ps at every corner (its
   # mean is used: the ring's paths have nanoseconds of setup slack, and flat
@@ -192,12 +192,10 @@ if {$write_model == 0} {
   # --------------------------------------------------------------------------
   # write_timing_model leaves the SDC's timing derates out of every check: a
   # model written with them and one written with every derate at 1 are the
-  # same file, byte for byte (R21's partition at FF). The top derates the
-  # model's arcs as cell delays, which covers its clock-to-output arcs, but
-  # not its checks. At FF the hold check of crd_data[7] read 75.1 ps in the
-  # model, where the derated clock and data paths inside the partition need
-  # 87.2 ps; flat timing showed those 12 ps as the difference between the
-  # top's hold at that pin (+4.7 ps) and flat hold (-9.7 ps).
+  # same file, byte for byte. The top derates the model's arcs as cell
+  # delays, which covers its clock-to-output arcs, but not its checks, and
+  # at FF the derated clock and data paths inside the partition add more
+  # than 10 ps to some hold checks.
   #
   # Each check therefore gets the difference that the derates make to its
   # pin's worst slack, for each clock that its checks relate to, in its

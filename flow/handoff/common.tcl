@@ -18,10 +18,10 @@ set lower  [string tolower $corner]
 # ----------------------------------------------------------------------------
 # The kit's clock gates enable their clock arc only "(ENA) + (!ENA * SE)",
 # and OpenSTA passes no edge through a gate whose SE is held at 1. In shift
-# mode that left every gated register unclocked, so that the mean clock
-# arrival came from the 947 ungated spine registers of 4,523, some 20 ps
-# before the mean over all of them, and shift-mode hold on every input port
-# read about 20 ps worse than sign-off and flat timing read it. The
+# mode that would leave every gated register unclocked, so that the mean
+# clock arrival would come from the ungated spine registers alone, some
+# 20 ps before the mean over all of them, and shift-mode hold on every input
+# port would read that much worse than sign-off and flat timing read it. The
 # sequential libraries are read from run-time copies without the condition,
 # as sign-off and the flat timing check read them. In func the gates' SE is
 # held at 0 and the arc's condition is ENA alone, so func is not changed.

@@ -199,8 +199,8 @@ proc keepout_box {} {
 # A port-controller pin of the strip lies straight over the partition pin
 # that it serves, with its port buffer in the edge band between them. A
 # repair buffer on either net would land in the spine and take the net across
-# the partition twice, where no layer below M7 is free (6,566 overflows at
-# global route). The buffers and both their nets are held, and the hold of
+# the partition twice, where no layer below M7 is free and global routing
+# overflows. The buffers and both their nets are held, and the hold of
 # these paths is closed by the port buffer and inside the partition.
 proc hold_edge_nets {} {
   set block [ord::get_db_block]

@@ -9,12 +9,10 @@ source [file join [file dirname [info script]] corners.tcl]
 # functional setup slack of each port buffer on the functional round's
 # extraction for the shift round, and changes nothing; close is a last
 # functional round on the shift round's extraction, without the column
-# balance. The functional round's own routing moves the nets that it
-# repairs: in R24 its estimate read +6.2 ps of setup at SS, and the
-# extraction of its routed result -18.6 ps from u_merge.select_sid[4] to
-# u_list.match_change, through a slew buffer that the round had added
-# (wire5335, whose routed net took 35.6 fF). The closing round repairs on
-# that extraction and leaves buffers in place.
+# balance. The closing round is needed because the functional round's own
+# routing moves the nets that it repairs, so a path that its estimate passes
+# can miss setup on the extraction of its result. It repairs on that
+# extraction and leaves buffers in place.
 set mode   $::env(ECO_MODE)
 if {$mode ni {func shift port_setup close}} {
   error "eco: ECO_MODE is $mode, not func, shift, port_setup or close"
@@ -71,16 +69,8 @@ utl::info FLW 90 "$held nets held."
 # instances, so that every net whose pins changed or moved is found after
 # the repair. The footprint is the master without its threshold flavour:
 # the kit's R, L and SL cells of one name differ in their LEF only by the
-# threshold layers of their obstructions (compared for BUFx4f), so a swap of
-# flavour leaves the pins where they were and the net keeps its wires. In
-# R24 the closing round ended at +6.4 ps of setup at SS and sign-off found
-# -13.3 ps, from u_list.request_index[3] to u_list.access_data[1]: the round
-# had sized fanout5256, the driver of a 33-load list net, from BUFx3 (SL)
-# to BUFx4f (L); the wider cell was legalized one row up, the net was routed
-# again from scratch (989 wire elements before, 1,111 after), and a load
-# gate took 27 ps more than in a session that repeated the round's repair
-# on the old parasitics. This rule changes nothing there (R24b wrote a
-# byte-identical database): it spares only the routing of flavour swaps.
+# threshold layers of their obstructions, so a swap of flavour leaves the
+# pins where they were and the net keeps its wires.
 proc footprint {master} {
   regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {} name
   return $name
@@ -120,17 +110,15 @@ if {$mode ne "port_setup"} {
 # ----------------------------------------------------------------------------
 # Column balance on the routed extraction
 # ----------------------------------------------------------------------------
-# The tree stage balances the four columns' taps on estimated wires. The
-# router then took the west trunk through M2 and M3 jogs (R20: 157 and 152
-# vias on the west quarter and repeater nets, 10 and 8 on the east ones,
-# beside the ref_clk chain on the same M4 tracks), and the partitions' clk
-# pins arrived at 226.8, 246.9, 194.4 and 193.7 ps in columns 0 to 3 at SS,
-# a spread of 53 ps that the skew across partitions and the port budgets
-# carry. The functional round delays each early column behind its tap, by
-# delay buffers that drive the tap's former loads, until the column's clk
-# pins are within half a buffer of the latest column at SS. The latest
-# column, which holds nearly all of the top's registers, is not moved, so
-# the insertion delay and the top's mean arrival stay.
+# The tree stage balances the four columns' taps on estimated wires, but the
+# router can take a trunk through M2 and M3 jogs where the ref_clk chain
+# uses the same M4 tracks. The partitions' clk pins can then differ by some
+# 50 ps between columns at SS, which the skew across partitions and the port
+# budgets would have to carry. The functional round delays each early column
+# behind its tap, by delay buffers that drive the tap's former loads, until
+# the column's clk pins are within half a buffer of the latest column at SS.
+# The latest column, which holds nearly all of the top's registers, is not
+# moved, so the insertion delay and the top's mean arrival stay.
 proc column_arrival {column corner} {
   # The arrival search reads the graph as last updated: update it first.
   sta::worst_slack_cmd max
@@ -238,27 +226,18 @@ if {$mode eq "func"} {
 # The nets from an input port through its port buffer to the partition pin
 # are held, so the resizer cannot add hold delay there; the shift session
 # after global routing makes such a buffer a delay cell where the functional
-# setup allows it with 15 ps to spare. In R20 four of port 3's fev_valid
-# buffers stayed plain (92 ps of functional setup slack at global routing,
-# against an HB2xp67 costing over 77 ps), and missed hold in shift at FF by
-# up to 1.7 ps on the routed database's extraction, which the resizer then
-# left (RSZ-0064). This round reads the functional slack of each port buffer
-# on the functional round's extraction, from a session of its own
+# setup allows it with 15 ps to spare. A buffer left plain there can still
+# miss hold in shift at FF on the routed extraction, and the resizer leaves
+# such a miss (RSZ-0064). This round reads the functional slack of each port
+# buffer on the functional round's extraction, from a session of its own
 # (ECO_MODE=port_setup), and takes the HB2xp67 where that slack, less the
 # cell's cost measured here as in the shift session, keeps a margin of 5 ps,
-# or else the HB1xp67 on the same terms. With the derated partition views
-# port 3's fev_valid buffers could not take the HB2xp67 (78.7 ps of setup
-# against a cost of 87.0 ps) and missed hold in shift at FF by up to 5.2 ps
-# (R22's first shift round); an HB1xp67 there gave +20.7 ps of hold for
-# 43.9 ps of cell delay at SS (a trial session on the same database). A buffer
-# that an earlier stage made a delay cell moves on the same way (HB3xp67,
-# HB4xp67): R22's second shift round left hold at FF at -0.2 ps (TNS -0.4
-# ps) after the resizer, which reported RSZ-0064.
-# Until R22 the functional round wrote the slack itself, before its own
-# legalization and routing, from the routed database's extraction and ahead
-# of the column balance: with the derated partition views it gave port 3's
-# fev_valid 92.3 ps where its extraction gives 78.7 ps, and the HB2xp67,
-# which costs 87.0 ps there, would have left -8.3 ps of setup at SS.
+# or else the HB1xp67 on the same terms. The HB1xp67 costs about half the
+# delay of the HB2xp67 and still covers the few ps of hold that such a
+# buffer misses. A buffer that an earlier stage made a delay cell moves on
+# the same way (HB3xp67, HB4xp67). The slack is read after the functional
+# round's legalization, routing and column balance, because read before them
+# it can be more than 10 ps too high.
 proc port_setup_file {path} {
   set slacks [dict create]
   set handle [open $path]
@@ -311,16 +290,15 @@ if {$mode eq "port_setup"} {
 
 # A delay cell ahead of the port buffer. A port buffer's own delay cell
 # drives the partition pin with its slow edge, which raises the pin's setup
-# check in the partition's view as well: an HB1xp67 in place of port 3's
-# fev_valid buffer cost about 65 ps of setup at SS for 20.7 ps of hold at FF
-# (R22), which R24's functional setup of 68.4 to 77.5 ps at global routing
-# could not pay with its margin. Ahead of the buffer, the cell drives only
-# the buffer's input, and the buffer keeps the pin's edge. The cell is
-# placed in the buffer's band row on the nearest free sites and fixed there
-# like the buffer, since the legalizer would take it into the spine. The
-# slowest of HB2xp67, HB1xp67 and BUFx2 whose cost, measured as on the
-# ladder, leaves 5 ps of functional setup is kept; otherwise the cell is
-# taken out again and the buffer's nets are as before.
+# check in the partition's view as well, so that an HB1xp67 in place of the
+# buffer costs about three times as much setup at SS as it gains hold at FF.
+# Ahead of the buffer, the cell drives only the buffer's input, and the
+# buffer keeps the pin's edge. The cell is placed in the buffer's band row
+# on the nearest free sites and fixed there like the buffer, since the
+# legalizer would take it into the spine. The slowest of HB2xp67, HB1xp67
+# and BUFx2 whose cost, measured as on the ladder, leaves 5 ps of functional
+# setup is kept; otherwise the cell is taken out again and the buffer's nets
+# are as before.
 proc band_slot {buffer width} {
   global block
   set box [$buffer getBBox]
@@ -521,8 +499,8 @@ if {$mode eq "shift"} {
   repair_timing -hold -hold_margin 5 -max_buffer_percent 100
 } else {
   # Slew first, with the test-mode constant lifted as at global routing, so
-  # that scan-only nets are repaired too: R17's sign-off found three pins at
-  # SS 1.2 ps over the limit that the estimates had passed.
+  # that scan-only nets are repaired too. The routed extraction can put pins
+  # just over the limit where the estimates passed.
   set case_ports [get_ports test_mode]
   unset_case_analysis $case_ports
   repair_design -slew_margin 5 -cap_margin 5
@@ -530,9 +508,9 @@ if {$mode eq "shift"} {
   # Buffers are not removed for setup, because the shift round's hold
   # buffers sit on scan paths that this mode does not time.
   # In the closing round the drivers of nets with more than 16 loads keep
-  # their cells: in R24 the round sized fanout5256 (33 loads) from BUFx3 to
-  # BUFx4f, the wider cell moved a row, the net was routed again, and a load
-  # took 27 ps more than the round had timed (-13.3 ps in sign-off).
+  # their cells. A wider driver can be legalized a row away, and its large
+  # net is then routed again from scratch, which can cost a load more than
+  # 20 ps that the round never timed.
   set kept_drivers {}
   if {$mode eq "close"} {
     foreach net [$block getNets] {
@@ -550,20 +528,14 @@ if {$mode eq "shift"} {
     utl::info FLW 128 "[llength $kept_drivers] drivers of nets with more than 16 loads keep their cells."
   }
   # The resizer estimates each net that it changes from the global routes,
-  # and can stop on a net whose tree it cannot build from them. In R25 and
-  # R27 the closing round stopped at its first move with
-  #   RSZ-0074 Failed to build tree from global routes for pin '_20255_/Y'
-  #   and net '_04367_' ... found route to 1 pins, expected 2
-  # (a NOR2x2 whose output pin reaches across the edge of its routing-grid
-  # cell, one of its two loads in the same cell; not traced further). In R27
-  # a full global route ahead of the repair and placement estimates (set
-  # before or after the router's incremental start) stopped on the same net;
-  # a repair without the incremental router crashed; and holding the net's
-  # cells after the stop did not help, because the stopped move had left
-  # the net's parasitics out of date. Such a net is therefore written to a
-  # file and the session stops; make runs the round again, and each net in
-  # the file is held from the start, with its cells. A net held so is listed
-  # by FLW-0130.
+  # and can stop on a net whose tree it cannot build from them (RSZ-0074,
+  # "found route to 1 pins, expected 2"). A full global route ahead of the
+  # repair and placement estimates do not avoid the stop, a repair without
+  # the incremental router crashes, and holding the net's cells after the
+  # stop does not help, because the stopped move leaves the net's parasitics
+  # out of date. Such a net is therefore written to a file and the session
+  # stops. make runs the round again, and each net in the file is held from
+  # the start, with its cells. A net held so is listed by FLW-0130.
   set held_nets {}
   set stopped_file $build_dir/${output}_stopped_nets.txt
   if {[file exists $stopped_file]} {

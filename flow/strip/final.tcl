@@ -13,10 +13,9 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Where pdngen trims an M9 strap at the keep-out, the strap can end inside
 # an M8 strap, and the via it leaves there reaches 23 nm beyond the M8 strap
-# (eleven V8 arrays under the keep-out's south edge, 31 V8.AUX.1 markers in
-# R17). A V7 or V8 via of the mesh that does not lie inside a strap on each
-# of its metal layers is removed; the straps stay joined through their other
-# vias.
+# (V8.AUX.1). A V7 or V8 via of the mesh that does not lie inside a strap on
+# each of its metal layers is removed; the straps stay joined through their
+# other vias.
 proc strap_vias_outside {} {
   set block [ord::get_db_block]
   set removed 0
@@ -80,11 +79,11 @@ utl::info FLW 113 "[strap_vias_outside] grid vias beyond their straps removed."
 # ----------------------------------------------------------------------------
 # Port buffer bands
 # ----------------------------------------------------------------------------
-# The band rows were removed after the grid, so their buffers stand alone:
-# their n-wells reach no tap (2,547 in R16's first sign-off run), and the
-# floorplan's taps, 50 um apart in a row with no neighbour, left 27 buffers
-# more than 30 um from one. Each band row is laid again for taps every 25 um
-# and fill, and removed once more before the placement check.
+# The band rows were removed after the grid, so their buffers stand alone
+# and their n-wells reach no tap. The floorplan's taps, 50 um apart in a row
+# with no neighbour, leave buffers more than 30 um from one. Each band row
+# is laid again for taps every 25 um and fill, and removed once more before
+# the placement check.
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set die [$block getDieArea]
@@ -102,10 +101,10 @@ foreach inst [$block getInsts] {
 }
 
 # The shift session widens port buffers into delay cells and fits them to
-# each other, but not to the floorplan's taps in the band rows: in R18 two
-# HB4xp67 cells overlapped a tap by one site, which put n-select on
-# p-select (NSELECT.PSELECT.AUX.1). A band tap that overlaps another cell is
-# removed here; the taps laid below take its place.
+# each other, but not to the floorplan's taps in the band rows. A wide
+# HB4xp67 can overlap a tap by one site, which puts n-select on p-select
+# (NSELECT.PSELECT.AUX.1). A band tap that overlaps another cell is removed
+# here; the taps laid below take its place.
 set overlapping_taps 0
 dict for {row_y orient} $band_rows {
   set in_row {}

@@ -127,8 +127,7 @@ set channel_below [expr {$keep_y1 - $spine_bottom + $block_gap}]
 set channel_above [expr {$spine_top + $block_gap - $keep_y2}]
 utl::info FLW 10 [format "Keep-out channels: %.2f um below, %.2f um above." $channel_below $channel_above]
 # The port buffer bands take four rows, which the spine gets back, because
-# channels 0.54 um narrower than R12's let foreign nets jog on M5 into the
-# corridor's mouth (R16).
+# narrower channels let foreign nets jog on M5 into the corridor's mouth.
 set channel_min 5.2
 if {$channel_below < $channel_min || $channel_above < $channel_min} {
   utl::error FLW 11 "A channel beside the keep-out is narrower than $channel_min um."
@@ -163,22 +162,21 @@ foreach row [$block getRows] {
 # between the PLL's pin edge and the keep-out's north edge is left open over
 # the pins' span and 0.6 um beyond the outer pins' centres: this is the
 # corridor. The margin is more than one global routing cell (0.57 um), so
-# that the outer pins' cells are open over their whole width. It is a dead end closed on every other layer and on the PLL's
-# side, so only a net with a PLL pin has a reason to enter it.
+# that the outer pins' cells are open over their whole width. It is a dead
+# end closed on every other layer and on the PLL's side, so only a net with
+# a PLL pin has a reason to enter it.
 #
-# One lane a pin did not serve. With 0.12 um lanes the router found no access
-# point on the pins (DRT-0073), because M5's spacing table asks 0.072 um from
-# a shape wider than 0.025 um, which an obstruction is. With 0.216 um lanes
-# the global router found no vertical capacity in a lane that straddled a
-# routing cell's edge, and took the lock net across M4 and M6 in the
-# keep-out (84 overflows). A corridor with 0.108 um beyond the outer pins did
-# the same with the outermost pin's net (85 overflows).
+# The pins get one open corridor rather than a lane each. Narrow lanes leave
+# the router no access point on the pins (DRT-0073), because M5's spacing
+# table asks 0.072 um from a shape wider than 0.025 um, which an obstruction
+# is. Wider lanes leave the global router no vertical capacity where a lane
+# straddles a routing cell's edge, and it then takes a PLL net across M4 and
+# M6 in the keep-out.
 #
-# M4 is open over the corridor too. With M5 alone the detailed router still
-# switched the lock net's track by an M4 jog 0.45 um above its pin, inside
-# the M4 blockage (one short in R12), although the global route had given
-# the net M5 in that column. The corridor stays a dead end, closed on every
-# side on both layers.
+# M4 is open over the corridor too. With M5 alone the detailed router can
+# switch the lock net's track by an M4 jog just above its pin, inside the
+# M4 blockage, although the global route gave the net M5 in that column.
+# The corridor stays a dead end, closed on every side on both layers.
 set corridor_margin 0.6
 set signal_layers {M1 M2 M3 M4 M5 M6 M7}
 lassign [inst_box $pll] pll_x1 pll_y1 pll_x2 pll_y2
@@ -509,9 +507,10 @@ proc input_stage_of {partition registers} {
   return [dict values $found]
 }
 
-# The fences are filled to 0.45 against the placer's density of 0.55. At 0.5
-# the taps and the buffers of timing-driven repair left the list's fence too
-# little free area, and global placement diverged with the list unspread.
+# The fences are filled to 0.45 against the placer's density of 0.55. A
+# fuller fence leaves the list too little free area for the taps and the
+# buffers of timing-driven repair, and global placement then diverges with
+# the list unspread.
 set band_height [expr {20 * $row_height}]
 set band_min    24.0
 set fence_gap   1.08
@@ -787,10 +786,9 @@ utl::info FLW 22 "Core reset synchronizer and bypass: [dict size $reset_cells] c
 
 # The ring master's core side (its clk_core registers and the logic that
 # feeds them) sits with the ranked list, which it reads and commands every
-# access. From the west end its decoded request crossed 400 um of spine to the
-# list's request register and missed setup by 108 ps at global route (R15).
-# The long wires are then the handshake's crossings, which are bounded by the
-# ring period.
+# access. From the west end its decoded request would cross 400 um of spine
+# to the list's request register and miss setup. The long wires are then
+# the handshake's crossings, which are bounded by the ring period.
 set ring_clock_net [[$block findBTerm ring_clk] getNet]
 proc clocked_by {inst clock_net} {
   set net [[$inst findITerm CLK] getNet]

@@ -19,8 +19,9 @@ set_dont_use $dont_use_cells
 # ----------------------------------------------------------------------------
 # Tie cells
 # ----------------------------------------------------------------------------
-# One tie cell at the west end held the reset synchronizers' set pins at the
-# centre, 290 um away, with a slew of 630 ps. Each load gets a tie of its own.
+# Each load gets a tie of its own, because a shared tie cell at the west end
+# would drive the reset synchronizers' set pins 290 um away at the centre
+# with a slew of several hundred ps.
 set block [ord::get_db_block]
 set tie_ports {}
 foreach inst [$block getInsts] {
@@ -73,8 +74,9 @@ hold_edge_nets
 
 # The test-mode constant is lifted for the design repair, as at placement, and
 # the repair runs again after the hold buffers. Setup keeps 5 ps in hand,
-# because sign-off's extraction read 3 ps worse than global routing (R16). As in the partition, the
-# repair is repeated on the rerouted nets until both corners are close.
+# because sign-off's extraction can read a few ps worse than global
+# routing. As in the partition, the repair is repeated on the rerouted nets
+# until both corners are close.
 set_max_fanout 32 [current_design]
 set case_ports [get_ports test_mode]
 for {set round 1} {$round <= 3} {incr round} {
@@ -158,11 +160,10 @@ utl::info FLW 72 "Functional setup slack of $written port buffers written."
 # 20 ps and hold within 5 ps at both corners. The idle core scan outputs of
 # the east partitions are judged apart. Their chains end 490 ps into the
 # period inside the partition and cross the whole spine to the west end,
-# and three rounds of repair left one of them at -15.7 ps in one run and at
-# -60.3 ps in the next, with the rest of the strip within 20 ps. The core
-# scan inputs cross the spine the other way, from the west end to the east
-# partitions, and one stayed at -33.6 ps through three rounds (R17). Both
-# are reported here and left to the timing ECO and sign-off.
+# where three rounds of repair do not reliably close them. The core scan
+# inputs cross the spine the other way, from the west end to the east
+# partitions, and can stay short in the same way. Both are reported here and
+# left to the timing ECO and sign-off.
 write_db $build_dir/6_1_grt_gate.odb
 foreach scene [sta::scenes] {
   set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]

@@ -12,7 +12,7 @@ read_strip_corners {SS FF} 1
 # reference pin, which OpenSTA can neither replace nor hold in two modes at
 # once. In shift mode scan_clk reaches the tree through the PLL's bypass,
 # past which the timer credits no common path, so the functional repair
-# leaves the chains short of hold (-28.7 ps in R16).
+# leaves the chains short of hold by tens of ps.
 set ::clock_tree_built 1
 read_sdc $project_dir/sdc/$design.shift.sdc
 set_propagated_clock [all_clocks]
@@ -45,22 +45,21 @@ utl::info FLW 96 "[expr {[llength [$block getInsts]] - $before}] hold buffers fo
 # ----------------------------------------------------------------------------
 # The nets from an input port through its port buffer to the partition pin
 # below are held, so the resizer adds no delay there. In shift mode the
-# partitions' clock pins lead the top's mean arrival, and 2,162 such paths
-# missed hold at FF by up to 18.4 ps at global routing (R17). Their port
-# buffers take a delay cell instead: HB2xp67 of the same width for small
-# misses, HB4xp67 (two sites wider) for the rest.
+# partitions' clock pins lead the top's mean arrival, and thousands of such
+# paths miss hold at FF by up to about 20 ps. Their port buffers take a
+# delay cell instead: HB2xp67 of the same width for small misses, HB4xp67
+# (two sites wider) for the rest.
 #
 # A delay cell also slows the functional path, which this session does not
-# time: in R17 port 3's fev_valid lost 35.7 ps of setup at SS to an
-# HB4xp67. The functional session writes each port buffer's setup slack,
-# and a delay cell is taken only where that slack, less the cell's extra
-# delay measured here at SS, keeps a margin that covers the gap between
-# global routing and sign-off's extraction. Where neither delay cell fits,
+# time, and an HB4xp67 can cost a port more setup at SS than it has. The
+# functional session writes each port buffer's setup slack, and a delay
+# cell is taken only where that slack, less the cell's extra delay measured
+# here at SS, keeps a margin that covers the gap between global routing and
+# sign-off's extraction. Where neither delay cell fits,
 # the buffer keeps the largest one that does, and the path is reported.
-# Where the HB2xp67 does not fit either, the HB1xp67 is tried: with the
-# derated partition views port 3's eight fev_valid buffers stayed plain and
-# missed hold at FF by up to 6.0 ps, which stopped R23 at this gate; an
-# HB1xp67 costs about 44 ps of cell delay at SS against the HB2xp67's 68.
+# Where the HB2xp67 does not fit either, the HB1xp67 is tried, because it
+# costs about 44 ps of cell delay at SS against the HB2xp67's 68, and a
+# plain buffer there can miss hold at FF by enough to stop the gate below.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set plain_buffer [$db findMaster BUFx2_ASAP7_75t_R]
@@ -114,8 +113,8 @@ proc swap_port_buffer {buffer master} {
 
 # A delay cell's slow edge also raises the setup check at the partition pin
 # that it drives, since the partition's view gives each check as a table
-# over the pin's transition: an HB2xp67 gave port 3's fev_valid pin 164 ps
-# (R18). The setup slack through the buffer in this session shows both, on
+# over the pin's transition, and an HB2xp67 gives the pin a slew of some
+# 160 ps. The setup slack through the buffer in this session shows both, on
 # the same path and check at SS, so the cell's cost is the larger of its
 # extra delay and the fall of that slack. Where this session leaves the
 # path unconstrained, the delay alone counts.
@@ -239,14 +238,11 @@ report_design_area
 # ----------------------------------------------------------------------------
 # Gate to detailed routing
 # ----------------------------------------------------------------------------
-#
 # A path through a port buffer that functional setup kept from every delay
 # cell here (FLW-0099) is left to the timing ECO down to -20 ps, whose shift
 # round puts a delay cell ahead of the buffer, where the cell's slow output
 # edge does not reach the partition pin's setup check, and costs it on the
-# routed extraction with a margin of 5 ps (R24: port 3's eight fev_valid
-# buffers, 68.4 to 77.5 ps of functional setup here, missed hold at FF in
-# shift by up to 13.9 ps and stopped the run at this gate).
+# routed extraction with a margin of 5 ps.
 write_db $build_dir/6_1_grt_gate.odb
 set deferred_buffers [lmap entry $kept {lindex $entry 0}]
 set deferred 0

@@ -81,12 +81,12 @@ foreach inst [$block getInsts] {
 # The repair leaves nets held constant by case analysis alone, yet the timer
 # still carries the slew of such a net through its loads. The test-mode net
 # runs unbuffered from the west end to the core reset bypass at the centre,
-# and its slew of 17 ns slowed the whole core reset. The constants are
+# and its slew of many ns would slow the whole core reset. The constants are
 # therefore lifted for the repair and set again afterwards. scan_en is free
 # throughout the flow (flow_scan_timed).
-# The sign-off extraction gave a 112-load net of the merge 317 ps of slew at
-# its far pin where the flow's estimate gave 126 ps (R16), so large nets
-# are split.
+# Large nets are split, because the placement estimate gives the far pins
+# of a net with a hundred loads less than half the slew that the sign-off
+# extraction finds.
 set_max_fanout 32 [current_design]
 set case_ports [get_ports test_mode]
 unset_case_analysis $case_ports
@@ -100,8 +100,8 @@ repair_timing -setup -setup_margin 0 -skip_pin_swap
 # Buffers from the repairs join no fence, and one left inside an exclusive
 # fence cannot be legalized. Each new cell that lies inside a fence joins
 # that fence where it stands. Pulling buffers into their driver's fence
-# instead gathered whole repeater chains at the driver and left the long
-# wire to the merge unbuffered (1.5 ns on one net).
+# instead would gather whole repeater chains at the driver and leave the
+# long wire to the merge unbuffered.
 proc fence_at {x y} {
   global block
   foreach region [$block getRegions] {
@@ -171,8 +171,8 @@ detailed_placement
 optimize_mirroring
 
 # Legalization moves the cells that global placement left in the channels
-# and the keep-out by several microns, and the list's window paths lost up
-# to 150 ps that way. A second repair starts from legal places.
+# and the keep-out by several microns, which can cost the list's window
+# paths over 100 ps. A second repair starts from legal places.
 estimate_parasitics -placement
 puts "After legalization"
 report_worst_slack -max -digits 1
