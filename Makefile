@@ -83,7 +83,7 @@ $(eval $(call stamp,$(PG_BUILD)/eco.md5,$(PG_BUILD)/6_2_route.odb flow/extract.t
 $(eval $(call stamp,$(PG_BUILD)/final.md5,$(PG_BUILD)/6_3_eco.odb flow/final.tcl $(SETTINGS)))
 $(eval $(call stamp,$(PG_BUILD)/gds.md5,$(PG_BUILD)/6_final.def flow/stream.py))
 $(eval $(call stamp,$(PG_BUILD)/views.md5,$(PG_BUILD)/6_final.odb $(PG_BUILD)/6_final.spef flow/views.tcl \
-  flow/view_tables.py $(PG_SDC) $(SETTINGS)))
+  flow/check_derates.tcl flow/view_tables.py $(PG_SDC) $(SETTINGS)))
 $(eval $(call stamp,$(PG_BUILD)/image.md5,$(PG_BUILD)/6_final.def flow/image.py))
 
 $(PG_BUILD)/synth.v: $(PG_BUILD)/synth.md5

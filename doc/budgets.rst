@@ -167,9 +167,11 @@ times each input from its clock's edge at the clock pin, without the
 reference register, with and without the derates, for each clock that its
 checks relate to, each direction and each data edge; ``view_tables.py`` adds
 the difference to each check at each data slew. At FF it adds up to 15.6 ps.
-The strip's early views from the placed partition
-(``flow/strip/partition_views.tcl``), used only before the routed
-partition exists, are still written without it.
+The measurement is shared with the strip's early views from the placed
+partition (``check_derates.tcl``, ``flow/strip/partition_views.tcl``), used
+only before the routed partition exists. They are written at zero data slew
+with ideal clocks, so each check keeps one value and its derate covers the
+partition's data path alone.
 
 A view that holds a check at one clock slew is exact only at that slew. A
 partition whose ``ring_clk`` pin sees more than the mean starts its ring

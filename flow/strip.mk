@@ -49,7 +49,7 @@ eco-strip:           $(STRIP_BUILD)/6_3_eco.odb
 # Stamps
 # ----------------------------------------------------------------------------
 $(eval $(call stamp,$(STRIP_BUILD)/views.md5,$(PARTITION_ODB) sdc/$(PG).func.sdc \
-  flow/strip/partition_views.tcl $(SETTINGS)))
+  flow/strip/partition_views.tcl flow/check_derates.tcl flow/view_tables.py $(SETTINGS)))
 $(eval $(call stamp,$(STRIP_BUILD)/synth.md5,$(RTL_FILES) flow/synth.tcl $(SETTINGS)))
 $(eval $(call stamp,$(STRIP_BUILD)/floorplan.md5,$(STRIP_BUILD)/synth.v $(PARTITION_VIEWS)/$(PG).lef \
   flow/strip/floorplan.tcl flow/strip/scan_swap.tcl $(STRIP_COMMON)))
@@ -62,12 +62,17 @@ $(eval $(call stamp,$(STRIP_BUILD)/keepout.md5,$(STRIP_BUILD)/4_place.odb script
 # ----------------------------------------------------------------------------
 # Partition views from the placed partition
 # ----------------------------------------------------------------------------
-# One session a corner. The slow session also writes the abstract.
+# One session a corner, as for the routed views, each followed by the merge
+# that adds the derates to the checks. The slow session also writes the
+# abstract.
 $(STRIP_VIEWS)/$(PG).lef: $(STRIP_BUILD)/views.md5
 	for corner in FF TT SS; do \
 	  $(STRIP_ENV) CORNER=$$corner PARTITION_ODB=$(PARTITION_ODB) PARTITION_SDC=sdc/$(PG).func.sdc \
 	    $(STRIP_OPENROAD) -log $(STRIP_BUILD)/views_$$corner.log flow/strip/partition_views.tcl \
 	    || exit 1; \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  $(PYTHON) flow/view_tables.py --out $(STRIP_VIEWS)/$(PG)_$$lower.lib \
+	    $$(cat $(STRIP_VIEWS)/slews/$(PG)_$$lower.list) || exit 1; \
 	done
 
 # ----------------------------------------------------------------------------

@@ -15,18 +15,20 @@ first file with each check's two values replaced by a table over the slews.
 Usage: view_tables.py --out VIEW MODEL@SLEW[@DERATES] ...   (SLEW in ps, ascending)
 
 write_timing_model also leaves the constraints' timing derates out of the
-checks. DERATES, written by views.tcl beside each model, gives for every
-input pin, clock pin that its checks relate to, direction (max: setup and
-recovery; min: hold and removal) and data edge what the derates add to that
-pin's checks, in ps, or "none" where the pin had no timed path; the script
-adds it to each check's value. Either
-every model comes with its file or none does.
+checks. DERATES, written by check_derates.tcl beside each model, gives for
+every input pin, clock pin that its checks relate to, direction (max: setup
+and recovery; min: hold and removal) and data edge what the derates add to
+that pin's checks, in ps, or "none" where the pin had no timed path; the
+script adds it to each check's value. Either every model comes with its file
+or none does. A single model with its file keeps scalar checks, each with
+its derate added, as the strip's early views from the placed partition have
+them.
 
 The script stops with an error if the models differ anywhere but in the
-checks' values, if a check is missing from a model, if fewer than two models
-are given or their slews do not ascend, if a check has no scalar values, or
-if a derates file misses a check's pin, direction or edge or has a line it
-cannot read.
+checks' values, if a check is missing from a model, if a single model comes
+without its derates file, if the slews do not ascend, if a check has no
+scalar values, or if a derates file misses a check's pin, direction or edge
+or has a line it cannot read.
 """
 
 import argparse
@@ -137,8 +139,8 @@ def main():
         derate_files.append(parts[2] if len(parts) == 3 else None)
     if len(set(f is None for f in derate_files)) > 1:
         fail("some models come with a derates file and some without")
-    if len(models) < 2:
-        fail("a table needs models at two slews at least")
+    if len(models) < 2 and derate_files[0] is None:
+        fail("a single model needs its derates file, and a table models at two slews at least")
     slews = [slew for _, slew in models]
     if any(b <= a for a, b in zip(slews, slews[1:])):
         fail(f"the slews {slews} do not ascend")
@@ -198,36 +200,41 @@ def main():
 
     index = ", ".join(f"{slew:.5f}" for slew in slews)
 
-    # Replace each scalar check with its table, in file order.
+    # Replace each scalar check with its table, or with its derated value
+    # for a single model, in file order.
     position = 0
     pieces = []
     for number, match in enumerate(CHECK.finditer(texts[0])):
         indent = match.group("indent")
-        values = ",".join(f"{column[number]:.5f}" for column in columns)
         pieces.append(texts[0][position:match.start()])
-        pieces.append(f'{indent}{match.group("kind")}({TEMPLATE}) {{\n'
-                      f'{indent}  index_1("{index}");\n'
-                      f'{indent}  values("{values}");\n'
-                      f'{indent}}}')
+        if len(columns) == 1:
+            pieces.append(f'{match.group("head")}{columns[0][number]:.5f}{match.group(5)}')
+        else:
+            values = ",".join(f"{column[number]:.5f}" for column in columns)
+            pieces.append(f'{indent}{match.group("kind")}({TEMPLATE}) {{\n'
+                          f'{indent}  index_1("{index}");\n'
+                          f'{indent}  values("{values}");\n'
+                          f'{indent}}}')
         position = match.end()
     pieces.append(texts[0][position:])
     merged = "".join(pieces)
 
     # The template goes ahead of the library's first one.
-    anchor = merged.find("  lu_table_template(")
-    if anchor < 0:
-        fail(f"{models[0][0]} has no lu_table_template to place the new one beside")
-    template = (f"  lu_table_template({TEMPLATE}) {{\n"
-                f"    variable_1 : constrained_pin_transition;\n"
-                f"    index_1(\"{index}\");\n"
-                f"  }}\n")
-    if f"lu_table_template({TEMPLATE})" in merged:
-        fail(f"{models[0][0]} already has a template named {TEMPLATE}")
-    merged = merged[:anchor] + template + merged[anchor:]
+    if len(columns) > 1:
+        anchor = merged.find("  lu_table_template(")
+        if anchor < 0:
+            fail(f"{models[0][0]} has no lu_table_template to place the new one beside")
+        template = (f"  lu_table_template({TEMPLATE}) {{\n"
+                    f"    variable_1 : constrained_pin_transition;\n"
+                    f"    index_1(\"{index}\");\n"
+                    f"  }}\n")
+        if f"lu_table_template({TEMPLATE})" in merged:
+            fail(f"{models[0][0]} already has a template named {TEMPLATE}")
+        merged = merged[:anchor] + template + merged[anchor:]
     merged = merged.replace(
         'comment                        : "";',
         'comment                        : "Generated by flow/view_tables.py from write_timing_model '
-        'at data slews ' + " ".join(f"{s:g}" for s in slews) + ' ps'
+        'at data slew' + ('s ' if len(slews) > 1 else ' ') + " ".join(f"{s:g}" for s in slews) + ' ps'
         + (', with the constraints\' derates added to the checks' if derated else '') + '";', 1)
 
     with open(args.out + ".tmp", "w") as handle:
@@ -236,10 +243,14 @@ def main():
 
     spread = max(max(col[i] for col in columns) - min(col[i] for col in columns)
                  for i in range(len(first_values)))
-    print(f"view_tables: {len(first_values)} check values at {len(slews)} slews "
-          f"({', '.join(f'{s:g}' for s in slews)} ps) into {args.out}; "
-          f"largest spread of a check over the slews {spread:.1f} ps, "
-          f"largest difference elsewhere {largest:.3f} ps (values of the first model kept)")
+    if len(slews) == 1:
+        print(f"view_tables: {len(first_values)} check values of one model at data slew "
+              f"{slews[0]:g} ps into {args.out}")
+    else:
+        print(f"view_tables: {len(first_values)} check values at {len(slews)} slews "
+              f"({', '.join(f'{s:g}' for s in slews)} ps) into {args.out}; "
+              f"largest spread of a check over the slews {spread:.1f} ps, "
+              f"largest difference elsewhere {largest:.3f} ps (values of the first model kept)")
     if derate_files[0] is not None:
         print(f"view_tables: derates added to {derated} check values, up to {largest_derate:.1f} ps; "
               f"{untimed} check values without a timed path left as written")

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/check_derates.tcl
 set_thread_count $threads
 
 # One corner a session: with several loaded, every model gets the slow
@@ -190,38 +191,13 @@ if {$write_model == 0} {
   # --------------------------------------------------------------------------
   # Derates of the checks
   # --------------------------------------------------------------------------
-  # write_timing_model leaves the SDC's timing derates out of every check: a
-  # model written with them and one written with every derate at 1 are the
-  # same file, byte for byte. The top derates the model's arcs as cell
-  # delays, which covers its clock-to-output arcs, but not its checks, and
-  # at FF the derated clock and data paths inside the partition add more
-  # than 10 ps to some hold checks.
-  #
-  # Each check therefore gets the difference that the derates make to its
-  # pin's worst slack, for each clock that its checks relate to, in its
-  # direction (max for setup and recovery, min for hold and removal) and for
-  # each edge of the data. The inputs are timed from their clock's edge at
-  # the partition's clock pin, without the reference register, so that the
-  # difference is the partition's inside alone. view_tables.py adds it to
-  # the check's value. This session reads the constraints without reference
-  # registers, and the models from the model session's list.
+  # The derates' share of each check (check_derates.tcl). This session reads
+  # the constraints without reference registers, and the models from the
+  # model session's list.
   delete_generated_clock [get_clocks pc_clk]
   lassign [dict get $clock_slews $corner] clock_slew ring_slew
   set_input_transition $clock_slew [get_ports clk]
   set_input_transition $ring_slew [get_ports ring_clk]
-  set derate_lines [regexp -all -inline -line {^\s*set_timing_derate\s.*$} \
-    [read [set handle [open $::env(SDC_FILE)]]]]
-  close $handle
-  if {![llength $derate_lines]} {
-    error "views: no set_timing_derate in $::env(SDC_FILE)"
-  }
-  set clock_of_source {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      dict set clock_of_source [get_full_name $source] [get_name $clock]
-    }
-  }
-  # The clock pins that each input's checks relate to
   set list_file $view_dir/slews/${design}_$lower.list
   set handle [open $list_file]
   set views {}
@@ -234,94 +210,7 @@ if {$write_model == 0} {
     lappend views $slew $view
   }
   close $handle
-  set text [read [set handle [open [lindex $views 1]]]]
-  close $handle
-  set input_clocks {}
-  # Each pin's group runs to the next pin's. (A non-greedy part of a Tcl
-  # pattern turns greedy behind a greedy one, so the groups are cut here.)
-  set starts [lmap range [regexp -all -indices -inline {pin\("} $text] {lindex $range 0}]
-  lappend starts [string length $text]
-  set groups {}
-  for {set index 0} {$index < [llength $starts] - 1} {incr index} {
-    set group [string range $text [lindex $starts $index] [expr {[lindex $starts $index+1] - 1}]]
-    if {[regexp {^pin\("([^"]+)"\) \{\s*direction : input;} $group -> pin]} {
-      lappend groups $pin $group
-    }
-  }
-  foreach {pin body} $groups {
-    set related {}
-    foreach {- clock_pin} [regexp -all -inline {related_pin : "([^"]+)";\s*timing_type : (?:setup|hold|recovery|removal)_} $body] {
-      if {![dict exists $clock_of_source $clock_pin]} {
-        error "views: $pin has a check against $clock_pin, which is no clock source"
-      }
-      lappend related $clock_pin
-    }
-    if {[llength $related]} {
-      dict set input_clocks $pin [lsort -unique $related]
-    }
-  }
-  if {![dict size $input_clocks]} {
-    error "views: no input with a check in [lindex $views 1]"
-  }
-  # An input whose checks relate to two clocks is timed from each in a pass
-  # of its own.
-  set passes 0
-  dict for {pin clock_pins} $input_clocks {
-    set passes [expr {max($passes, [llength $clock_pins])}]
-  }
-  set properties {max rise slack_max_rise max fall slack_max_fall min rise slack_min_rise min fall slack_min_fall}
-  set models {}
-  foreach {slew view} $views {
-    set_input_transition $slew [all_inputs -no_clocks]
-    set slacks {}
-    for {set pass 0} {$pass < $passes} {incr pass} {
-      dict for {pin clock_pins} $input_clocks {
-        if {$pass < [llength $clock_pins]} {
-          set clock [dict get $clock_of_source [lindex $clock_pins $pass]]
-          set_input_delay 0 -clock [get_clocks $clock] [get_ports $pin]
-        }
-      }
-      foreach state {derated underated} {
-        if {$state eq "underated"} {
-          unset_timing_derate
-        }
-        dict for {pin clock_pins} $input_clocks {
-          if {$pass < [llength $clock_pins]} {
-            set clock_pin [lindex $clock_pins $pass]
-            foreach {direction edge property} $properties {
-              dict set slacks $state "$pin $clock_pin $direction $edge" \
-                [get_property [get_ports $pin] $property]
-            }
-          }
-        }
-      }
-      foreach line $derate_lines {
-        eval $line
-      }
-    }
-    set deltas $view.derates
-    set handle [open $deltas w]
-    puts $handle "# Generated by flow/views.tcl: what the constraints' derates add to each check, ps"
-    puts $handle "# pin related_pin max|min rise|fall ps|none"
-    set largest 0.0
-    set untimed 0
-    dict for {key derated} [dict get $slacks derated] {
-      set underated [dict get $slacks underated $key]
-      if {![string is double -strict $derated] || ![string is double -strict $underated]
-          || abs($derated) > 1e6 || abs($underated) > 1e6} {
-        puts $handle "$key none"
-        incr untimed
-        continue
-      }
-      set delta [expr {$underated - $derated}]
-      set largest [expr {max($largest, $delta)}]
-      puts $handle [format "%s %.5f" $key $delta]
-    }
-    close $handle
-    puts [format "VIEW %s data slew %s ps: derates add up to %.1f ps to a check, %d pin edges without a timed path" \
-      $corner $slew $largest $untimed]
-    lappend models $view@$slew@$deltas
-  }
+  set models [write_check_derates $::env(SDC_FILE) $corner $views]
   # The list that view_tables.py merges, now with the derates
   set handle [open $list_file w]
   puts $handle [join $models "\n"]

@@ -10,7 +10,8 @@
 # checks by more than its tolerance, or that come with slews out of order.
 # With derates files it must add each check's derate, and refuse a file that
 # misses a check or has a line it cannot read, and a set where only some
-# models have one.
+# models have one. A single model must keep its scalar checks with the
+# derates added, and is refused without a derates file.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -102,7 +103,19 @@ else
   status=1
 fi
 
-for case in word number order missing unread partial; do
+if $python flow/view_tables.py --out "$dir/single.lib" "$dir/a_5.lib@0@$dir/a_5.derates" > "$dir/single.out" 2>&1 \
+   && grep -q 'values("23.00000");' "$dir/single.lib" \
+   && grep -q 'values("11.50000");' "$dir/single.lib" \
+   && grep -q 'values("12.50000");' "$dir/single.lib" \
+   && ! grep -q 'constrained_pin_transition' "$dir/single.lib"; then
+  echo "selftest: the view merge added the derates of a single model"
+else
+  echo "selftest: the view merge did not add the derates of a single model"
+  cat "$dir/single.out"
+  status=1
+fi
+
+for case in word number order missing unread partial single; do
   case $case in
     word)    inputs=("$dir/a_5.lib@5" "$dir/word.lib@100") ;;
     number)  inputs=("$dir/a_5.lib@5" "$dir/number.lib@100") ;;
@@ -110,6 +123,7 @@ for case in word number order missing unread partial; do
     missing) inputs=("$dir/a_5.lib@5@$dir/a_5.derates" "$dir/a_100.lib@100@$dir/missing.derates") ;;
     unread)  inputs=("$dir/a_5.lib@5@$dir/a_5.derates" "$dir/a_100.lib@100@$dir/unread.derates") ;;
     partial) inputs=("$dir/a_5.lib@5@$dir/a_5.derates" "$dir/a_100.lib@100") ;;
+    single)  inputs=("$dir/a_5.lib@0") ;;
   esac
   if $python flow/view_tables.py --out "$dir/$case.lib" "${inputs[@]}" > "$dir/$case.out" 2>&1; then
     echo "selftest: the view merge accepted bad input ($case)"

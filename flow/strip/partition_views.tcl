@@ -5,6 +5,7 @@
 # One corner a session: with several loaded, every model gets the slow
 # corner's clock-to-output, which hides hold misses at the top.
 source [file join [file dirname [info script]] .. settings.tcl]
+source [file join [file dirname [info script]] .. check_derates.tcl]
 
 set_thread_count $threads
 
@@ -42,9 +43,20 @@ set_clock_latency -source 0 [all_clocks]
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
+# write_timing_model leaves the derates out of the checks. Their share is
+# measured as for the routed views (check_derates.tcl), and the make rule
+# adds it to each check with view_tables.py. The model is written at zero
+# input slew, so each check keeps a single value, and the clocks are ideal,
+# so the share covers the data paths alone.
 set corner_name [string tolower $corner]
-write_timing_model -library_name sdd_port_group_$corner_name -cell_name sdd_port_group \
-  $views_dir/sdd_port_group_$corner_name.lib
+file mkdir $views_dir/slews
+set model $views_dir/slews/sdd_port_group_${corner_name}_0.lib
+write_timing_model -library_name sdd_port_group_$corner_name -cell_name sdd_port_group $model
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/sdd_port_group.lef
 }
+
+set models [write_check_derates $::env(PARTITION_SDC) $corner [list 0 $model]]
+set handle [open $views_dir/slews/sdd_port_group_$corner_name.list w]
+puts $handle [join $models "\n"]
+close $handle
