@@ -49,7 +49,7 @@ eco-strip:           $(STRIP_BUILD)/6_3_eco.odb
 # Stamps
 # ----------------------------------------------------------------------------
 $(eval $(call stamp,$(STRIP_BUILD)/views.md5,$(PARTITION_ODB) sdc/$(PG).func.sdc \
-  flow/strip/partition_views.tcl $(SETTINGS)))
+  flow/strip/partition_views.tcl flow/check_derates.tcl flow/view_tables.py $(SETTINGS)))
 $(eval $(call stamp,$(STRIP_BUILD)/synth.md5,$(RTL_FILES) flow/synth.tcl $(SETTINGS)))
 $(eval $(call stamp,$(STRIP_BUILD)/floorplan.md5,$(STRIP_BUILD)/synth.v $(PARTITION_VIEWS)/$(PG).lef \
   flow/strip/floorplan.tcl flow/strip/scan_swap.tcl $(STRIP_COMMON)))
@@ -62,12 +62,17 @@ $(eval $(call stamp,$(STRIP_BUILD)/keepout.md5,$(STRIP_BUILD)/4_place.odb script
 # ----------------------------------------------------------------------------
 # Partition views from the placed partition
 # ----------------------------------------------------------------------------
-# One session a corner. The slow session also writes the abstract.
+# One session a corner, as for the routed views, each followed by the merge
+# that adds the derates to the checks. The slow session also writes the
+# abstract.
 $(STRIP_VIEWS)/$(PG).lef: $(STRIP_BUILD)/views.md5
 	for corner in FF TT SS; do \
 	  $(STRIP_ENV) CORNER=$$corner PARTITION_ODB=$(PARTITION_ODB) PARTITION_SDC=sdc/$(PG).func.sdc \
 	    $(STRIP_OPENROAD) -log $(STRIP_BUILD)/views_$$corner.log flow/strip/partition_views.tcl \
 	    || exit 1; \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  $(PYTHON) flow/view_tables.py --out $(STRIP_VIEWS)/$(PG)_$$lower.lib \
+	    $$(cat $(STRIP_VIEWS)/slews/$(PG)_$$lower.list) || exit 1; \
 	done
 
 # ----------------------------------------------------------------------------
@@ -154,14 +159,13 @@ $(STRIP_BUILD)/6_final.odb $(STRIP_BUILD)/6_final.def $(STRIP_BUILD)/6_final.v $
 
 # Timing ECO on the routed strip, one round a mode, each from the extraction
 # of the round before, and a closing functional round on the shift round's
-# extraction (eco.tcl, ECO_MODE=close). Between them a session writes each port buffer's
-# functional setup slack on the functional round's extraction, which the
-# shift round reads. It repairs what the estimates of global routing did
-# not show (R17: two list paths at -28.4 and -21.7 ps of setup, one scan
-# input at -11.8 ps of hold, three pins 1.2 ps over the slew limit). Since
-# the shift session after global routing, few hold misses reach it: R12's
-# database, which had none, took 10,082 hold buffers here. The final stage
-# reads its result; STRIP_FINAL_INPUT=6_2_route leaves it out.
+# extraction (eco.tcl, ECO_MODE=close). Between them a session writes each
+# port buffer's functional setup slack on the functional round's extraction,
+# which the shift round reads. The rounds repair the setup, hold and slew
+# misses that the estimates of global routing did not show. Most hold misses
+# are repaired by the shift session after global routing, so few reach this
+# stage. The final stage reads its result; STRIP_FINAL_INPUT=6_2_route
+# leaves it out.
 $(eval $(call stamp,$(STRIP_BUILD)/eco.md5,$(STRIP_BUILD)/6_2_route.odb flow/extract.tcl \
   flow/strip/eco.tcl sdc/$(STRIP).shift.sdc $(STRIP_TIMING) $(STRIP_COMMON)))
 
