@@ -38,9 +38,9 @@ proc driver_of {net} {
 # ----------------------------------------------------------------------------
 # Clock gates
 # ----------------------------------------------------------------------------
-# The wrappers instantiate ICGx1, which drove the root of its own subtree in
-# 40 to 85 ps at the slow corner and set the skew between gated and free
-# branches. The gates take the SLVT x4 size before the tree is built.
+# The wrappers instantiate ICGx1, which drives the root of its own subtree
+# too slowly and sets the skew between gated and free branches. The gates
+# take the SLVT x4 size before the tree is built.
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -91,11 +91,10 @@ while {$upstream ne "NULL" && [llength [$upstream getITerms]] == 1 && [llength [
 # clk_core and ring_clk each get their own tree. Without a non-default rule
 # on the trunks, later repair does not stop on ODB-0445. The builder's dummy
 # loads would be CKINVDCx8, which has no layout here (CTS-0118). SLVT
-# buffers keep the insertion delay within the budget, where LVT buffers and
-# the default clusters gave eight stages and about 300 ps at the slow corner.
-# Leaves of up to 24 flops across 40 um reached 66 ps of slew at TT on a
-# BUFx8 and 96 ps on a gated leaf, against the 60 ps limit, so leaves hold
-# 16 flops within 20 um.
+# buffers keep the insertion delay within the budget, which LVT buffers and
+# the default clusters exceed.
+# Leaves hold 16 flops within 20 um, because the default clusters break the
+# 60 ps slew limit, gated leaves most of all.
 clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -root_buf BUFx16f_ASAP7_75t_SL \
@@ -168,7 +167,7 @@ proc leaf_arrival {sinks} {
 # Each gate is placed beside its SRAM's clock pin and fed from the net that
 # feeds the nearest leaf buffer, so the macro is clocked at the depth of that
 # leaf's flops. Hung on the leaf itself, the 25 fF clock pins of two SRAMs
-# slowed the leaf's edges to 136 ps at the typical corner.
+# slow the leaf's edges beyond the slew limit.
 set leaves [core_leaves]
 puts "Register tree: [dict size $leaves] leaves of clk_core"
 foreach {gate iterm} $sram_gates {
@@ -309,8 +308,8 @@ repair_timing -setup -setup_margin 0 -skip_pin_swap
 repair_timing -hold -hold_margin 8
 detailed_placement
 
-# Legalizing a thousand or more hold buffers moved cells far enough to cost
-# 20 to 30 ps of setup and hold, so a second round starts from legal places.
+# Legalizing a thousand or more hold buffers moves cells far enough to cost
+# setup and hold, so a second round starts from legal places.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -skip_pin_swap
 repair_timing -hold -hold_margin 8

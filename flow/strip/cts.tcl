@@ -193,11 +193,9 @@ utl::info FLW 61 "Core clock sinks of the top by column: $column_counts."
 # In shift mode the core clock is ref_clk through the PLL's bypass, so the
 # reference runs from the west-end pin to the PLL as a clock. It is
 # repeated about every 110 um, 10 um north of the spine's middle, and enters
-# the corridor from just north of the keep-out. On the middle itself (R20)
-# its wires took the M4 tracks beside the west trunk, whose doubled spacing
-# then sent the router through M2 and M3 jogs (152 and 157 vias on the west
-# repeater and quarter nets, against 8 and 10 in the east), and the west
-# columns' clk pins were reached 32 to 53 ps after the east ones at SS.
+# the corridor from just north of the keep-out. Kept off the middle, it
+# leaves the M4 tracks beside the west trunk free, so the router does not
+# send the trunk through M2 and M3 jogs that delay the west columns.
 set reference_net [[$block findBTerm ref_clk] getNet]
 set reference_pin [$pll findITerm ref_clk]
 lassign [pin_centre $reference_pin] reference_x
@@ -233,8 +231,8 @@ foreach net $trunk_nets {
 # ring_clk pins. Dummy loads would be CKINVDCx8, which has no layout here
 # (CTS-0118). The names go in as one plain string, because a list would
 # escape the brackets of the gates' net names again (CTS-0056). Leaves are
-# kept as small as the partition's, whose 24-flop leaves broke the 60 ps
-# clock slew limit at TT.
+# kept as small as the partition's, to stay within the 60 ps clock slew
+# limit.
 set tree_nets {}
 foreach net $register_nets {
   lappend tree_nets [$net getName]
@@ -369,10 +367,8 @@ for {set column 0} {$column < 4} {incr column} {
 global_connect
 detailed_placement
 
-# The trunk keeps its buffers. It is balanced and routed at default width:
-# a double-width rule had to come off before detailed routing for Rect Only
-# violations at its pins and vias, and the skew then rose from the balanced
-# figure to 126.5 ps (R12).
+# The trunk keeps its buffers. It is balanced and routed at default width,
+# because a double-width rule gives Rect Only violations at its pins and vias.
 foreach net $trunk_nets {
   set inst [[driver_of $net] getInst]
   $inst setPlacementStatus FIRM
@@ -380,15 +376,11 @@ foreach net $trunk_nets {
   set_dont_touch [get_nets [$net getName]]
 }
 
-# The trunk's long nets keep the next track free on each side. At default
-# spacing their delay followed their neighbours: in R18's extraction the
-# west quarter net had 27.7 fF of coupling on its 213.6 um of M4 and the
-# east one 2.7 fF on the same length, so the west partitions' clk pins were
-# reached 27 ps after the east ones (251.2 against 224.5 ps) and the skew
-# across partitions was 103.9 ps. Only the spacing doubles: the width stays
-# at the default, which R12's Rect Only violations ruled out, and the nets to
-# the partitions' clk pins keep default rules, since those pins sit between
-# other pins.
+# The trunk's long nets keep the next track free on each side, because at
+# default spacing their delay follows their neighbours' coupling and the
+# west and east columns drift apart. Only the spacing doubles, and the nets
+# to the partitions' clk pins keep default rules, since those pins sit
+# between other pins.
 create_ndr -name trunk_spacing -spacing {M1 *1 M2 *1 M3 *1 M4 *2 M5 *2 M6 *2 M7 *2}
 set spaced 0
 foreach net $trunk_nets {
@@ -418,8 +410,8 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Registers on port paths must be clocked within 5% of the period of the
 # mean arrival. A chain's last flop drives its scan output and lies wherever
-# the stitch ends the chain, so its leaf can be far from the mean (68.5 ps
-# early at SS in R16). An early one gets delay buffers at its clock pin
+# the stitch ends the chain, so its leaf can be far from the mean. An early
+# one gets delay buffers at its clock pin
 # until it is within a quarter of the limit.
 set port_window [expr {0.25 * 0.05 * [get_property [get_clocks clk_core] period]}]
 
