@@ -527,13 +527,11 @@ if {$mode eq "shift"} {
     }
     utl::info FLW 128 "[llength $kept_drivers] drivers of nets with more than 16 loads keep their cells."
   }
-  # The resizer estimates each net that it changes from the global routes,
-  # and can stop on a net whose tree it cannot build from them (RSZ-0074,
-  # "found route to 1 pins, expected 2"). A full global route ahead of the
-  # repair and placement estimates do not avoid the stop, a repair without
-  # the incremental router crashes, and holding the net's cells after the
-  # stop does not help, because the stopped move leaves the net's parasitics
-  # out of date. Such a net is therefore written to a file and the session
+  # Buffering is skipped. The resizer builds a routed net's buffer tree from
+  # the global router's route map, which holds nothing for a net with
+  # detailed wires, so the move is dropped (RSZ-0075) or stops the repair
+  # (RSZ-0074) when a load shares the driver's routing cell. Should a repair
+  # still stop on RSZ-0074, the net is written to a file and the session
   # stops. make runs the round again, and each net in the file is held from
   # the start, with its cells. A net held so is listed by FLW-0130.
   set held_nets {}
@@ -562,7 +560,8 @@ if {$mode eq "shift"} {
     }
   }
   utl::teeStringBegin
-  set failed [catch {repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal} message]
+  set failed [catch {repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal \
+    -skip_buffering} message]
   set repair_output [utl::teeStringEnd]
   if {$failed} {
     if {$mode eq "close" && [regexp {RSZ-0074\] [^\n]* net '([^']+)'} $repair_output -> stopped_net]} {
