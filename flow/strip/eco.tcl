@@ -70,7 +70,9 @@ utl::info FLW 90 "$held nets held."
 # the repair. The footprint is the master without its threshold flavour:
 # the kit's R, L and SL cells of one name differ in their LEF only by the
 # threshold layers of their obstructions, so a swap of flavour leaves the
-# pins where they were and the net keeps its wires.
+# pins where they were and this script keeps the net's wires. The repair's
+# incremental router can still remove them, and the net is then routed
+# again.
 proc footprint {master} {
   regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {} name
   return $name
