@@ -105,6 +105,17 @@ port-slack-strip:
 	  --mode func=sdc/sdd_strip.func.sdc --mode shift=sdc/sdd_strip.shift.sdc \
 	  --run $(RUN) --out $(CHECKS_OWN_BUILD)/port_slack --rst doc/port_slack.rst
 
+# Workload power by group, unit and cause, from both levels' sign-off runs in
+# POWER_BUILD. A report, not a check: RUN names it in the tables.
+POWER_BUILD ?= build
+
+.PHONY: power-breakdown
+power-breakdown:
+	@test -n "$(RUN)" || { echo "power-breakdown: give RUN=<run name>"; exit 1; }
+	$(PYTHON) scripts/power_breakdown.py --build $(POWER_BUILD) --run $(RUN) \
+	  --signoff-run $(or $(SIGNOFF_RUN),sign-off) --threads $(CHECKS_THREADS) \
+	  --out $(CHECKS_OWN_BUILD)/power_breakdown
+
 checks-strip-selftest: $(if $(filter %.odb,$(STRIP_SCAN_NETLIST)),scan-shift-strip)
 	scripts/scan_shift_selftest.sh $(STRIP_SCAN_OPTIONS) $(STRIP_SCAN_SELFTEST)
 	scripts/flat_timing_selftest.sh $(FLAT_INPUTS)
