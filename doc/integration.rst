@@ -360,6 +360,10 @@ runs behind a switch reset of the core, and the ring master refuses any
 change of the power-down or multiplier while bypass is 0
 (``doc/interface.rst``, sections 8.3 and 8.4). ``PLL_CTRL`` is reset only
 while both resets are asserted, so a ring reset alone keeps the core clock.
+The PLL's views check ``bypass``, ``pd`` and ``mult`` on ``ref_clk`` with
+assumed figures, and the functional constraints bound every path to them
+from ``ring_clk`` to one ring period, with no hold check
+(``doc/pll.rst``, sections 4 and 6).
 
 The host reaches every register through the ring master on ``ring_clk`` with
 a valid and ready handshake on ``ring_req_*`` and a one-cycle response on

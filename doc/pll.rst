@@ -119,10 +119,10 @@ Input capacitance               1.0 fF on every input
 Transition limit                320 ps (library default)
 Area                            1200 um2
 Power                           None in the library, 3 mW added at sign-off
-Timing checks                   None on ``bypass``, ``pd`` or ``mult``
+Timing checks                   Setup and hold of ``bypass``, ``pd`` and ``mult`` on ``ref_clk``
 ==============================  =================================================================
 
-The library has one arc. The combinational arc from ``ref_clk`` to
+The library has one delay arc. The combinational arc from ``ref_clk`` to
 ``clk_out`` is the bypass path, and it is the only way the timer can carry
 the scan clock to the core tree in shift mode. ``lock`` has no arc, because
 it is asynchronous to every clock that samples it. An earlier view gave it a
@@ -141,6 +141,27 @@ SS       49.5 to 149.3 ps
 TT       35.6 to 107.5 ps
 FF       27.2 to 82.1 ps
 =======  ================================
+
+The configuration pins ``bypass``, ``pd`` and ``mult`` are assumed to be
+sampled on the rising edge of ``ref_clk``, where the macro's dividers would
+load their settings, and each has a setup and a hold check against that
+edge. The checks make the pins timing endpoints, so that the paths from
+``PLL_CTRL`` carry the bound of section 6. Their figures are assumed by the
+project and are given in the following table.
+
+=======  =========  ========
+Corner   Setup      Hold
+=======  =========  ========
+SS       150 ps     50 ps
+TT       108 ps     36 ps
+FF       82 ps      27 ps
+=======  =========  ========
+
+At SS the figures are about three times the largest setup (56 ps) and hold
+(16 ps) of the kit's ``DFFHQNx1_ASAP7_75t_R``, which leaves room for the
+macro's input buffering ahead of its own sampling flop. TT and FF are scaled
+from SS by the ratio of the bypass arc's delay at those corners. Every
+figure is a single value for both transitions and any slew.
 
 In functional mode the VCO output is a clock source. The constraints create
 ``clk_core`` on the ``clk_out`` pin, so the model needs no arc for it, and
@@ -167,18 +188,36 @@ Lock rise                             2,000 ns after the last change, if ``pd`` 
 ====================================  ==============================================================
 
 The two lock times are variables of ``tb/core_pll_sim_pkg.sv``, so a
-testbench may change them. The model checks nothing itself. The assertion in
-``rtl/clock_reset.sv`` fires when ``pd`` or ``mult`` changes while
-``bypass`` is 0, in simulation of the RTL.
+testbench may change them. The model applies ``pd`` and ``mult`` as soon as
+they change, without sampling them on any clock, so the setup and hold
+checks of section 4 have no counterpart in simulation. The model checks
+nothing itself. The assertion in ``rtl/clock_reset.sv`` fires when ``pd``
+or ``mult`` changes while ``bypass`` is 0, in simulation of the RTL.
 
 6 Constraints at the PLL
 ========================
 
-The configuration pins ``bypass``, ``pd`` and ``mult`` have no timing check
-in the Liberty views, so the paths from ``PLL_CTRL`` to them are not timed
-and no exception is set on them. Their settling is covered by the register
-rules of section 2, which let them change only in bypass or inside the
-switch reset, and by the assertion of section 5.
+The configuration pins ``bypass``, ``pd`` and ``mult`` are driven from
+``ring_clk`` registers of the ring master (``pll_bypass``,
+``power_down_bit`` and ``mult_bits``) through the ``test_mode`` gates of
+``rtl/clock_reset.sv``, and the views check them on ``ref_clk``. The two
+clocks are asynchronous. The rule of ``doc/interface.rst``, section 8.3, lets
+``pd`` and ``mult`` change only while bypass is 1 and stays 1, so the core
+runs on the reference itself while they settle, and lock is ignored until
+the settle timer ends. ``bypass`` changes 8 ring cycles after the switch
+reset is asserted, and the reset holds the core for 16 ring cycles more. In
+functional mode every path from ``ring_clk`` to these pins is therefore
+bounded to one ring period, and the hold check against ``ref_clk`` is
+dropped. In shift mode ``test_mode`` holds ``bypass`` and ``pd`` at 1 and
+``mult`` at 10, so the checks see constants and no exception is set.
+
+The bound is a crossing between two clocks, not a multicycle or false path
+inside one clock. The rule that it rests on is covered three ways. The
+assertion of section 5 fires in RTL simulation when ``pd`` or ``mult``
+moves while ``bypass`` is 0. The testbench checks that every refused
+``PLL_CTRL`` write answers status 1, and that the switch reset starts at
+least 8 ring cycles before the clock switch and ends no sooner than 16 ring
+cycles after it.
 
 Every exception that touches the PLL in ``sdc/sdd_strip.func.sdc`` and
 ``sdc/sdd_strip.shift.sdc`` is listed in the following table with the
@@ -197,6 +236,13 @@ from ``lock``, clock latency ignored                   two-flop synchronizer. Th
                                                        the path starts at the pin and is bounded by one ring
                                                        period.
 ``set_false_path -hold -from lock``       func, shift  The same path has no hold relation.
+``set_max_delay`` of one ring period      func         ``pd`` and ``mult`` change only while bypass is 1 and stays
+from ``ring_clk`` to ``bypass``,                       1, so the core runs on the reference while they settle.
+``pd`` and ``mult``, clock latency                     ``bypass`` changes 8 ring cycles into the switch reset,
+ignored                                                which holds the core 16 ring cycles more. Each path is
+                                                       bounded to one ring period.
+``set_false_path -hold`` from             func         The same paths cross from ``ring_clk`` to ``ref_clk`` and
+``ring_clk`` to the same pins                          have no hold relation.
 ``set_case_analysis 0`` on                func         Functional mode holds the test controls low, with the PLL
 ``test_mode``                                          bypass under register control.
 ``set_case_analysis 1`` on                shift        In shift mode ``test_mode`` forces the PLL bypass.

@@ -113,6 +113,12 @@ set_max_delay -ignore_clock_latency -from [get_pins $pll/lock] $ring_period
 set_false_path -hold -from [get_pins $pll/lock]
 
 # ----------------------------------------------------------------------------
+# PLL configuration
+# ----------------------------------------------------------------------------
+# test_mode holds bypass and pd at 1 and mult at 10, so the PLL's checks on
+# them see constants and need no exception in this mode.
+
+# ----------------------------------------------------------------------------
 # scan_clk and ring_clk crossings
 # ----------------------------------------------------------------------------
 # The chains never mix clocks, so the only crossings are the functional

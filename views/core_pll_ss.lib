@@ -74,18 +74,43 @@ library (core_pll_SS) {
       related_ground_pin : VSSPLL;
     }
 
-    /* Configuration, static while the clock is in use */
+    /* Configuration, assumed sampled on the rising reference edge. The
+       setup and hold figures are assumed, not the PLL team's. */
     pin (bypass) {
       direction : input;
       capacitance : 1.0;
       related_power_pin : VDDPLL;
       related_ground_pin : VSSPLL;
+      timing () {
+        related_pin : "ref_clk";
+        timing_type : setup_rising;
+        rise_constraint (scalar) { values ("150"); }
+        fall_constraint (scalar) { values ("150"); }
+      }
+      timing () {
+        related_pin : "ref_clk";
+        timing_type : hold_rising;
+        rise_constraint (scalar) { values ("50"); }
+        fall_constraint (scalar) { values ("50"); }
+      }
     }
     pin (pd) {
       direction : input;
       capacitance : 1.0;
       related_power_pin : VDDPLL;
       related_ground_pin : VSSPLL;
+      timing () {
+        related_pin : "ref_clk";
+        timing_type : setup_rising;
+        rise_constraint (scalar) { values ("150"); }
+        fall_constraint (scalar) { values ("150"); }
+      }
+      timing () {
+        related_pin : "ref_clk";
+        timing_type : hold_rising;
+        rise_constraint (scalar) { values ("50"); }
+        fall_constraint (scalar) { values ("50"); }
+      }
     }
     bus (mult) {
       bus_type : mult_bus;
@@ -93,6 +118,18 @@ library (core_pll_SS) {
       capacitance : 1.0;
       related_power_pin : VDDPLL;
       related_ground_pin : VSSPLL;
+      timing () {
+        related_pin : "ref_clk";
+        timing_type : setup_rising;
+        rise_constraint (scalar) { values ("150"); }
+        fall_constraint (scalar) { values ("150"); }
+      }
+      timing () {
+        related_pin : "ref_clk";
+        timing_type : hold_rising;
+        rise_constraint (scalar) { values ("50"); }
+        fall_constraint (scalar) { values ("50"); }
+      }
     }
 
     /* Core clock; the arc is the bypass path, the VCO output is a clock source */
