@@ -212,12 +212,36 @@ dropped. In shift mode ``test_mode`` holds ``bypass`` and ``pd`` at 1 and
 ``mult`` at 10, so the checks see constants and no exception is set.
 
 The bound is a crossing between two clocks, not a multicycle or false path
-inside one clock. The rule that it rests on is covered three ways. The
+inside one clock, and ``signoff/sdd_strip.toml`` lists it as a static
+crossing with the same reason. The rule that it rests on is covered three
+ways. The
 assertion of section 5 fires in RTL simulation when ``pd`` or ``mult``
 moves while ``bypass`` is 0. The testbench checks that every refused
 ``PLL_CTRL`` write answers status 1, and that the switch reset starts at
 least 8 ring cycles before the clock switch and ends no sooner than 16 ring
 cycles after it.
+
+The pins were timed on R27's layout with its extracted parasitics. The
+bound was read by the sign-off command's slack, constraints and exceptions
+checks (run outside make), which pass. The case without the bound was timed
+in an OpenROAD session with the same views and the previous functional
+constraints. The results at SS in functional mode are given in the
+following table.
+
+==================  ==============================  ========================
+Constraints         Worst setup slack at the pins   Hold at the pins
+==================  ==============================  ========================
+Without the bound   -1,001.8 ps (``mult[5]``)       +512.4 ps
+With the bound      +9,305.9 ps (``mult[5]``)       Not checked
+==================  ==============================  ========================
+
+Without the bound the timer relates ``ring_clk`` and ``ref_clk`` at their
+closest pair of edges, 4 ps apart, because it finds no common period for
+them (STA-1010). The path from ``mult_bits[5]`` takes 544 ps of the
+9,850 ps that the bound leaves after the setup check. In shift mode the
+pins read as constants (``bypass`` and ``pd`` 1, ``mult`` 10) and have no
+path. The strip's worst slacks stayed those of R27's own sign-off run
+(setup +6.9 ps, hold +5.0 ps).
 
 Every exception that touches the PLL in ``sdc/sdd_strip.func.sdc`` and
 ``sdc/sdd_strip.shift.sdc`` is listed in the following table with the

@@ -157,6 +157,12 @@ from   = ["u_clock_reset.u_pll.lock", "u_ring_master.cross_req", "u_ring_master.
 reason = "PLL lock, the master's four-phase handshake levels and the core side's ready status, two flops each"
 
 [[crossing]]
+scheme = "static"
+from   = ["u_ring_master.pll_bypass", "u_ring_master.power_down_bit", "u_ring_master.mult_bits"]
+to     = ["u_clock_reset.u_pll.bypass", "u_clock_reset.u_pll.pd", "u_clock_reset.u_pll.mult"]
+reason = "PLL_CTRL into the PLL's configuration pins, checked on ref_clk: power-down and multiplier change only while bypass is 1 and stays 1, so the core runs on the reference while they settle, and the bypass pin changes 8 ring cycles into the switch reset, which holds the core 16 ring cycles more (interface 8.3); each path is bounded to one ring period"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_ring_master.cross_addr", "u_ring_master.cross_index"]
 to     = ["u_ring_master.core_addr", "u_ring_master.core_index"]
