@@ -289,6 +289,43 @@ $pc_input connect [$block findNet $best]
 puts [format "pc_clk on %s, %.1f ps against the register mean %.1f ps" $best $best_latency $mean]
 
 # ----------------------------------------------------------------------------
+# Trunk spacing
+# ----------------------------------------------------------------------------
+# Over half of a routed trunk net's capacitance is coupling to its
+# neighbours, which the tree builder's estimates do not see, so the routed
+# branches drift apart and the port registers at the far edges fall out of
+# the port-skew window. The nets between tree buffers keep the next track
+# free on each side. Leaf nets, which reach flops among the logic, keep the
+# default rule. The nets and their drivers are held, so that no repair
+# changes a net that carries the rule.
+# global_connect leaves held instances alone, so the supplies are joined
+# first.
+global_connect
+create_ndr -name trunk_spacing -spacing {M1 *1 M2 *1 M3 *1 M4 *2 M5 *2 M6 *2}
+set spaced 0
+foreach net [tree_nets] {
+  set driver [driver_of $net]
+  set trunk 1
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![string match BUF* $master] && ![string match ICG* $master]} {
+      set trunk 0
+      break
+    }
+  }
+  if {$trunk && [llength [$net getBTerms]] == 0} {
+    assign_ndr -ndr trunk_spacing -net [$net getName]
+    set_dont_touch [get_nets [$net getName]]
+    set_dont_touch [get_cells [[$driver getInst] getName]]
+    incr spaced
+  }
+}
+puts "Trunk nets with double spacing on M4 to M6: $spaced"
+
+# ----------------------------------------------------------------------------
 # Constraints on the built tree
 # ----------------------------------------------------------------------------
 # The port budgets count from the mean register arrival, which the SDC finds

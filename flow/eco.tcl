@@ -80,6 +80,43 @@ if {$corner eq "SS"} {
     }
   }
 
+  # Detailed routes can be longer than the global routes that the slew
+  # repair saw. The driver of a net within 5% of the kit's 320 ps slew limit
+  # takes the SLVT flavour of its cell, which keeps its footprint and the
+  # wires. The margin covers the difference from the sign-off extraction.
+  set_max_transition 304 [current_design]
+  set slew_report $build_dir/6_3_eco_slew.rpt
+  for {set round 1} {$round <= 3} {incr round} {
+    report_check_types -max_slew -violators > $slew_report
+    set handle [open $slew_report]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set drivers [dict create]
+    foreach line $lines {
+      if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> pin_name]} {
+        set net [get_nets -of_objects [get_pins $pin_name]]
+        foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+          dict set drivers [[sta::sta_to_db_inst [$pin instance]] getName] 1
+        }
+      }
+    }
+    set swapped 0
+    foreach name [dict keys $drivers] {
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} faster]
+          || [$db findMaster $faster] eq "NULL"} {
+        continue
+      }
+      $inst swapMaster [$db findMaster $faster]
+      incr swapped
+    }
+    puts "ECO: slew round $round, [dict size $drivers] drivers of nets over the limit, $swapped made SLVT"
+    if {!$swapped} {
+      break
+    }
+  }
+
   set handle [open $swap_list w]
   set count 0
   foreach inst [$block getInsts] {
