@@ -117,7 +117,10 @@ in about five cycles of eight. The gate is placed beside the macro's clock
 pin and fed from the net that feeds the nearest leaf buffer of the register
 tree, so the macro is clocked at that leaf's depth plus the gate's delay. The
 SRAM inputs need about 50 ps of hold at every corner, which the hold repair
-meets against this later clock.
+meets against this later clock. The partition's nets between tree buffers
+are routed with double spacing on M4 to M6, because coupling to neighbouring
+wires is over half of their capacitance and would otherwise move the routed
+branches apart.
 
 The insertion delay, from the PLL output pin to any flip-flop, is limited to
 595 ps at SS with the 5% late derate. It is shared as given in the following
