@@ -106,6 +106,55 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # ----------------------------------------------------------------------------
+# Flops on branch nets
+# ----------------------------------------------------------------------------
+# The builder can leave a flop on a branch net among the leaf buffers'
+# inputs. Its edge then comes at the end of the branch's longest wires, and
+# the routed slew there can break the limit. Each such flop moves to the
+# nearest leaf below its branch.
+foreach net [$block getNets] {
+  set leaves_below {}
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match clkbuf_* [$inst getName]] && [string match BUF* $master]} {
+      set below [[$inst findITerm Y] getNet]
+      foreach sink [$below getITerms] {
+        if {[string match SDFH* [[[$sink getInst] getMaster] getName]]} {
+          lappend leaves_below $inst
+          break
+        }
+      }
+    } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend flops $iterm
+    }
+  }
+  if {![llength $leaves_below]} {
+    continue
+  }
+  foreach iterm $flops {
+    lassign [centre_of [[$iterm getInst] getBBox]] fx fy
+    set best ""
+    foreach leaf $leaves_below {
+      lassign [centre_of [$leaf getBBox]] x y
+      set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$best findITerm Y] getNet]
+    puts [format "Flop %s moved from branch %s to the leaf of %s, %.1f um away" \
+      [[$iterm getInst] getName] [$net getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Leaves of the register tree
 # ----------------------------------------------------------------------------
 # A leaf is a net from a tree buffer that clocks scan flops of clk_core with
