@@ -30,6 +30,26 @@ insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net test_mode -buffer_name test_mo
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
 
+# ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+# Synthesis gives each constant a single tie cell for the whole block, whose
+# net can then cross the block and break the slew limit, since no repair
+# buffers a constant. Each load gets a tie cell of its own beside it.
+set tie_ports {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^TIE(HI|LO)} $master -> kind]} {
+    set port $master/[expr {$kind eq "HI" ? "H" : "L"}]
+    if {$port ni $tie_ports} {
+      lappend tie_ports $port
+    }
+  }
+}
+foreach port $tie_ports {
+  repair_tie_fanout -separation 0.5 $port
+}
+
 estimate_parasitics -placement
 report_timing_summary global
 
