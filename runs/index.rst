@@ -41,6 +41,11 @@ R25    Second closing round (stopped)    ECO              -13.3      -33.5
 R26    Closing round, large nets kept    GDS, slack only  +7.2       0          +5.0                             211,795 (strip die)
 R27    Clean chain, signoff and handoff  GDS, signoff     +6.9       0          +5.0       0         0      211,795 (strip die)
 R28    Uninterrupted chain, final flow   GDS, signoff     +6.9       0          +5.0       0         0      211,795 (strip die)
+R29    Power breakdown, release 1.1      power report
+R30    Resizer stop traced (RSZ-0074)    repair session
+R31    Partition, gated SRAM clocks      routed, --only   +6.3       0          +5.4                        19,897 (pg die)
+R32    Chain stopped, flop on branch     partition sign   +10.9      0          +7.9                        19,897 (pg die)
+R33    Chain stopped, tie net slew       partition GDS
 =====  ================================  ===============  =========  =========  =========  ========  =====  ===============
 
 The pictures in this folder are written by the flow (``flow/image.py``) from
