@@ -50,8 +50,8 @@ report_timing_summary routed
 
 # test_mode's constant is lifted for the design repair, as at placement.
 # The repair runs again after the timing repair, because threshold swaps
-# and hold buffers can leave slew misses. Detailed routes can be up to 4%
-# slower than these estimates, hence the margin.
+# and hold buffers can leave slew misses. The detailed routes of long nets
+# can give up to 16% more slew than these estimates, hence the margin.
 #
 # The block needs 8 ps of hold because flat timing loses 4 to 6 ps inside
 # it. Hold is repaired to 12 ps here, to cover the difference between these
@@ -60,7 +60,7 @@ report_timing_summary routed
 # Rerouting the repaired nets after legalization can cost tens of ps of
 # setup and hold, so the repair is repeated on the new routes until both
 # corners are within the gate below.
-set slew_margin 10
+set slew_margin 20
 set hold_margin 12
 for {set round 1} {$round <= 3} {incr round} {
   unset_case_analysis [get_ports test_mode]
