@@ -561,12 +561,17 @@ over all modules and 14 of 20 in control logic.
 ==================  =====  ================  ================
 Level               Run    All modules       Control logic
 ==================  =====  ================  ================
-``sdd_port_group``  V1     26 of 30          18 of 20
+``sdd_port_group``  R34    27 of 30          18 of 20
 ``sdd_strip``       V3     29 of 30          19 of 20
 ==================  =====  ================  ================
 
-One of the partition's 26 is caught by a hang (``clearing`` inverted at the
-arbiter stops every grant). An earlier strip run left a stuck bit of the last candidate queue entry of
+The partition's row comes from R34's sign-off run, on the RTL with the
+SRAM clock gates. Their wrapper lines moved the draw: R34's mutant 10 (a
+gate's test enable stuck at 1) was set aside by the command's rule for
+clock gates' test pins, and the earlier survivor on the clock enable of the
+totals' stage 4 is no longer drawn. Two of the partition's caught mutants
+are caught by a hang (``clearing`` inverted at the arbiter stops every
+grant, and so does an inverted bit of the arbiter's last grant). An earlier strip run left a stuck bit of the last candidate queue entry of
 ``u_pg7`` alive, because ``merge_order`` reached only three queue entries
 behind the two of the spine input. The run now sends six frames per
 partition and catches it. The survivors that remain are listed in the
@@ -580,8 +585,6 @@ No.    Level               Mutant                                               
                            way index)                                            access, which only renames rows
 19     ``sdd_port_group``  A constant bit of one hash column inverted (bit 3     The same, for bit 3
                            of a way index)
-11     ``sdd_port_group``  Clock enable of the totals' stage 4 stuck at 1        Stage 3 holds its row between events, so stage 4
-                                                                                 reloads the values that it already holds
 24     ``sdd_port_group``  Bit 12 of the new frame count taken from the wrong    The frame count of a row reaches no output
                            way
 90     ``sdd_port_group``  ``seen_low`` of the ring node toggles while the       A core reset keeps ``core_ready`` low for 256

@@ -185,8 +185,14 @@ foreach inst [sta::network_leaf_instances] {
   }
   lappend swaps [list $inst $cell $twin $slack [lindex [sta::instance_power $inst $scene] 2]]
 }
+# Held cells (the partition's clock trunk) are released for the estimate,
+# since this session writes no database.
 foreach entry $swaps {
   lassign $entry inst cell twin
+  set db_inst [sta::sta_to_db_inst $inst]
+  if {[$db_inst isDoNotTouch]} {
+    $db_inst setDoNotTouch 0
+  }
   replace_cell $inst $twin
 }
 set table [open $out_dir/flavours_$lower.tsv w]
