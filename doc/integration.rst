@@ -325,8 +325,15 @@ Net         Power        Current          Per bump
 ``VDDPLL``  3.0 mW       4.8 mA           4.8 mA, estimate
 ==========  ===========  ===============  ======================================
 
-The SRAM figures inside this power (1.5 mW for each of the 40 macros) and
-the PLL's 3 mW are estimates.
+Each SRAM counts in this power with its kit view's power (3.07 mW on
+average at SS in R28) and the specification's estimate of 1.5 mW. Both, and
+the PLL's 3 mW, are estimates.
+
+R34, the design with gated SRAM clocks that release 1.2 is to carry (not a
+release), drew 188.89 mW in its sign-off run, 185.89 mW of it on ``VDD``.
+That is 295 mA, 4.3 mA for each ``VDD`` bump and 3.5 mA for each ``VSS``
+bump, and its static drop read 0.87% on ``VDD`` and 0.85% on ``VSS``. Its
+SRAMs draw 1.50 mW each on average from their views, besides the estimate.
 
 5.3 Static drop
 ---------------

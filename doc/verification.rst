@@ -491,8 +491,10 @@ after release from every start, at 136 ns and 128 ns in the strip and at
 --------
 
 The results below come from the ``signoff`` runs (version 1.6d) in the
-following table, made on the RTL and testbenches of this revision with two
-processes each.
+following table, made with two processes each on the RTL before the SRAM
+clock gates, except where a table names R34. R34's sign-off runs at
+``4859f5d`` repeated every function check on the gated RTL at both levels
+(bench, gate-level runs, coverage and mutants), and every one passed.
 
 =====  ==============================================================================
 Run    Command
@@ -562,14 +564,16 @@ over all modules and 14 of 20 in control logic.
 Level               Run    All modules       Control logic
 ==================  =====  ================  ================
 ``sdd_port_group``  R34    27 of 30          18 of 20
-``sdd_strip``       V3     29 of 30          19 of 20
+``sdd_strip``       R34    30 of 30          19 of 20
 ==================  =====  ================  ================
 
-The partition's row comes from R34's sign-off run, on the RTL with the
-SRAM clock gates. Their wrapper lines moved the draw: R34's mutant 10 (a
-gate's test enable stuck at 1) was set aside by the command's rule for
-clock gates' test pins, and the earlier survivor on the clock enable of the
-totals' stage 4 is no longer drawn. Two of the partition's caught mutants
+Both rows come from R34's sign-off runs, on the RTL with the SRAM clock
+gates, whose wrapper lines moved the draw. At the partition, R34's mutant
+10 (a gate's test enable stuck at 1) was set aside by the command's rule
+for clock gates' test pins, and the earlier survivor on the clock enable of
+the totals' stage 4 is no longer drawn. At the strip, the earlier survivor
+on bit 23 of a list entry's total is no longer drawn, and the lost reset of
+``s4_update`` is drawn as number 100. Two of the partition's caught mutants
 are caught by a hang (``clearing`` inverted at the arbiter stops every
 grant, and so does an inverted bit of the arbiter's last grant). An earlier strip run left a stuck bit of the last candidate queue entry of
 ``u_pg7`` alive, because ``merge_order`` reached only three queue entries
@@ -591,9 +595,7 @@ No.    Level               Mutant                                               
                            request is high                                       cycles, so the ring side has dropped its request
                                                                                  before the core can take one
 104    ``sdd_port_group``  Slot phase of the event arbiter inverted              The interface document leaves the slot phase free
-29     ``sdd_strip``       Bit 23 of a list entry's selected partition total     Needs 2^30 cycles of charge in one partition
-                           stuck at 0
-101    ``sdd_strip``       Lost reset of the totals' ``s4_update`` in            Changes the register only during the first edge
+100    ``sdd_strip``       Lost reset of the totals' ``s4_update`` in            Changes the register only during the first edge
                            ``u_pg6``                                             of a reset, whose results the reset then clears
 =====  ==================  ====================================================  ====================================================
 

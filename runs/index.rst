@@ -46,6 +46,8 @@ R30    Resizer stop traced (RSZ-0074)    repair session
 R31    Partition, gated SRAM clocks      routed, --only   +6.3       0          +5.4                        19,897 (pg die)
 R32    Chain stopped, flop on branch     partition sign   +10.9      0          +7.9                        19,897 (pg die)
 R33    Chain stopped, tie net slew       partition GDS
+R34    Chain, gated SRAM clocks          GDS, signoff     +5.7       0          +6.5       0         0      211,795 (strip die)
+R35    Partition, slew margin 20%        routed, --only   +6.1       0          +7.7                        19,897 (pg die)
 =====  ================================  ===============  =========  =========  =========  ========  =====  ===============
 
 The pictures in this folder are written by the flow (``flow/image.py``) from
