@@ -8,75 +8,101 @@ exchange-table SRAMs and one 256x64 totals SRAM) sit around a spine top level
 initiators, holds the register-ring master and carries the core PLL. It is
 built in ASAP7 at 1.0625 GHz (941 ps).
 
-![Routed strip, R27 and R28 (the same layout): four partitions north and four mirrored south of the spine, PLL keep-out at the centre](runs/sdd_strip_routed_r27.png)
+![Routed strip, R34: four partitions north and four mirrored south of the spine, PLL keep-out at the centre](runs/sdd_strip_routed_r34.png)
 
-![Routed partition sdd_port_group, R28: five upright SRAMs, port pins on the north edge](runs/sdd_port_group_routed.png)
+![Routed partition sdd_port_group, R34: five upright SRAMs, port pins on the north edge](runs/sdd_port_group_routed_r34.png)
 
-**Release 1.1 is the layout of R27, built by `make signoff` and `make
-handoff` with the flow of commit `26148a0`** (record
-`runs/r27_clean_chain.rst`), **and rebuilt unchanged by R28, one
-uninterrupted `make signoff` at that flow from an empty build folder**
-(record `runs/r28_uninterrupted_chain.rst`). Release 1.0 (R19, flow of `9fcdce8`, records
-`runs/r18_release.rst` and `runs/r19_release_bars.rst`) is superseded. The
-design is **not signed off**. The partition `sdd_port_group` passes
-`signoff` and its release bars (SIGNOFF PASS, 29 and 30 checks, R27 and R28). The
-strip `sdd_strip` passes every sign-off check but the latency goal, which
-the plan cannot meet and which stays listed in `signoff/pending`: its
-sign-off run (R27, R28) ended SIGNOFF OPEN, 29 checks passed and `goals`
-open, and its release bars (`--release`, R27 and R28) SIGNOFF FAIL, 30 checks
-passed and only `goals` failed, since with `--release` a listed item fails.
-Every own check passes on R27's and R28's layout: flat timing across both levels at
-SS and FF in both modes, insertion and skew, the keep-out, the PLL supply
-drop, the SLVT share, scan shift and the four-state run.
+**Release 1.1 is the current release**: the layout of R27, built by `make
+signoff` and `make handoff` with the flow of commit `26148a0` and rebuilt
+unchanged by R28 (records `runs/r27_clean_chain.rst` and
+`runs/r28_uninterrupted_chain.rst`). Release 1.2 is not declared yet. Its
+design gates each SRAM's clock with the macro's chip enable, because the
+kit's SRAM view charges every clock edge whether the macro is enabled or
+not (R29 found that the SRAMs' clock pins took 14.28 of the partition's
+31.07 mW). R34, one `make signoff` of that design from an empty build
+folder at `4859f5d`, took the partition to 22.99 mW and the strip to
+188.89 mW on the sustained workload at SS, within the goals of
+27.0 and 221 mW. Its partition failed `electrical` on two pins of one net
+(331.7 ps of slew against 320 ps), which the wider slew margin of
+`2508ebe` removes in a partition trial (R35); the strip passed every check of its own (setup +5.7 ps, hold +6.5 ps, static IR 0.87% against 1.2%) but `levels`, which failed with the partition, and the listed latency goal, and the own keep-out check found one foreign net's M5 shape 0.026 um inside the PLL corridor's mouth, as R18 had. A release
+at the flow of `2508ebe` needs one more `make signoff` from an empty build
+folder and the release bars at both levels, which were not run.
 
-R27 started from an empty build folder on a new machine, in a clean clone.
-Its `make signoff` stopped once, in the strip's closing ECO round, where the
-resizer could not build one net's tree from the global routes (`RSZ-0074`,
-the stop that R25 had met). Commit `26148a0` makes the round write such a
-net down and run again with the net and its cells held, and R27 carried on
-under it. R28 then ran `make signoff` once, uninterrupted, at that flow
-from an empty build folder (3 h 02 min, eight threads a stage): the closing round's
-first attempt stopped on the same net and make's rule repaired it in the
-second, and the GDS of both levels came out equal to R27's (`strmcmp`
-found no difference), with every figure the same. `make handoff` built
-every view from it and passed every read-back.
+The design is **not signed off**. In release 1.1 the partition passes
+`signoff` and its release bars (SIGNOFF PASS, 29 and 30 checks), and the
+strip passes every sign-off check but the latency goal, which the plan
+cannot meet and which stays listed in `signoff/pending`. Power through the
+SRAMs rests on the kit's SRAM views and on the specification's 1.5 mW
+estimate added for each macro (`power.macro_mw`); it is an estimate, not a
+silicon figure.
 
 ## Targets and results
 
-Each figure names the run that gave it (`runs/`): R27 and R28 are results
-of the flow of `26148a0` (R28 in one uninterrupted run, with the same
-layouts and figures as R27), R18 and R19 of `07d0dc4` and `9fcdce8`
-(the figures of R20 to R26 are in their records). Slack is at SS with 5%
-OCV unless a row says otherwise. Figures on paths through the SRAMs rest on
-their typical-only views and are estimates.
+Each figure names the run that gave it (`runs/`): R34 is the gated design
+at the flow of `4859f5d` (not a release; R35 its partition at `2508ebe`),
+R27 and R28 are release 1.1 at the flow of `26148a0`. Slack is at SS with
+5% OCV unless a row says otherwise. Figures on paths through the SRAMs rest
+on their typical-only views and are estimates.
 
-| Target | Limit | Release 1.1 (R27, R28) | Release 1.0 (R19, R18 where named) |
+| Target | Limit | Gated design (R34; R35 partition trial) | Release 1.1 (R27, R28) |
 |---|---|---|---|
-| Partition, `signoff` and `--release` | SIGNOFF PASS | SIGNOFF PASS (29 and 30 checks passed, R27 and R28) | SIGNOFF PASS (29 and 30 checks passed, R18) |
-| Setup / hold, partition, `signoff`, both modes | no negative slack | +5.4 ps SS / +7.6 ps FF | +5.4 ps SS / +7.6 ps FF (R18) |
-| Static IR, partition | 0.8% | 0.35% VDD, 0.41% VSS (R09, same partition layout) | 0.35% VDD, 0.41% VSS (R09) |
-| Strip, `signoff` | SIGNOFF PASS | SIGNOFF OPEN: 29 passed, `goals` open (listed); `--release` (R27, R28): SIGNOFF FAIL, 30 passed, only `goals` failed (listed) | `--release`: 29 passed; `goals` open (listed), `drc` failed only on its stale pending row |
-| Setup / hold, strip, `signoff`, func and shift | no negative slack | +6.9 ps setup (func SS), +5.0 ps hold (shift FF), +5.3 ps hold (func FF) | +9.7 ps setup, +4.9 ps hold |
-| Slew, capacitance, strip, `signoff` | Liberty and SDC limits | pass | pass |
-| DRC / LVS / routing, strip, `signoff` | clean | pass; DRC no judged marker on 430 of 2,150 windows (22 rules that stock blocks break too are not judged); 0 router violations | pass; DRC no judged marker on 430 of 2,150 windows |
-| Flat timing across both levels (own script) | no negative slack | pass: setup +6.2 ps SS func, hold +4.8 ps FF (func and shift); across the partition boundary setup +13.5 ps | setup -17.9 ps SS func (an idle scan input), -4.3 ps on port 3's `fev_valid`; hold -6.1 ps FF shift (R18) |
-| Insertion delay, PLL output to any flop | 595 ps | 475.8 ps (own script, SS derated) | 502.3 ps (R18) |
-| Skew across partitions | 100 ps | 91.9 ps (tap to tap 15.6 ps) | 103.9 ps (R18) |
-| Static IR, strip, `signoff` | 1.2% | 1.18% VDD, 1.15% VSS | 1.18% VDD, 1.15% VSS |
-| Keep-out clear | nothing inside | clear | one foreign net 0.026 um inside the corridor's north edge (R18) |
-| PLL supply drop | 2% | 0.0075% | 0.0075% (R18) |
-| SLVT share of cells | 32% | 5.06% | 5.14% (R18) |
-| Channels between partitions | 10 um | 3.888 um (R08, same floorplan) | 3.888 um (R08) |
-| Strip power, workload, SS | | 253.53 mW | 253.58 mW |
-| Event to ranked-list update | 14 cycles, every event | 9 uncontended (east and west), 11 at most on the workload, 23 for eight at once, 103 in the overload burst | 9 uncontended (east and west), 11 at most on the workload, 23 for eight at once, 103 in the overload burst |
+| Partition, `signoff` | SIGNOFF PASS | SIGNOFF FAIL, 28 passed, `electrical` failed on 2 pins of one net (331.7 ps against 320 ps, R34); R35 at `2508ebe`: `electrical`, `slack` and `clocks` pass (other checks not rerun) | SIGNOFF PASS (29 passed; `--release` 30) |
+| Partition power, workload, SS (goal in `signoff/sdd_port_group.toml`) | 27.0 mW | 22.99 mW (R34), 23.02 mW (R35); TT 24.29 mW (own run, R34) | 31.07 mW (R28); TT 32.44 mW (R29) |
+| Setup / hold, partition, `signoff`, both modes | no negative slack | +4.4 ps SS / +8.7 ps FF (R34); +6.1 / +7.7 ps (R35) | +5.4 ps SS / +7.6 ps FF |
+| Clock skew / port skew, partition, `signoff` | port window 47.05 ps | 42.7 / 15.4 ps (R34) | 71.1 / 35.9 ps |
+| Static IR, partition | 0.8% | 0.54% VDD (R34), 0.47% (R35) | 0.41% VSS (R28) |
+| Utilization, partition (floorplan check) | 52% (band 50 to 56%) | 52.5% of 19,244 um2 (R34) | 52.5% (CI's floorplan check at `01f4df5`) |
+| Channels between partitions | 10 um | 3.888 um (same floorplan) | 3.888 um (R08) |
+| Strip, `signoff` | SIGNOFF PASS | SIGNOFF FAIL, 28 passed: `levels` failed (the partition's run failed), `goals` open on the listed latency goal | SIGNOFF OPEN, 29 passed, `goals` open (listed); `--release`: SIGNOFF FAIL, 30 passed, only `goals` failed |
+| Strip power, workload, SS (goal in `signoff/sdd_strip.toml`) | 221 mW | 188.89 mW (8 x 22.99, PLL 3.00, spine 1.94) | 253.53 mW |
+| Setup / hold, strip, `signoff`, func and shift | no negative slack | +5.7 ps setup (func SS), +6.5 ps hold (func and shift FF) | +6.9 ps setup, +5.0 ps hold (shift FF) |
+| Slew, capacitance, strip, `signoff` | Liberty and SDC limits | pass (worst slew 301.9 ps) | pass |
+| DRC / LVS / routing, strip, `signoff` | clean | pass; 0 router violations, 0 opens, 0 shorts | pass |
+| Flat timing across both levels (own script) | no negative slack | pass | pass: setup +6.2 ps SS func, hold +4.8 ps FF |
+| Insertion delay, PLL output to any flop | 595 ps | 454.0 ps (own script, SS derated) | 475.8 ps |
+| Skew across partitions | 100 ps | 61.6 ps | 91.9 ps |
+| Static IR, strip, `signoff` | 1.2% | 0.87% VDD, 0.85% VSS | 1.18% VDD, 1.15% VSS |
+| Keep-out clear (own script) | nothing inside | fail: one foreign net's M5 shape 0.026 um inside the corridor's mouth | clear |
+| PLL supply drop | 2% | 0.0075% | 0.0075% |
+| SLVT share of cells | 32% | 5.28% (partition 5.22%) | 5.06% |
+| Event to ranked-list update | 14 cycles, every event | 9 uncontended, 11 at most on the workload, 23 for eight at once, 103 in the overload burst (listed) | the same |
 | Events per partition | 500 per 1000 cycles | 500 | 500 |
-| Cells | estimates 24,000 partition, 16,000 top | 26,013 partition, 16,241 top at synthesis | 26,013 partition, 16,241 top at synthesis (R18) |
+| Cells at synthesis | estimates 24,000 partition, 16,000 top | 26,018 partition, 16,241 top | 26,013 partition, 16,241 top |
 | Die area | 20,400 / 215,000 um2 | 19,897 / 211,795 um2 | 19,897 / 211,795 um2 |
-| `pc_clk` latency at the strip's pins | | 379.3 to 447.0 ps SS, 255.8 to 299.0 ps FF | 392.8 to 473.6 ps SS, 267.5 to 324.4 ps FF (R18) |
-| CI on a clean clone | about 20 minutes | 12 minutes (at `cbcc427`, beside the strip's release run; 14 minutes at `a118079` beside R28's partition flow) | 11 minutes (R24) |
+| Hand-off read-backs (`make handoff`) | every view read back | pass, 0 misses in ten reports (R34, not a release) | pass (R27, R28) |
+| CI on a clean clone | about 20 minutes | 8 min 21 s, 11 passed (at `374369b`; the commits after it change records and documents only) | 11 to 14 minutes |
 
-The locked cell counts are ceilings at twice the estimates. The partition
-is 8% and the top 1.5% above their estimates.
+The locked cell counts are ceilings at twice the estimates. The gated design's own checks besides the keep-out passed on R34 (flat timing, insertion and skew, PLL supply drop, SLVT share, scan shift through every chain, four-state run).
+
+## Gated SRAM clocks
+
+R29 (`runs/r29_power_breakdown.rst`, `make power-breakdown`) measured where
+release 1.1's power goes, by group, unit and cause, at SS and TT: the five
+SRAMs took 22.83 of the partition's 31.07 mW, 14.28 mW of it at their clock
+pins, while the workload enables the way SRAMs in 51% to 71% of the cycles
+and the totals SRAM in 0.7%. Each SRAM wrapper now clocks its macro through
+a `clock_gate` enabled by its chip enable and held open by `test_mode`,
+placed beside the macro's clock pin at leaf depth (`doc/plan.rst`, section
+3.2). The first attempt met both power goals (R31 on the partition, R34 on
+both levels), so the other causes that R29 lists (register banks, the clock
+tree's drive, leakage off the critical paths, together under 2 mW a
+partition) were not taken up. The chains that followed found four
+partition misses of the layout, each removed in the flow at its cause:
+routed trunk coupling that moved port registers out of the skew window
+(trunk nets now double-spaced, R31), flops that the tree builder left on
+branch nets (moved to leaves, R32), a single tie cell driving 20 loads
+across the block (one tie per load, R33), and long nets whose routed slew
+exceeded the global-route estimate by 16% (slew margin 20%, R34 and R35).
+
+The same work closed five findings on release 1.1: the PLL's configuration
+pins (`bypass`, `pd`, `mult`) have assumed setup and hold checks on
+`ref_clk` in the PLL views (`doc/pll.rst`), so the paths from `PLL_CTRL`
+are timed and carry a one-ring-period bound with its reason in the
+functional SDC and the hand-off SDC (shift mode holds the pins constant);
+the strip's early partition views carry the derates in their checks, as
+the routed views do (`doc/budgets.rst`, section 5); the flow's comments give
+actions and reasons without run history; the resizer stop is traced to its
+cause (R30); and the table above has the partition's utilization.
 
 ## Release 1.1
 
@@ -106,17 +132,31 @@ shift on `fev_data`).
   meet at the merge (23 cycles for eight, 103 in the overload burst),
   because the list takes one candidate every second cycle. This is listed
   in `signoff/pending`, and with it the strip's release bars cannot pass.
-- The strip's closing ECO round stops once on `RSZ-0074` in every chain
-  (R25, R27, R28): the resizer cannot build the tree of `_04367_` (from
-  `_20255_/Y`, a `NOR2x2` whose output pin reaches across its routing-grid
-  cell's edge) from the global routes. A trace in R28 (its record, section
-  8) found that the resizer sees no route segment for the net at the stop,
-  while the router's guides for it are complete before and after; why was
-  not traced further. The round writes the net down and runs again with the
-  net and its cells held, which repairs in the second attempt.
-- The strip's early views (`flow/strip/partition_views.tcl`, from the
-  placed partition, used before the routed partition exists) are written
-  without the derates in their checks (`doc/budgets.rst`).
+- In OpenROAD 26Q2 the resizer builds a routed net's buffer tree from the
+  global router's route map, which holds no route for a net that already
+  has detailed wires; the fault is in the resizer, not in the flow (R30,
+  `runs/r30_resizer_route_map.rst`). The move is then skipped with
+  `RSZ-0075`, or `RSZ-0074` stops `repair_timing` when a load shares the
+  driver's routing cell, as it did once in every chain of release 1.1
+  (R25, R27, R28). The strip's routed setup repair now skips buffering;
+  the rule that holds a stopped net and repeats the round stays as a
+  fallback. R30 also saw the repair's incremental router remove the
+  detailed wires of nets whose cells only changed threshold flavour, which
+  the detailed router then routes again; this was not followed further.
+- Release 1.2 is not built. R34's partition failed `electrical` and its
+  strip `levels` with it; the slew margin of `2508ebe` removes the
+  partition's miss in R35's trial, which ran only `electrical`, `slack`,
+  `clocks`, `power` and `ir`. One `make signoff` from an empty build folder
+  at the final flow, the release bars at both levels and `make handoff`
+  remain to be run.
+- The own keep-out check failed on R34: net `net3185` has an M5 shape from
+  y = 146.784 to 146.952 um at x = 422.06 um, 0.026 um inside the north edge
+  of the PLL corridor's mouth, which is left open on M4 and M5 for the
+  PLL's nets. R18 had the same miss on another net, and R19 to R28 did not.
+  No change has been made for it yet.
+- The partition's worst static drop rose from 0.41% (R28) to 0.54% (R34),
+  within its 0.8%, because the new tree placed two branch buffers in the
+  channel between the SRAM columns where the worst node lies.
 - R22's and R23's build folders and logs were lost with the machine before
   their runs ended; their record gives the figures read while they ran.
 - A total saturates only after 2^39 cycles of charge, which no bench run
@@ -159,6 +199,7 @@ make signoff             # both levels to GDS, signoff run at each level, own ch
 make handoff             # strip views for chip integration, each read back
 make eco-strip           # routed timing ECO of the strip (in the chain to GDS; STRIP_FINAL_INPUT=6_2_route leaves it out)
 make model-test          # reference model tests
+make power-breakdown RUN=R29 SIGNOFF_RUN=R28 POWER_BUILD=build   # workload power by group, unit and cause (a report)
 ```
 
 `make ci` runs the reference model's tests, `signoff run --only
