@@ -216,7 +216,10 @@ Four-state run           pass at both levels
 The skew across partitions fell by 30 ps with the partition's trunk
 spacing, which brought each partition's routed tree close to its
 estimate. The keep-out miss is the kind that R18 found (one foreign net
-0.026 um inside the corridor's mouth). The corridor is open on M4 and M5
+0.026 um inside the corridor's mouth). ``net3185`` runs from a ``BUFx3``
+placement buffer at x = 476.5 um to a load at x = 357.6 um, both at
+y = 133 um, and passes over the keep-out's north edge. Its M5 shape there
+is 0.024 um wide and 0.168 um long and starts 0.026 um below that edge. The corridor is open on M4 and M5
 at its north edge for the PLL's nets, and a foreign net's M5 shape can end
 just inside it. No change was made for it in this run.
 
