@@ -173,11 +173,15 @@ foreach row [$block getRows] {
 # straddles a routing cell's edge, and it then takes a PLL net across M4 and
 # M6 in the keep-out.
 #
-# M4 is open over the corridor too. With M5 alone the detailed router can
-# switch the lock net's track by an M4 jog just above its pin, inside the
-# M4 blockage, although the global route gave the net M5 in that column.
-# The corridor stays a dead end, closed on every side on both layers.
+# M4 is open over the corridor's lowest 1.2 um too. With M5 alone the
+# detailed router can switch the lock net's track by an M4 jog just above its
+# pin, inside the M4 blockage, although the global route gave the net M5 in
+# that column. Above that band M4 stays closed: open up to the keep-out's
+# edge, its last track inside the edge lets a foreign net run along the
+# corridor's mouth. The corridor stays a dead end, closed on every side on
+# both layers.
 set corridor_margin 0.6
+set corridor_m4_height 1.2
 set signal_layers {M1 M2 M3 M4 M5 M6 M7}
 lassign [inst_box $pll] pll_x1 pll_y1 pll_x2 pll_y2
 set pin_x {}
@@ -197,7 +201,9 @@ foreach layer_name $signal_layers {
   if {$layer_name eq "M5"} {
     set boxes [box_minus [keepout_box] [list [inst_box $pll] $corridor]]
   } elseif {$layer_name eq "M4"} {
-    set boxes [box_minus [keepout_box] [list $corridor]]
+    lassign $corridor corridor_x1 corridor_y1 corridor_x2
+    set jog_band [list $corridor_x1 $corridor_y1 $corridor_x2 [expr {$corridor_y1 + $corridor_m4_height}]]
+    set boxes [box_minus [keepout_box] [list $jog_band]]
   } else {
     set boxes [list [keepout_box]]
   }
@@ -206,8 +212,8 @@ foreach layer_name $signal_layers {
     odb::dbObstruction_create $block $layer [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
   }
 }
-utl::info FLW 12 [format "Keep-out corridor on M4 and M5 above %d PLL pins: %.3f to %.3f um." \
-  [llength $pin_x] [lindex $corridor 0] [lindex $corridor 2]]
+utl::info FLW 12 [format "Keep-out corridor on M5 above %d PLL pins: %.3f to %.3f um, on M4 up to %.3f um." \
+  [llength $pin_x] [lindex $corridor 0] [lindex $corridor 2] [expr {$pll_y2 + $corridor_m4_height}]]
 
 # ----------------------------------------------------------------------------
 # Taps
