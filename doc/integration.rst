@@ -191,25 +191,27 @@ next to its port pins, and the port controllers clock their event, credit and
 alarm registers from it. The latency of its rising edge at the strip's pins,
 counted from the PLL's ``clk_out`` with the 5% derates, is given in the
 following table. It was measured in flat timing of both levels by their
-netlists and parasitics, one corner a session, on the final database of R27
-(``make handoff``, ``build/handoff/reports/pc_clk_ss.rpt`` and ``_ff.rpt``).
+netlists and parasitics, one corner a session, on the final database of R36
+(release 1.2, ``make handoff``, ``build/handoff/reports/pc_clk_ss.rpt`` and
+``_ff.rpt``).
 
 =============  ======================  ======================
 Pin            SS early to late (ps)   FF early to late (ps)
 =============  ======================  ======================
-``pc_clk[0]``  379.7 to 431.5          256.8 to 291.6
-``pc_clk[1]``  386.3 to 439.2          262.6 to 298.4
-``pc_clk[2]``  388.4 to 442.0          259.9 to 295.3
-``pc_clk[3]``  392.7 to 446.8          263.0 to 298.8
-``pc_clk[4]``  379.8 to 431.7          256.9 to 291.8
-``pc_clk[5]``  379.3 to 430.9          255.8 to 290.4
-``pc_clk[6]``  388.6 to 442.2          260.1 to 295.5
-``pc_clk[7]``  393.0 to 447.0          263.2 to 299.0
-All pins       379.3 to 447.0          255.8 to 299.0
+``pc_clk[0]``  396.7 to 451.2          265.9 to 301.9
+``pc_clk[1]``  387.5 to 440.5          265.9 to 302.0
+``pc_clk[2]``  391.1 to 445.8          260.4 to 296.2
+``pc_clk[3]``  391.4 to 446.1          260.8 to 296.6
+``pc_clk[4]``  396.8 to 451.4          266.0 to 302.1
+``pc_clk[5]``  383.1 to 435.4          261.5 to 296.8
+``pc_clk[6]``  391.1 to 445.8          260.5 to 296.2
+``pc_clk[7]``  391.2 to 446.0          260.7 to 296.5
+All pins       383.1 to 451.4          260.4 to 302.1
 =============  ======================  ======================
 
-The hand-off run of R27 reads the mean register arrival of the flat design
-as 399.2 ps at SS and 276.9 ps at FF; R24's layout read the same figures.
+The hand-off run of R36 reads the mean register arrival of the flat design
+as 397.3 ps at SS and 273.1 ps at FF. Release 1.1 (R27) read 379.3 to 447.0
+ps at SS and 255.8 to 299.0 ps at FF, with the mean at 399.2 and 276.9 ps.
 The release 1.0 layout (R18, R19) read 392.8 to 473.6 ps at SS and 267.5 to
 324.4 ps at FF, with the mean at 420.1 and 296.0 ps; its routed columns lay
 further apart, since the ``ref_clk`` chain then shared the trunk's row. The R12 figures of the next paragraph
@@ -239,19 +241,19 @@ arrival, and naming the one register that lies nearest the mean at all three
 corners as a fixed ``-reference_pin``. The helper's other effect, propagating
 every clock once the tree is built, is written out as
 ``set_propagated_clock [all_clocks]``. Each file states its register's and
-the mean's arrival at each corner. The registers chosen on R27's layout
+the mean's arrival at each corner. The registers chosen on R36's layout
 (``build/handoff/reports/sdc_func_pins.rpt`` and ``sdc_shift_pins.rpt``)
 are given in the following table; in shift mode the register is now picked
 over every register (see below).
 
-=====  ============  ================================================  ==========================
-Mode   Clock         Reference pin                                     Off the mean, worst corner
-=====  ============  ================================================  ==========================
-func   ``clk_core``  ``u_list.g_shadow[15].sid[18]$_DFF_P_/CLK``       0.2 ps
-func   ``ring_clk``  ``u_ring_master.cross_index[0]$_DFFE_PP_/CLK``    0.5 ps
-shift  ``scan_clk``  ``u_list.g_shadow[15].sid[18]$_DFF_P_/CLK``       0.2 ps
-shift  ``ring_clk``  ``u_ring_master.cross_index[0]$_DFFE_PP_/CLK``    0.5 ps
-=====  ============  ================================================  ==========================
+=====  ============  ===========================================================  ==========================
+Mode   Clock         Reference pin                                                Off the mean, worst corner
+=====  ============  ===========================================================  ==========================
+func   ``clk_core``  ``u_merge.g_stream[5].u_input.spare_units[6]$_DFF_P_/CLK``   0.2 ps
+func   ``ring_clk``  ``u_clock_reset.u_ring_reset.stages[0]$_DFF_PN0_/CLK``       3.5 ps
+shift  ``scan_clk``  ``u_merge.g_stream[5].u_input.spare_units[6]$_DFF_P_/CLK``   0.2 ps
+shift  ``ring_clk``  ``u_clock_reset.u_ring_reset.stages[0]$_DFF_PN0_/CLK``       3.5 ps
+=====  ============  ===========================================================  ==========================
 
 The read-back check (``reports/sdc_check.rpt``) first requires each named
 register to be the one whose largest distance from the mean over the three
@@ -313,27 +315,23 @@ pins are exactly these M9 straps and the two PLL pads.
 5.2 Current
 -----------
 
-The R28 sign-off power at SS (0.63 V, 100 C) with the workload's activity
-was 253.53 mW (R27 the same), of which 3.0 mW is the PLL's estimate. The
-currents that follow from it are given in the following table.
+The sign-off power of release 1.2 (R36) at SS (0.63 V, 100 C) with the
+workload's activity was 189.11 mW, of which 3.0 mW is the PLL's estimate.
+The currents that follow from it are given in the following table, beside
+release 1.1's (R28, 253.53 mW).
 
-==========  ===========  ===============  ======================================
-Net         Power        Current          Per bump
-==========  ===========  ===============  ======================================
-``VDD``     250.5 mW     398 mA           5.9 mA (68 bumps)
-``VSS``                  398 mA           4.7 mA (84 bumps)
-``VDDPLL``  3.0 mW       4.8 mA           4.8 mA, estimate
-==========  ===========  ===============  ======================================
+==========  ===========  ===============  ==================  ==================
+Net         Power, R36   Current, R36     Per bump, R36       Per bump, R28
+==========  ===========  ===============  ==================  ==================
+``VDD``     186.1 mW     295 mA           4.3 mA (68 bumps)   5.9 mA
+``VSS``                  295 mA           3.5 mA (84 bumps)   4.7 mA
+``VDDPLL``  3.0 mW       4.8 mA           4.8 mA, estimate    4.8 mA, estimate
+==========  ===========  ===============  ==================  ==================
 
-Each SRAM counts in this power with its kit view's power (3.07 mW on
-average at SS in R28) and the specification's estimate of 1.5 mW. Both, and
-the PLL's 3 mW, are estimates.
-
-R34, the design with gated SRAM clocks that release 1.2 is to carry (not a
-release), drew 188.89 mW in its sign-off run, 185.89 mW of it on ``VDD``.
-That is 295 mA, 4.3 mA for each ``VDD`` bump and 3.5 mA for each ``VSS``
-bump, and its static drop read 0.87% on ``VDD`` and 0.85% on ``VSS``. Its
-SRAMs draw 1.50 mW each on average from their views, besides the estimate.
+Each SRAM counts in this power with its kit view's power (1.50 mW on
+average at SS in R36, with its clock gated by its chip enable; 3.07 mW in
+R28) and the specification's estimate of 1.5 mW. Both, and the PLL's 3 mW,
+are estimates.
 
 5.3 Static drop
 ---------------
@@ -342,13 +340,13 @@ The core rail may drop 2% in all. The specification shares it out as 0.8%
 inside the partition and 1.2% at the top, and the top's share runs from the
 bumps down to the partitions' pins, so the chip's own grid and package are
 given no share of the limit: the supply must reach each bump at its nominal
-voltage. The R28 sign-off read 1.18% on ``VDD`` (7.42 mV, worst in
-``u_pg5``) and 1.15% on ``VSS`` (7.25 mV, in ``u_pg2``) at the top with the
-assumed bumps, as R18 and R27 did, within the top's 1.2% with 0.02 points to
-spare, so there is no margin for the chip to take. The PLL supply may drop
-2% at the PLL's pins, of which the strip holds itself to 1.2%, so by the
-budget the chip's path to the PLL's bump pair may add 0.8%. The strip's own
-drop there read 0.0075% (own script, R28 database, as R18's).
+voltage. The R36 sign-off read 0.87% on ``VDD`` (5.50 mV, worst in
+``u_pg5``) and 0.85% on ``VSS`` (5.38 mV, in ``u_pg2``) at the top with the
+assumed bumps, within the top's 1.2% (release 1.1, R28: 1.18% and 1.15%).
+The PLL supply may drop 2% at the PLL's pins, of which the strip holds
+itself to 1.2%, so by the budget the chip's path to the PLL's bump pair may
+add 0.8%. The strip's own drop there read 0.0075% (own script, R36's
+database, as R28's).
 
 6 Reset, PLL Bring-Up and Ring Host
 ===================================
@@ -540,19 +538,19 @@ Port-controller pin order                              Assumed west to east on b
 10 Open Items
 =============
 
-Release 1.1 is R27's layout. The strip's sign-off run (R27) passed every
-check but the latency goal, and every own check passed on it, flat timing
-across both levels at SS and FF in both modes among them. The items that
-the chip team meets are the following.
+Release 1.2 is R36's layout (release 1.1 was R27's). The strip's sign-off
+run (R36) passed every check but the latency goal, and every own check
+passed on it, flat timing across both levels at SS and FF in both modes
+among them. The items that the chip team meets are the following.
 
 - The event-to-list latency exceeds 14 cycles when four or more candidates
   meet at the merge (``doc/interface.rst``, section 6.3).
-- Flat timing on R27 passes with +6.2 ps of setup at SS in func (inside
-  the spine) and +4.8 ps of hold at FF in both modes; across the partition
-  boundary the worst setup is +13.5 ps (port 3's ``fev_valid``) and the
-  worst hold at FF in shift +8.8 ps (``fev_data`` into ``u_pg3``). The
-  margins are a few picoseconds: the chip's own flat timing should include
-  these paths.
+- Flat timing on R36 passes with +6.1 ps of setup at SS in func (inside
+  the spine) and +5.4 ps of hold at FF in both modes; across the partition
+  boundary the worst setup is +22.0 ps (``fev_valid[11]`` into ``u_pg2``)
+  and the worst hold at FF in shift +5.7 ps (``fev_data[1016]`` into
+  ``u_pg3``). The margins are a few picoseconds: the chip's own flat timing
+  should include these paths.
 - The timing model's ``pc_clk``, reset and insertion-delay arcs are nominal
   (section 8); the partition's checks are tables over the input slew with
   the derates added (``doc/budgets.rst``, section 5).

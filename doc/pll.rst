@@ -241,7 +241,10 @@ them (STA-1010). The path from ``mult_bits[5]`` takes 544 ps of the
 9,850 ps that the bound leaves after the setup check. In shift mode the
 pins read as constants (``bypass`` and ``pd`` 1, ``mult`` 10) and have no
 path. The strip's worst slacks stayed those of R27's own sign-off run
-(setup +6.9 ps, hold +5.0 ps).
+(setup +6.9 ps, hold +5.0 ps). Release 1.2's sign-off run (R36) times the
+pins with the bound in every session of ``make signoff``; its ``slack``,
+``constrained`` and ``exceptions`` checks pass, with 27 exceptions and
+20,571 timed endpoints at the strip.
 
 Every exception that touches the PLL in ``sdc/sdd_strip.func.sdc`` and
 ``sdc/sdd_strip.shift.sdc`` is listed in the following table with the

@@ -495,6 +495,9 @@ following table, made with two processes each on the RTL before the SRAM
 clock gates, except where a table names R34. R34's sign-off runs at
 ``4859f5d`` repeated every function check on the gated RTL at both levels
 (bench, gate-level runs, coverage and mutants), and every one passed.
+R36's sign-off runs (release 1.2, ``52a09cd``, the same RTL) passed them
+again, and their mutant tables (``mutants/mutants.csv``) equal R34's at both
+levels, line for line.
 
 =====  ==============================================================================
 Run    Command

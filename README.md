@@ -8,71 +8,69 @@ exchange-table SRAMs and one 256x64 totals SRAM) sit around a spine top level
 initiators, holds the register-ring master and carries the core PLL. It is
 built in ASAP7 at 1.0625 GHz (941 ps).
 
-![Routed strip, R34: four partitions north and four mirrored south of the spine, PLL keep-out at the centre](runs/sdd_strip_routed_r34.png)
+![Routed strip, R36 (release 1.2): four partitions north and four mirrored south of the spine, PLL keep-out at the centre](runs/sdd_strip_routed_r36.png)
 
-![Routed partition sdd_port_group, R34: five upright SRAMs, port pins on the north edge](runs/sdd_port_group_routed_r34.png)
+![Routed partition sdd_port_group, R36 (release 1.2): five upright SRAMs, port pins on the north edge](runs/sdd_port_group_routed_r36.png)
 
-**Release 1.1 is the current release**: the layout of R27, built by `make
-signoff` and `make handoff` with the flow of commit `26148a0` and rebuilt
-unchanged by R28 (records `runs/r27_clean_chain.rst` and
-`runs/r28_uninterrupted_chain.rst`). Release 1.2 is not declared yet. Its
-design gates each SRAM's clock with the macro's chip enable, because the
-kit's SRAM view charges every clock edge whether the macro is enabled or
-not (R29 found that the SRAMs' clock pins took 14.28 of the partition's
-31.07 mW). R34, one `make signoff` of that design from an empty build
-folder at `4859f5d`, took the partition to 22.99 mW and the strip to
-188.89 mW on the sustained workload at SS, within the goals of
-27.0 and 221 mW. Its partition failed `electrical` on two pins of one net
-(331.7 ps of slew against 320 ps), which the wider slew margin of
-`2508ebe` removes in a partition trial (R35); the strip passed every check of its own (setup +5.7 ps, hold +6.5 ps, static IR 0.87% against 1.2%) but `levels`, which failed with the partition, and the listed latency goal, and the own keep-out check found one foreign net's M5 shape 0.026 um inside the PLL corridor's mouth, as R18 had. A release
-at the flow of `2508ebe` needs one more `make signoff` from an empty build
-folder and the release bars at both levels, which were not run.
+**Release 1.2 is the current release**: the layout of R36, built by one
+`make signoff` and one `make handoff` from an empty build folder in a clean
+clone at commit `52a09cd` (record `runs/r36_release_1_2.rst`). Release 1.1
+(R27, rebuilt equal by R28, flow of `26148a0`) is the previous release.
+Release 1.2 gates each SRAM's clock with the macro's chip enable, because
+the kit's SRAM view charges every clock edge whether the macro is enabled
+or not (R29 found that the SRAMs' clock pins took 14.28 of the partition's
+31.07 mW). On the sustained workload at SS the partition draws 23.02 mW
+(goal 27.0) and the strip 189.11 mW (goal 221), against 31.07 and 253.53 mW
+in release 1.1.
 
-The design is **not signed off**. In release 1.1 the partition passes
+The design is **not signed off**. In release 1.2 the partition passes
 `signoff` and its release bars (SIGNOFF PASS, 29 and 30 checks), and the
 strip passes every sign-off check but the latency goal, which the plan
-cannot meet and which stays listed in `signoff/pending`. Power through the
-SRAMs rests on the kit's SRAM views and on the specification's 1.5 mW
-estimate added for each macro (`power.macro_mw`); it is an estimate, not a
-silicon figure.
+cannot meet and which stays listed in `signoff/pending` (SIGNOFF OPEN, 29
+passed; its release bars fail on that item alone, with 30 checks passed). Power through the SRAMs rests on the kit's
+SRAM views and on the specification's 1.5 mW estimate added for each macro
+(`power.macro_mw`); it is an estimate, not a silicon figure.
 
 ## Targets and results
 
-Each figure names the run that gave it (`runs/`): R34 is the gated design
-at the flow of `4859f5d` (not a release; R35 its partition at `2508ebe`),
-R27 and R28 are release 1.1 at the flow of `26148a0`. Slack is at SS with
-5% OCV unless a row says otherwise. Figures on paths through the SRAMs rest
-on their typical-only views and are estimates.
+Each figure names the run that gave it (`runs/`): R36 is release 1.2 at
+`52a09cd`, R27 and R28 are release 1.1 at the flow of `26148a0`. Slack is at
+SS with 5% OCV unless a row says otherwise. Figures on paths through the
+SRAMs rest on their typical-only views and are estimates.
 
-| Target | Limit | Gated design (R34; R35 partition trial) | Release 1.1 (R27, R28) |
+| Target | Limit | Release 1.2 (R36) | Release 1.1 (R27, R28) |
 |---|---|---|---|
-| Partition, `signoff` | SIGNOFF PASS | SIGNOFF FAIL, 28 passed, `electrical` failed on 2 pins of one net (331.7 ps against 320 ps, R34); R35 at `2508ebe`: `electrical`, `slack` and `clocks` pass (other checks not rerun) | SIGNOFF PASS (29 passed; `--release` 30) |
-| Partition power, workload, SS (goal in `signoff/sdd_port_group.toml`) | 27.0 mW | 22.99 mW (R34), 23.02 mW (R35); TT 24.29 mW (own run, R34) | 31.07 mW (R28); TT 32.44 mW (R29) |
-| Setup / hold, partition, `signoff`, both modes | no negative slack | +4.4 ps SS / +8.7 ps FF (R34); +6.1 / +7.7 ps (R35) | +5.4 ps SS / +7.6 ps FF |
-| Clock skew / port skew, partition, `signoff` | port window 47.05 ps | 42.7 / 15.4 ps (R34) | 71.1 / 35.9 ps |
-| Static IR, partition | 0.8% | 0.54% VDD (R34), 0.47% (R35) | 0.41% VSS (R28) |
-| Utilization, partition (floorplan check) | 52% (band 50 to 56%) | 52.5% of 19,244 um2 (R34) | 52.5% (CI's floorplan check at `01f4df5`) |
+| Partition, `signoff` | SIGNOFF PASS | SIGNOFF PASS (29 passed; `--release` 30) | SIGNOFF PASS (29 passed; `--release` 30) |
+| Partition power, workload, SS (goal in `signoff/sdd_port_group.toml`) | 27.0 mW | 23.02 mW; TT 24.33 mW (`make power-breakdown`) | 31.07 mW (R28); TT 32.44 mW (R29) |
+| Setup / hold, partition, `signoff`, both modes | no negative slack | +6.1 ps SS / +7.7 ps FF | +5.4 ps SS / +7.6 ps FF |
+| Clock skew / port skew, partition, `signoff` | port window 47.05 ps | 42.2 / 16.0 ps | 71.1 / 35.9 ps |
+| Clock slew, partition, TT, `signoff` | 60 ps | 58.0 ps | 44.6 ps |
+| Static IR, partition | 0.8% | 0.47% VDD | 0.41% VSS (R28) |
+| Utilization, partition (floorplan check) | 52% (band 50 to 56%) | 52.5% of 19,244 um2 | 52.5% (CI's floorplan check at `01f4df5`) |
 | Channels between partitions | 10 um | 3.888 um (same floorplan) | 3.888 um (R08) |
-| Strip, `signoff` | SIGNOFF PASS | SIGNOFF FAIL, 28 passed: `levels` failed (the partition's run failed), `goals` open on the listed latency goal | SIGNOFF OPEN, 29 passed, `goals` open (listed); `--release`: SIGNOFF FAIL, 30 passed, only `goals` failed |
-| Strip power, workload, SS (goal in `signoff/sdd_strip.toml`) | 221 mW | 188.89 mW (8 x 22.99, PLL 3.00, spine 1.94) | 253.53 mW |
-| Setup / hold, strip, `signoff`, func and shift | no negative slack | +5.7 ps setup (func SS), +6.5 ps hold (func and shift FF) | +6.9 ps setup, +5.0 ps hold (shift FF) |
-| Slew, capacitance, strip, `signoff` | Liberty and SDC limits | pass (worst slew 301.9 ps) | pass |
+| Strip, `signoff` | SIGNOFF PASS | SIGNOFF OPEN, 29 passed, `goals` open (listed); `--release`: SIGNOFF FAIL, 30 passed, only `goals` failed | SIGNOFF OPEN, 29 passed, `goals` open (listed); `--release`: SIGNOFF FAIL, 30 passed, only `goals` failed |
+| Strip power, workload, SS (goal in `signoff/sdd_strip.toml`) | 221 mW | 189.11 mW (8 x 23.02, PLL 3.00, spine 1.94) | 253.53 mW |
+| Setup / hold, strip, `signoff`, func and shift | no negative slack | +6.6 ps setup (func SS), +5.2 ps hold (shift FF) | +6.9 ps setup, +5.0 ps hold (shift FF) |
+| Slew, capacitance, strip, `signoff` | Liberty and SDC limits | pass (worst slew 310.2 ps) | pass (worst slew 303.9 ps) |
 | DRC / LVS / routing, strip, `signoff` | clean | pass; 0 router violations, 0 opens, 0 shorts | pass |
-| Flat timing across both levels (own script) | no negative slack | pass | pass: setup +6.2 ps SS func, hold +4.8 ps FF |
-| Insertion delay, PLL output to any flop | 595 ps | 454.0 ps (own script, SS derated) | 475.8 ps |
-| Skew across partitions | 100 ps | 61.6 ps | 91.9 ps |
+| Flat timing across both levels (own script) | no negative slack | pass in all four sessions | pass: setup +6.2 ps SS func, hold +4.8 ps FF |
+| Insertion delay, PLL output to any flop | 595 ps | 450.6 ps (own script, SS derated) | 475.8 ps |
+| Skew across partitions | 100 ps | 61.5 ps | 91.9 ps |
 | Static IR, strip, `signoff` | 1.2% | 0.87% VDD, 0.85% VSS | 1.18% VDD, 1.15% VSS |
-| Keep-out clear (own script) | nothing inside | fail: one foreign net's M5 shape 0.026 um inside the corridor's mouth | clear |
+| Keep-out clear (own script) | nothing inside | clear | clear |
 | PLL supply drop | 2% | 0.0075% | 0.0075% |
-| SLVT share of cells | 32% | 5.28% (partition 5.22%) | 5.06% |
+| SLVT share of cells | 32% | 5.23% (partition 5.16%) | 5.06% |
 | Event to ranked-list update | 14 cycles, every event | 9 uncontended, 11 at most on the workload, 23 for eight at once, 103 in the overload burst (listed) | the same |
 | Events per partition | 500 per 1000 cycles | 500 | 500 |
 | Cells at synthesis | estimates 24,000 partition, 16,000 top | 26,018 partition, 16,241 top | 26,013 partition, 16,241 top |
 | Die area | 20,400 / 215,000 um2 | 19,897 / 211,795 um2 | 19,897 / 211,795 um2 |
-| Hand-off read-backs (`make handoff`) | every view read back | pass, 0 misses in ten reports (R34, not a release) | pass (R27, R28) |
-| CI on a clean clone | about 20 minutes | 8 min 21 s, 11 passed (at `374369b`; the commits after it change records and documents only) | 11 to 14 minutes |
+| Hand-off read-backs (`make handoff`) | every view read back | pass, 0 misses in ten reports | pass (R27, R28) |
+| CI on a clean clone | about 20 minutes | CI_TIME | 11 to 14 minutes |
 
-The locked cell counts are ceilings at twice the estimates. The gated design's own checks besides the keep-out passed on R34 (flat timing, insertion and skew, PLL supply drop, SLVT share, scan shift through every chain, four-state run).
+The locked cell counts are ceilings at twice the estimates. Every own check
+passed on R36 (flat timing, insertion and skew, keep-out, PLL supply drop,
+SLVT share, scan shift through every chain, four-state run, partition
+floorplan).
 
 ## Gated SRAM clocks
 
@@ -83,8 +81,8 @@ pins, while the workload enables the way SRAMs in 51% to 71% of the cycles
 and the totals SRAM in 0.7%. Each SRAM wrapper now clocks its macro through
 a `clock_gate` enabled by its chip enable and held open by `test_mode`,
 placed beside the macro's clock pin at leaf depth (`doc/plan.rst`, section
-3.2). The first attempt met both power goals (R31 on the partition, R34 on
-both levels), so the other causes that R29 lists (register banks, the clock
+3.2). The first attempt met both power goals (R31 on the partition, R34 and R36
+on both levels), so the other causes that R29 lists (register banks, the clock
 tree's drive, leakage off the critical paths, together under 2 mW a
 partition) were not taken up. The chains that followed found four
 partition misses of the layout, each removed in the flow at its cause:
@@ -93,6 +91,10 @@ routed trunk coupling that moved port registers out of the skew window
 branch nets (moved to leaves, R32), a single tie cell driving 20 loads
 across the block (one tie per load, R33), and long nets whose routed slew
 exceeded the global-route estimate by 16% (slew margin 20%, R34 and R35).
+One strip miss was removed the same way: a foreign net ran on M4 along the
+keep-out's north edge inside the PLL corridor's mouth (R34), and the
+corridor's M4 opening now covers only the PLL nets' jogs above their pins
+(R36).
 
 The same work closed five findings on release 1.1: the PLL's configuration
 pins (`bypass`, `pd`, `mult`) have assumed setup and hold checks on
@@ -104,27 +106,33 @@ the routed views do (`doc/budgets.rst`, section 5); the flow's comments give
 actions and reasons without run history; the resizer stop is traced to its
 cause (R30); and the table above has the partition's utilization.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the hand-off of R27's layout, built by the flow of commit
-`26148a0` in a clean clone from an empty build folder, and rebuilt equal by
-R28. The views that `make handoff` builds (GDS, LEF abstract, Liberty at
-SS, TT and FF, netlist, SPEF, one SDC a mode, PLL views) were built from
-R27's final databases (04:36 to 04:55 on 2026-12-25) and again from R28's
-(08:19 to 08:34), and every read-back passes (`PASS: 0 misses` in the
-GDS, LEF, netlist, SDC and model checks); the SDC read-back now reads hold
-at FF in shift at +5.0 ps, as sign-off does (`doc/integration.rst`, section
-4.3). The partition's release bars (`signoff run --release`) gave SIGNOFF
-PASS (R27, R28); the strip's gave SIGNOFF FAIL on R27's and R28's layout
-with 30 checks passed and only the latency goal failed, which with
-`--release` fails as a listed item (R27's record, section 7; R28's,
-section 4). The strip is handed off as routed and not signed off; what stays
-open is listed below and in `signoff/pending`. Integration notes are in
-`doc/integration.rst`, the partition budgets and the slack at each
-partition port in `doc/budgets.rst` and `doc/port_slack.rst` (R27's
-layout, which R28's equals, `make port-slack-strip RUN=R27`: every partition port has
-non-negative flat slack in both modes, the least +8.8 ps of hold at FF in
-shift on `fev_data`).
+Release 1.2 is the hand-off of R36's layout, built by the flow of commit
+`52a09cd` in a clean clone from an empty build folder by one `make
+signoff` (2 h 18 min) and one `make handoff`. The views that `make handoff`
+builds (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, one SDC
+a mode, PLL views) were built from R36's final databases (21:20 to 21:34 on
+2026-12-25), and every read-back passes (`PASS: 0 misses` in ten reports).
+The partition's release bars (`signoff run --release`) gave SIGNOFF PASS
+with 30 checks passed; the strip's gave SIGNOFF FAIL with 30 checks
+passed and only the latency goal failed, which with `--release` fails as a
+listed item (record, section 6). The strip is handed off as
+routed and not signed off; what stays open is listed below and in
+`signoff/pending`. The release record (`runs/r36_release_1_2.rst`) gives
+the figures against release 1.1 by group and by unit at both levels, and
+explains each figure that moved. Integration notes are in
+`doc/integration.rst` (currents and bump figures follow R36), the partition
+budgets and the slack at each partition port in `doc/budgets.rst` and
+`doc/port_slack.rst` (R36's layout, `make port-slack-strip RUN=R36`:
+every partition port has non-negative flat slack in both modes, the least
++5.7 ps of hold at FF in shift on `fev_data`).
+
+Release 1.1, the previous release, is the hand-off of R27's layout (flow of
+`26148a0`), rebuilt equal by R28 (`runs/r27_clean_chain.rst`,
+`runs/r28_uninterrupted_chain.rst`): partition SIGNOFF PASS and release
+bars passed, strip SIGNOFF OPEN on the listed latency goal alone, every
+hand-off read-back passed.
 
 ## Open items
 
@@ -143,20 +151,19 @@ shift on `fev_data`).
   fallback. R30 also saw the repair's incremental router remove the
   detailed wires of nets whose cells only changed threshold flavour, which
   the detailed router then routes again; this was not followed further.
-- Release 1.2 is not built. R34's partition failed `electrical` and its
-  strip `levels` with it; the slew margin of `2508ebe` removes the
-  partition's miss in R35's trial, which ran only `electrical`, `slack`,
-  `clocks`, `power` and `ir`. One `make signoff` from an empty build folder
-  at the final flow, the release bars at both levels and `make handoff`
-  remain to be run.
-- The own keep-out check failed on R34: net `net3185` has an M5 shape from
-  y = 146.784 to 146.952 um at x = 422.06 um, 0.026 um inside the north edge
-  of the PLL corridor's mouth, which is left open on M4 and M5 for the
-  PLL's nets. R18 had the same miss on another net, and R19 to R28 did not.
-  No change has been made for it yet.
-- The partition's worst static drop rose from 0.41% (R28) to 0.54% (R34),
-  within its 0.8%, because the new tree placed two branch buffers in the
-  channel between the SRAM columns where the worst node lies.
+- The partition's clock slew at TT reads 58.0 ps against its 60 ps limit
+  on the ring reset synchronizer's clock pin (R36; 54.2 ps in R34, 44.6 in
+  release 1.1). The rise to 58.0 came with the slew margin of `2508ebe`;
+  its cause was not traced.
+- The partition's worst static drop rose from 0.41% (R28) to 0.47% (R36,
+  0.54% in R34), within its 0.8%, because the new tree placed branch
+  buffers in the channel between the SRAM columns where the worst node
+  lies.
+- The strip's global-route stage ended 8.8 ps short of setup at SS in R36
+  (R34: +5.9 ps); the routed ECO recovered it, and the cause was not traced.
+- The further power causes that R29 lists (register banks, the clock
+  tree's drive, leakage off the critical paths, under 2 mW a partition)
+  were not taken up, since the goals were met.
 - R22's and R23's build folders and logs were lost with the machine before
   their runs ended; their record gives the figures read while they ran.
 - A total saturates only after 2^39 cycles of charge, which no bench run
