@@ -65,7 +65,7 @@ SRAMs rest on their typical-only views and are estimates.
 | Cells at synthesis | estimates 24,000 partition, 16,000 top | 26,018 partition, 16,241 top | 26,013 partition, 16,241 top |
 | Die area | 20,400 / 215,000 um2 | 19,897 / 211,795 um2 | 19,897 / 211,795 um2 |
 | Hand-off read-backs (`make handoff`) | every view read back | pass, 0 misses in ten reports | pass (R27, R28) |
-| CI on a clean clone | about 20 minutes | CI_TIME | 11 to 14 minutes |
+| CI on a clean clone | about 20 minutes | 8 min 35 s, 11 passed (at `3188b77`) | 11 to 14 minutes |
 
 The locked cell counts are ceilings at twice the estimates. Every own check
 passed on R36 (flat timing, insertion and skew, keep-out, PLL supply drop,
