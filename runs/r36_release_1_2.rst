@@ -127,8 +127,8 @@ What moved, and why:
 - Clock slew at TT rose from 44.6 to 58.0 ps, within 60 ps, on the clock
   pin of the ring reset synchronizer's second stage. R34 read 54.2 ps on
   the same pin; the rise to 58.0 came with the slew margin of ``2508ebe``
-  (R35 read the same). Its cause was not traced, and 2 ps is the least
-  margin of any clock figure in the release.
+  (R35 read the same). Its cause was not traced (section 7), and 2 ps is
+  the least margin of any clock figure in the release.
 - Static IR rose from 2.58 mV (0.41%) to 2.93 mV (0.47%), at a branch
   buffer in the channel between the SRAM columns (``clkbuf_4_15__f_clk_regs``
   at x = 138.1 um), where release 1.1's worst node also lay; the new tree
@@ -310,7 +310,12 @@ least +5.7 ps of hold at FF in shift on ``fev_data`` (R27: +8.8 ps).
 - The latency goal stays listed (``signoff/pending``); the strip is not
   signed off.
 - The partition's clock slew at TT (58.0 ps against 60 ps) has the least
-  margin of the release; its rise from R34 was not traced.
+  margin of the release. The pin's leaf net ``clknet_3_2_0_ring_clk``
+  runs from a ``BUFx12`` at (81.2, 22.7) um to five ring registers and to
+  the ring reset synchronizer's two stages at the south edge, 82 um of
+  wire, 41 um of it on M3. R34 and R36 placed and routed it alike (81.8
+  and 81.6 um of wire, read from both final databases after the run), so
+  the 3.8 ps between them come from elsewhere; that was not traced.
 - The strip's global-route stage ended 8.8 ps short of setup, which the
   routed ECO recovered; the cause was not traced.
 - The register banks, the clock tree's drive and the leakage off critical

@@ -153,8 +153,12 @@ hand-off read-back passed.
   the detailed router then routes again; this was not followed further.
 - The partition's clock slew at TT reads 58.0 ps against its 60 ps limit
   on the ring reset synchronizer's clock pin (R36; 54.2 ps in R34, 44.6 in
-  release 1.1). The rise to 58.0 came with the slew margin of `2508ebe`;
-  its cause was not traced.
+  release 1.1). The pin's leaf net, `clknet_3_2_0_ring_clk`, runs from a
+  `BUFx12` at (81.2, 22.7) um to five ring registers near it and to the
+  two stages of the ring reset synchronizer at the south edge, 82 um of
+  wire with 41 um on M3; it was placed and routed alike in R34 and R36
+  (81.8 and 81.6 um), so the 3.8 ps between them comes from elsewhere and
+  was not traced. A leaf of its own for the synchronizer would shorten it.
 - The partition's worst static drop rose from 0.41% (R28) to 0.47% (R36,
   0.54% in R34), within its 0.8%, because the new tree placed branch
   buffers in the channel between the SRAM columns where the worst node
