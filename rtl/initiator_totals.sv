@@ -111,10 +111,14 @@ module initiator_totals
   // Margins are (total - TOTAL_THRESHOLD * 128) in 41-bit two's complement, so
   // bits 38:7 of a non-negative margin are (units - TOTAL_THRESHOLD). The parts
   // that do not depend on the row are formed here, ahead of the SRAM data.
+  // The threshold is taken once, at this edge, with the charge's margin, and
+  // every compare of the event in stage 4 uses that copy, so that a write of
+  // TOTAL_THRESHOLD meets an event with either its old or its new value.
   localparam int MARGIN_BITS = TOTAL_BITS + 2;
 
   logic [MARGIN_BITS-1:0]              threshold_cycles;
   logic [MARGIN_BITS-1:0]              s3_charge_below;
+  logic [UNITS_BITS-1:0]               s3_threshold;
 
   assign threshold_cycles = MARGIN_BITS'({total_threshold, {UNIT_SHIFT{1'b0}}});
 
@@ -142,6 +146,7 @@ module initiator_totals
     s3_index        <= s2_index;
     s3_row          <= bypass ? s4_row : read_row;
     s3_charge_below <= MARGIN_BITS'(s2_charge) - threshold_cycles;
+    s3_threshold    <= total_threshold;
   end
 
   // ==========================================================================
@@ -213,7 +218,7 @@ module initiator_totals
   always_comb begin
     if (same && grown[TOTAL_BITS]) begin
       new_reached   = 1'b1;
-      new_step_base = ~total_threshold;
+      new_step_base = ~s3_threshold;
     end else begin
       new_reached   = !new_margin[MARGIN_BITS-1];
       new_step_base = new_margin[TOTAL_BITS-1 -: UNITS_BITS];
@@ -221,10 +226,10 @@ module initiator_totals
   end
 
   // Old units: the row's own for its initiator, 0 for a newcomer
-  assign resident_margin = {1'b0, units} - {1'b0, total_threshold};
+  assign resident_margin = {1'b0, units} - {1'b0, s3_threshold};
   assign resident_below  = resident_margin[UNITS_BITS];
-  assign old_below       = same ? resident_below : (total_threshold != '0);
-  assign old_step_base   = same ? resident_margin[UNITS_BITS-1:0] : -total_threshold;
+  assign old_below       = same ? resident_below : (s3_threshold != '0);
+  assign old_step_base   = same ? resident_margin[UNITS_BITS-1:0] : -s3_threshold;
 
   // Stage 4 registers
   logic                                s4_update;
