@@ -112,6 +112,8 @@ module ring_master (
 
   // PLL control, reset only when both resets are asserted
   logic        pll_reset;
+  logic        pll_reset_seen;
+  logic        pll_clear;
   logic        bypass_bit;
   logic        power_down_bit;
   logic [5:0]  mult_bits;
@@ -119,6 +121,17 @@ module ring_master (
   logic [4:0]  switch_count;
 
   assign pll_reset = ~ring_rst_n & ~reset_pin_ring_n;
+
+  // Either reset may end while the other is still seen, so the core can be
+  // running when both are first seen together. PLL_CTRL therefore returns to
+  // its reset value from the second edge at which both are seen, and if the
+  // core runs on the PLL the first such edge asserts the switch reset, so
+  // that the bypass pin changes only with the core held in reset.
+  always_ff @(posedge ring_clk) begin
+    pll_reset_seen <= pll_reset;
+  end
+
+  assign pll_clear = pll_reset & pll_reset_seen;
 
   // Ring-domain settings
   logic [15:0] settle_cycles;
@@ -180,7 +193,7 @@ module ring_master (
   assign pll_write = (host_state == HOST_LOCAL) & request_write & local_pll_ctrl & ~pll_refused;
 
   always_ff @(posedge ring_clk) begin
-    if (pll_reset) begin
+    if (pll_clear) begin
       bypass_bit     <= 1'b1;
       power_down_bit <= 1'b1;
       mult_bits      <= 6'd10;
@@ -193,7 +206,7 @@ module ring_master (
 
   // Settle timer
   always_ff @(posedge ring_clk) begin
-    if (pll_reset) begin
+    if (pll_clear) begin
       settle_count <= '0;
     end else if (pll_write && config_change) begin
       settle_count <= settle_cycles;
@@ -203,7 +216,9 @@ module ring_master (
   end
 
   // Switch reset: asserted from the accepted write, bypass pin changed 8
-  // cycles later, released 16 cycles after that.
+  // cycles later, released 16 cycles after that. The reset of PLL_CTRL holds
+  // it while both resets are seen and the bypass pin is 0, and one edge after
+  // the pin has returned to 1.
   logic [4:0] switch_next;
 
   always_comb begin
@@ -216,17 +231,16 @@ module ring_master (
   end
 
   always_ff @(posedge ring_clk) begin
-    if (pll_reset) begin
+    if (pll_clear) begin
       switch_count <= '0;
-      switch_reset <= 1'b0;
     end else begin
       switch_count <= switch_next;
-      switch_reset <= switch_next != 5'd0;
     end
+    switch_reset <= (pll_reset & ~pll_bypass) | (~pll_clear & (switch_next != 5'd0));
   end
 
   always_ff @(posedge ring_clk) begin
-    if (pll_reset) begin
+    if (pll_clear) begin
       pll_bypass <= 1'b1;
     end else if (switch_count == SWITCH_PIN_AT) begin
       pll_bypass <= bypass_bit;
@@ -384,6 +398,15 @@ module ring_master (
   logic         core_up;
   logic         core_ack;
   logic [31:0]  core_rdata;
+  logic         cross_rst_n;
+
+  // The ring side of the crossing is reset by either reset. rst_n reaches it
+  // through the ring domain's view of the pin, which asserts at once and is
+  // released two ring edges after the pin, later than the core's own reset.
+  // The core side leaves its wait only once it has seen this release, so a
+  // request that the ring side abandons for a core reset is never taken
+  // after that reset.
+  assign cross_rst_n = ring_rst_n & reset_pin_ring_n;
 
   // The acknowledge synchronizer resets to 1, so after a ring reset the
   // ring side waits until it sees the core's acknowledge really low.
@@ -391,18 +414,19 @@ module ring_master (
     .RESET_VALUE (1'b1)
   ) u_ack_sync (
     .clk   (ring_clk),
-    .rst_n (ring_rst_n),
+    .rst_n (cross_rst_n),
     .d     (core_ack),
     .q     (ack_seen)
   );
 
-  // The core reports itself up only once it has seen the request low after
-  // its reset. A core reset too short for this synchronizer to catch still
-  // holds core_up low while the old request stands, so the ring side
-  // abandons that request.
+  // The core reports itself up only once it has seen the ring side's
+  // crossing out of reset and the request low. The ring side's crossing is
+  // reset for every core reset by rst_n and abandons an access at once, and
+  // the switch reset makes the core unavailable at the edge that asserts it,
+  // so a request that the ring side abandons is never taken later.
   sync_2ff u_core_up_sync (
     .clk   (ring_clk),
-    .rst_n (ring_rst_n),
+    .rst_n (cross_rst_n),
     .d     (core_up),
     .q     (core_up_ring)
   );
@@ -431,11 +455,10 @@ module ring_master (
   assign core_available = core_up_ring & ~switch_reset;
   assign cross_start    = (host_state == HOST_CORE) & (cross_state == CROSS_IDLE) & core_available;
   assign cross_done     = (cross_state == CROSS_REQUEST) & core_available & ack_seen;
-  assign cross_abandon  = (host_state == HOST_CORE) & ~core_available &
-                          ((cross_state == CROSS_IDLE) | (cross_state == CROSS_REQUEST));
+  assign cross_abandon  = (host_state == HOST_CORE) & ~core_available;
 
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (!cross_rst_n) begin
       cross_state <= CROSS_RELEASE;
       cross_req   <= 1'b0;
     end else begin
@@ -461,8 +484,10 @@ module ring_master (
     end
   end
 
+  // Loaded at the decision edge, at least one ring cycle before the request
+  // rises, and held until the next access is decided
   always_ff @(posedge ring_clk) begin
-    if (cross_start) begin
+    if (host_state == HOST_LOCAL) begin
       cross_addr    <= request_addr;
       cross_index   <= list_select;
       cross_write   <= request_write;
@@ -578,7 +603,7 @@ module ring_master (
   sync_2ff u_ring_up_sync (
     .clk   (clk),
     .rst_n (core_rst_n),
-    .d     (ring_rst_n),
+    .d     (cross_rst_n),
     .q     (ring_up_core)
   );
 
@@ -640,10 +665,10 @@ module ring_master (
     end
   end
 
+  // Read data have no reset: they are held from the edge that raises the
+  // acknowledge until the next answer, through a core reset as well
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      core_rdata <= '0;
-    end else if (core_answer) begin
+    if (core_answer) begin
       core_rdata <= (core_addr == 8'h22) ? cand_total : access_data;
     end
   end
