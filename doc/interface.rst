@@ -163,7 +163,7 @@ Each port keeps a 16-bit credit count and a valid flag. A write of
 ``BB_CREDIT[p]`` loads the count with the written value and sets the flag,
 or clears it when the value is 0, so a port with no credit configured is not
 monitored. A write of 0 drops a running interval and the pending charge
-without charging them. Bits 31:16 of the write are ignored.
+without charging them or updating ``LONGEST_INTERVAL``. Bits 31:16 of the write are ignored.
 Firmware must issue that write together with a link reset of the port, which
 restores full credit, because nothing else tells the strip how many frames are
 outstanding. A core reset clears the flag. While the flag is 0 the port
@@ -289,7 +289,8 @@ the row, while the ranked list keeps the resident's largest reported total.
 
 The units of a total are its bits 38:7 (128 cycles each). After an event
 raises its own initiator's total, a candidate is sent when the new units
-reach ``TOTAL_THRESHOLD`` and either the old units were below it or the step
+reach ``TOTAL_THRESHOLD`` and either the old units (0 for a newcomer that
+takes the row) were below it or the step
 index, (units - TOTAL_THRESHOLD) >> STEP_LOG2, has changed. A total that is
 lowered by a losing newcomer sends no candidate. A candidate has the
 following fields.
@@ -307,8 +308,9 @@ The saturated flag is set whenever the units are all ones. A final
 candidate carries the port of the event that replaced the resident. An event
 can send two candidates, the final candidate of a replaced resident and then
 the newcomer's. They enter the candidate queue in consecutive cycles.
-The queue holds four candidates. A candidate that finds it full is dropped and
-counted in ``DROPPED_CANDIDATES``, so event intake never waits on the spine.
+The queue holds four candidates. A candidate that finds it full, after any
+transfer to the spine at the same edge, is dropped and counted in
+``DROPPED_CANDIDATES``, so event intake never waits on the spine.
 
 5.5 Collisions
 --------------
@@ -335,7 +337,9 @@ Each partition's candidate stream ends in a two-entry input buffer of the
 spine beside its column. The merge takes the oldest waiting candidate, by the
 edge at which it entered its input buffer, ties going to the lowest partition
 index, and adds the partition index. It hands one candidate to the ranked list every second
-cycle.
+cycle. ``cand_ready`` is high after every edge that leaves the second entry
+of the input buffer empty. An entry that the merge selects leaves it at the
+next edge.
 
 6.2 Ranked list
 ---------------
@@ -424,7 +428,7 @@ Stage                                                       Edge
 Ingress register                                            E0
 Hash indices (SRAM addresses) registered                    E0+1
 SRAM read                                                   E0+2
-Rows registered, bypass applied                             E0+3
+Rows registered, bypass applied, ``TOTAL_THRESHOLD`` taken  E0+3
 Tag compare, victim, new row and total                      E0+4
 SRAM write, crossing test, candidate on ``cand_data``       E0+5
 Merge input buffer                                          E0+6
@@ -432,6 +436,10 @@ Merge selection                                             E0+7
 List match and total compare, results registered            E0+8
 List shift and write                                        E0+9
 ==========================================================  ========
+
+Every compare of the crossing test uses the ``TOTAL_THRESHOLD`` taken at
+E0+3, so a write of it meets an event with either the old or the new value.
+``STEP_LOG2`` is used as it stands at E0+5.
 
 The total compare sits in the first list cycle beside the S_ID match, so
 the second cycle only shifts and writes. Without contention the latency is 9 cycles. Every older candidate
@@ -505,13 +513,16 @@ A node's registers are in the core domain. The ring side raises a request
 level, two flip-flops synchronize it into the core, the core performs the
 access and raises an acknowledge level, which is synchronized back. The ring
 side then lowers the request and the core lowers the acknowledge. Address and
-write data are held from before the request rises until the acknowledge is
-seen, and read data from before the acknowledge rises until the request
-falls.
+write data are held from at least one ring cycle before the request rises
+until the acknowledge is seen, and read data from the core edge that raises
+the acknowledge until the request falls, through a core reset as well.
 
 If the node's core is in reset or clearing its SRAMs, the access completes
 at once with status 1, no request is raised and it never takes effect later.
-A core reset in the middle of an access abandons it with status 1. A ring
+A core reset in the middle of an access abandons it with status 1, unless
+the ring side has already seen the acknowledge, in which case the access
+completes with status 0 and the data read before the reset. An abandoned
+access never takes effect after the reset. A ring
 reset in the middle of an access loses the packet, and the core completes no
 partial write. The core accepts a request only after it has seen the request
 level low since its own reset, so neither reset alone can start, repeat or
@@ -551,7 +562,7 @@ Address    Name                    Access  Reset         Function
 The fields of ``PORT_STATUS[p]`` are given in the following table. Writing
 1 to bit 18 or 19 clears it, and the other bits ignore writes. Any address
 not in the register table answers status 2, as does a write to a read-only
-register.
+register, even while the partition is in reset or clearing.
 
 =======  ======  ===========================================================
 Bits     Access  Field
@@ -559,7 +570,8 @@ Bits     Access  Field
 15:0     RO      Credit count (section 4.1)
 16       RO      Count-valid flag
 17       RO      Live alarm
-18       W1C     Sticky alarm
+18       W1C     Sticky alarm, set at every edge after which the live alarm
+                 is high, so a clear during an alarm has no lasting effect
 19       W1C     Sticky queue error (section 4.3)
 22:20    RO      Release 1.4: occupancy of the charge queue, 0 to 4 entries
                  (section 4.3). Release 1.3: 0
@@ -584,7 +596,9 @@ RTL simulation is the third core edge after E + T_ring. A first stage that
 misses the request, because of its clock-to-output delay or metastability,
 adds one core cycle. The read's fields are therefore taken at the third or
 the fourth core edge after E + T_ring, that is, later than
-E + T_ring + 2 T_core and no later than E + T_ring + 4 T_core.
+E + T_ring + 2 T_core and no later than E + T_ring + 4 T_core. A write takes
+effect one core edge later (the fourth or fifth after E + T_ring, the fourth
+in RTL simulation), and events at that edge already see the new value.
 
 The acknowledge rises at the same core edge and passes two synchronizer
 flip-flops on ``ring_clk``, whose second stage rises at the second ring edge
@@ -633,7 +647,7 @@ Address    Name                    Access  Reset         Function
 =========  ======================  ======  ============  ==========================================================
 0x00       PLL_CTRL                RW      0x00000A03    Bit 0 bypass, bit 1 power-down, bits 13:8 multiplier
 0x01       PLL_STATUS              RO      0             Bit 0 lock as used, 1 settling, 2 switch reset, 3 raw lock
-0x02       PLL_SETTLE              RW      1024          Ring cycles for which lock is ignored after a change
+0x02       PLL_SETTLE              RW      1024          Bits 15:0, ring cycles for which lock is ignored after a change
 0x03       LIST_SELECT             RW      0             Bits 4:0, the snapshot entry read at 0x10 to 0x12
 0x04       LIST_COMMAND            WO      none          Bit 0 capture, bit 1 clear (section 6.2); reads 0
 0x10       LIST_SID                RO      0             Bits 23:0 S_ID, bit 31 valid
@@ -655,7 +669,8 @@ merge input buffers, up to eight in a cycle. ``LIST_DROPS`` and
 the capture edge. An unknown address (0x18 to 0x1F among them), or a write
 to a read-only register, answers status 2 even while the core is in reset. A
 read from 0x10 up or a write of ``LIST_COMMAND`` during a core reset or a
-switch reset answers status 1.
+switch reset answers status 1, as can one decided shortly after the release
+(section 9.1).
 
 8.3 PLL control
 ---------------
@@ -675,7 +690,7 @@ Any other                                           Always
 ==================================================  ========================================================
 
 An accepted change of power-down or multiplier restarts the settle timer,
-which runs for ``PLL_SETTLE`` ring cycles. Lock as used is the synchronized
+which runs for the ``PLL_SETTLE`` ring cycles written before the change. Lock as used is the synchronized
 lock with the timer stopped. An accepted change of bypass holds the core
 logic of the whole strip in reset (the switch reset) from the edge that
 accepts the write. The bypass pin changes 8 ring cycles later, and the switch
@@ -686,8 +701,21 @@ switch reset runs, a write that would change any field is refused with status
 
 ``PLL_CTRL``, the settle timer and the switch sequence are reset only while
 ``rst_n`` and ``ring_rst_n`` are both asserted, as at power-up, so a ring
-reset alone leaves the clock running. ``rst_n`` reaches the ring domain
-through a synchronizer for this purpose.
+reset alone leaves the clock running. Both are judged at ring edges, and each
+counts as asserted until the second ``ring_clk`` edge after its pin rises.
+The reset acts from the second of consecutive ring edges at which both are
+seen asserted.
+
+One reset can end while the other is still seen, so the core may be running
+when both are first seen together. If the bypass pin is 0 at that edge, the
+switch reset is asserted there, and it lasts until one ring edge after the
+bypass pin has returned to 1, so the pin never changes while the core logic
+runs. The core is then reset again and comes out of reset as after
+``rst_n``. If both are seen at one edge only, the register keeps its value
+and the core has had a switch reset of one ring cycle.
+
+A ring reset during a ``PLL_CTRL`` write lets it act whole or not at all, and
+the host sees status 1, so firmware reads ``PLL_CTRL`` back.
 
 8.4 Bring-up
 ------------
@@ -713,25 +741,33 @@ Event                 Core logic                                          Ring l
                       values; candidates in flight are lost; after
                       release the five SRAMs are cleared in 256 cycles
                       with ``fev_ready`` low
-``ring_rst_n``        Keeps running with its configuration; an access in  State cleared, a packet in flight is lost and the
-asserted              flight is abandoned without a partial write; the    host sees status 1 if a request was accepted;
-                      PLL is not touched                                  ``ring_req_ready`` stays low until release and
+``ring_rst_n``        Keeps running with its configuration; an access in  State cleared, ``PLL_SETTLE`` and ``LIST_SELECT``
+asserted              flight is abandoned without a partial write; the    included; a packet in flight is lost and the host
+                      PLL is not touched                                  sees status 1 if a request was accepted;
+                                                                          ``ring_req_ready`` stays low until release and
                                                                           until the master sees its core side up (about
-                                                                          five ring cycles, at most 15)
+                                                                          five ring cycles, at most 15, also while the
+                                                                          core is in reset)
 ====================  ==================================================  ==================================================
 
 The spine's core logic behaves as the partitions' on ``rst_n`` and on a
-switch reset. ``cand_ready`` of the spine is a register. It falls at the
+switch reset. ``list_upd_valid`` falls at the first core edge in reset, so a
+list write loaded at the edge before the assertion is shown until then.
+``cand_ready`` of the spine is a register. It falls at the
 first edge after the spine's core reset is asserted and stays low until after
 the release. Every partition's ``cand_valid`` falls at once on the same reset,
 so no candidate is transferred while either side is in reset.
 Each reset is synchronized by a two-stage synchronizer with asynchronous
 assertion, so the logic behind it leaves reset at the second edge of its
-clock after the pin rises. Inputs sampled at those first two edges are
-ignored, among them credit events. An access in the first cycle after that is
-handled normally, except that a partition answers status 1 until its SRAMs
-are cleared. Counters and status bits may trail the event that changes them
-by up to two edges, which no ring read can resolve.
+clock after the pin rises, and the core logic in the same way after a switch
+reset ends. Inputs sampled at those first two edges are ignored, among them
+credit events. A partition answers core accesses with status 1 until its
+SRAMs are cleared. The ring side sees the core's state through synchronizers
+on ``ring_clk``, so a core access that is decided within seven ring cycles
+after the core logic leaves reset (for a partition, within three after its
+clear) can still answer status 1. Such an access never takes effect. Counters
+and status bits may trail the event that changes them by up to two edges,
+which no ring read can resolve.
 
 9.2 Scan
 --------

@@ -158,16 +158,13 @@ predicts the outcome given below.
 
 * The 256 clearing cycles start at the edge at which the core logic leaves
   reset, so ``fev_ready`` can first be high in the cycle after R + 257.
-* The sticky alarm bit is set at every edge after which the live alarm is
-  high, so a clear during an alarm has no lasting effect.
 * ``BB_CREDIT`` holds bits 15:0, so a write of 0x00010000 is a write of 0.
 * A write of 0 during an interval ends the interval and its alarm at the
-  edge where it lands. The document does not say whether that interval
-  reaches ``LONGEST_INTERVAL`` or the pending charge, so the bench does not
-  compare that port's ``LONGEST_INTERVAL`` until it is written again, and
-  sends no frame on the port while it is monitored with that charge
-  pending. The alarm of the port is not compared from the start of the
-  write until 20 cycles after its response.
+  edge where it lands, one of two (interface, section 8.1). The bench
+  therefore does not compare that port's ``LONGEST_INTERVAL`` until it is
+  written again, sends no frame on the port while it is monitored with a
+  charge pending, and does not compare the port's alarm from the start of
+  the write until 20 cycles after its response.
 * A nonzero ``BB_CREDIT`` is written only outside an interval, because the
   edge at which it lands, and so the length of the interval it ends, is not
   known.
@@ -253,8 +250,11 @@ the first clear after power-up.
 * ``ring_req_ready`` is low in ring reset and from acceptance to the
   response. There is one response per request, one cycle long, and its read
   data is 0 for writes and errors.
-* While ``rst_n`` is asserted, ``fev_ready``, ``alarm`` and ``list_upd_valid``
-  are 0, and they have fallen 1 ps after the assertion.
+* While ``rst_n`` is asserted, ``fev_ready`` and ``alarm`` are 0, and they
+  have fallen 1 ps after the assertion. ``list_upd_valid`` is 0 at every
+  falling core edge while the bench holds the core in reset, so a list write
+  loaded at the edge before the assertion would fail the check. The runs do
+  not reach that case.
 
 Register reads are compared with the model once the ports are quiet and no
 candidate is in flight. The list is read through a capture and a sweep of
@@ -387,11 +387,6 @@ It is judged by the sign-off goal on the largest figure.
 Where the interface document leaves an edge or an order open, the bench
 predicts the outcome given below.
 
-* A ring reset returns ``PLL_SETTLE`` and ``LIST_SELECT`` to their reset
-  values, as ring state. Only ``PLL_CTRL``, the settle timer and the switch
-  sequence are named as kept.
-* A write lost in a ring reset either lands whole or not at all, and the
-  register then reads the old or the new value.
 * The slots of all eight partitions have one phase when they have seen the
   same traffic since reset, so the frames of ``burst8`` are accepted at one
   edge. The run fails if they are not, because its latencies assume it.
