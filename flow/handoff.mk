@@ -64,8 +64,9 @@ HANDOFF_REPORTS := \
 
 .PHONY: handoff handoff-selftest handoff-flat-check handoff-clean
 
-# The release's views, then ECO 1's where its partition has been built
-handoff: $(HANDOFF)/MANIFEST $(if $(wildcard build/$(PG)_eco1/6_final.odb),handoff-eco1)
+# The release's views. ECO 1's are made by handoff-eco1, at commit 10563e8
+# only.
+handoff: $(HANDOFF)/MANIFEST
 
 # A session writes its log, which is shown in part when it fails.
 handoff_log = > $(1) 2>&1 || { tail -5 $(1); exit 1; }

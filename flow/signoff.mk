@@ -14,8 +14,11 @@ SIGNOFF_CHECKS ?= checks checks-selftest checks-strip-selftest
 
 .PHONY: signoff signoff-pg signoff-strip signoff-checks
 
-# ECO 1 on release 1.3's base, its sign-off at both levels and its own checks
-SIGNOFF_ECO ?= signoff-eco1-pg signoff-eco1-strip signoff-checks-eco1
+# ECO 1, its sign-off at both levels and its own checks run only on request
+# (SIGNOFF_ECO="signoff-eco1-pg signoff-eco1-strip signoff-checks-eco1") and
+# only at commit 10563e8, whose sources build the layout that the ECO's base
+# digest names.
+SIGNOFF_ECO ?=
 SIGNOFF_ECO_STEPS = $(if $(SIGNOFF_ECO),$(PG)_eco1 $(STRIP)_eco1 checks_eco1)
 
 signoff: signoff-pg signoff-strip signoff-checks $(SIGNOFF_ECO)

@@ -64,21 +64,11 @@ function_strip=$!
 # ----------------------------------------------------------------------------
 # Partition flow through placement, and its floorplan targets
 # ----------------------------------------------------------------------------
-# ECO 1's bench on the patched copy of the sources
-step eco1-source make eco1-source
-signoff_step build/signoff/ci_pg_eco1 signoff/sdd_port_group_eco1.toml \
-  --only lock,design,bench -j 2 > build/signoff/ci_pg_eco1.step 2>&1 &
-function_pg_eco1=$!
-signoff_step build/signoff/ci_strip_eco1 signoff/sdd_strip_eco1.toml \
-  --only lock,design,bench -j 2 > build/signoff/ci_strip_eco1.step 2>&1 &
-function_strip_eco1=$!
-
 step place-pg make place-pg THREADS="$THREADS"
 step floorplan-pg make check-floorplan-pg THREADS="$THREADS"
 step floorplan-check-fails scripts/check_floorplan_selftest.sh
 step own-checks make slvt-pg fourstate-pg fourstate-strip scan-shift-pg THREADS="$THREADS"
 step own-checks-fail make checks-selftest THREADS="$THREADS"
-step digest-check-fails scripts/base_digest_selftest.sh
 
 # ----------------------------------------------------------------------------
 # Constraints of both levels before routing
@@ -94,8 +84,6 @@ step early-strip signoff_step build/signoff/ci_strip_early \
 # ----------------------------------------------------------------------------
 step function-pg wait_for "$function_pg" build/signoff/ci_pg.step
 step function-strip wait_for "$function_strip" build/signoff/ci_strip.step
-step function-pg-eco1 wait_for "$function_pg_eco1" build/signoff/ci_pg_eco1.step
-step function-strip-eco1 wait_for "$function_strip_eco1" build/signoff/ci_strip_eco1.step
 
 echo
 for name in "${failures[@]}"; do

@@ -133,10 +133,10 @@ reason = "ring reset pin, released through its synchronizer"
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_clock_reset.u_ring_reset.stages[1]", "u_ring_master.switch_reset"]
+from   = ["u_clock_reset.u_ring_reset.stages[1]", "u_clock_reset.u_reset_pin_ring.stages[1]", "u_ring_master.switch_reset"]
 to     = ["u_clock_reset.u_core_reset.stages", "u_ring_master.u_ring_up_sync.stages"]
 modes  = ["func"]
-reason = "the switch reset enters the core reset synchronizer, and the synchronized ring reset the core side's ring-up synchronizer"
+reason = "the switch reset enters the core reset synchronizer, and the ring side's crossing reset (the synchronized ring reset and the ring domain's view of rst_n) the core side's ring-up synchronizer"
 
 [[crossing]]
 scheme = "other"
@@ -166,7 +166,7 @@ reason = "PLL_CTRL into the PLL's configuration pins, checked on ref_clk: power-
 scheme = "qualified"
 from   = ["u_ring_master.cross_addr", "u_ring_master.cross_index"]
 to     = ["u_ring_master.core_addr", "u_ring_master.core_index"]
-reason = "address and list index, held by the ring side from before the request rises until the acknowledge is seen; the core side takes them on the synchronized request"
+reason = "address and list index, loaded by the ring side at the decision edge, at least one ring cycle before the request rises, and held until the acknowledge is seen; the core side takes them on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
@@ -178,7 +178,7 @@ reason = "write flag and LIST_COMMAND bits 1:0, loaded with the address and held
 scheme = "qualified"
 from   = ["u_ring_master.core_rdata"]
 to     = ["u_ring_master.response_rdata"]
-reason = "held by the core side from before the acknowledge rises until the request falls; the ring side takes it on the synchronized acknowledge"
+reason = "loaded by the core side at the edge that raises the acknowledge and held, through a core reset as well, until the next answer, which needs the request to fall first; the ring side takes it on the synchronized acknowledge"
 
 # ----------------------------------------------------------------------------
 # Coverage
