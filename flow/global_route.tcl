@@ -20,8 +20,13 @@ set_dont_use $dont_use_cells
 # Routing
 # ----------------------------------------------------------------------------
 # A quarter of each layer is held back for the detailed router's pin access
-# and vias, as in the platform's own setting.
+# and vias, as in the platform's own setting. M5 and M6 carry no cell pins and
+# take the scan hops and long nets over the SRAMs, so less of them is held
+# back. With 0.25 there, the first route left 10 overflow at the top edge of
+# an SRAM after 50 extra iterations; with 0.15 it had none.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.15
 
 proc route_overflow {report} {
   utl::teeStringBegin
