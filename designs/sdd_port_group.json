@@ -69,7 +69,8 @@
    "+test=charge_queue",
    "+test=reset_core",
    "+test=reset_ring",
-   "+test=ring_regs"
+   "+test=ring_regs",
+   "+test=threshold_write"
   ]
  },
  "spec": "doc/interface.rst",

@@ -479,4 +479,148 @@ module pg_traffic_tests
              u_mon.candidates_seen, u_mon.dropped_candidates);
   endtask
 
+  // ==========================================================================
+  // threshold_write: TOTAL_THRESHOLD written under an event in the totals
+  // ==========================================================================
+
+  localparam int SWEEP_FIRST = 70;
+  localparam int SWEEP_LAST  = 86;
+
+  // Ring edge of a request's last beat, and the core edges seen by the ring
+  // edge after it. In RTL simulation the node performs the access at the
+  // third core edge after that ring edge.
+  int     ring_beats = 0;
+  bit     last_beat_seen = 0;
+  longint decide_edges = -1;
+
+  always @(posedge sdd_port_group_tb.ring_clk) begin
+    if (last_beat_seen)
+      decide_edges = core_edges;
+    last_beat_seen = 0;
+    if (sdd_port_group_tb.ring_in_valid === 1'b1) begin
+      ring_beats++;
+      if (ring_beats == 7)
+        last_beat_seen = 1;
+    end else begin
+      ring_beats = 0;
+    end
+  end
+
+  // Candidate count of one event under a given threshold
+  function automatic int crossings_under(input logic [31:0] threshold, input logic [38:0] old_total,
+                                         input logic [38:0] new_total);
+    logic [31:0] saved;
+    int          result;
+    saved = total_threshold;
+    total_threshold = threshold;
+    result = crossing(old_total, new_total) ? 1 : 0;
+    total_threshold = saved;
+    return result;
+  endfunction
+
+  // Each trial presents one frame of sid_x, carrying test_charge, at a
+  // sweep of core cycles after the write of the new threshold starts, from
+  // two ring edges in turn so that both slot phases meet the write. Its
+  // outcome must be the same under both values, so the monitor's check
+  // against the model holds whichever value the event sees. Between trials
+  // sid_x gets build_next cycles through the port's next frame.
+  task automatic threshold_sweep(input int step, input int old_threshold, input int new_threshold,
+                                 input int build_first, input int build_next, input int test_charge,
+                                 input bit candidate_planned, ref int offsets [int]);
+    int          delay;
+    int          reached [int];
+    logic [23:0] sid_x;
+    logic [23:0] sid_scratch;
+    logic [38:0] total_before;
+    logic [38:0] total_after;
+    int          build;
+    int          planned;
+    int          offset;
+    int          accepted_edge;
+
+    sid_x = fresh_sid(24'h6E_1000 + 24'(step * 256));
+    sid_scratch = fresh_sid(24'h6E_8000 + 24'(step * 256));
+    u_ctl.write_reg(ADDR_STEP_LOG2, 32'(step));
+    u_ctl.write_reg(ADDR_TOTAL_THRESHOLD, 32'(old_threshold));
+
+    for (int trial = 0; trial < 2 * (SWEEP_LAST - SWEEP_FIRST + 1); trial++) begin
+      delay = SWEEP_FIRST + trial / 2;
+      build = (trial == 0) ? build_first : build_next;
+
+      // End the running interval on a scratch initiator, then load sid_x and
+      // leave test_charge pending
+      u_port.rrdy(0, 1);
+      if (build > 0) begin
+        u_port.frame_then_zero(0, make_key(sid_scratch, 24'h00_5C00, 16'(delay)), build);
+        u_port.frame_then_zero(0, make_key(sid_x, 24'h00_5C01, 16'(delay)), test_charge);
+      end else begin
+        u_port.frame_then_zero(0, make_key(sid_scratch, 24'h00_5C00, 16'(delay)), test_charge);
+      end
+      u_port.wait_done();
+      u_ctl.cycles(12);
+
+      total_before = total_of(sid_x);
+      total_after = add_total(total_before, 32'(test_charge));
+      planned = crossings_under(32'(old_threshold), total_before, total_after);
+      if (planned != crossings_under(32'(new_threshold), total_before, total_after) || planned != int'(candidate_planned))
+        fail($sformatf("bench setup: total %0d to %0d crosses differently under thresholds %0d and %0d",
+                       total_before, total_after, old_threshold, new_threshold));
+
+      // Write and frame start at one ring edge
+      repeat (1 + trial % 2)
+        @(negedge sdd_port_group_tb.ring_clk);
+      decide_edges = -1;
+      u_mon.clear_log();
+      fork
+        u_ctl.write_reg(ADDR_TOTAL_THRESHOLD, 32'(new_threshold));
+        begin
+          u_port.idle(0, delay);
+          u_port.send(0, make_key(sid_x, 24'h00_5C01, 16'(delay)));
+          u_port.wait_done();
+        end
+      join
+      u_ctl.cycles(12);
+
+      accepted_edge = -1;
+      foreach (u_mon.accepted_log[i])
+        if (u_mon.accepted_log[i].key[63:40] == sid_x)
+          accepted_edge = int'(u_mon.accepted_log[i].accepted);
+      if (accepted_edge < 0 || decide_edges < 0) begin
+        fail($sformatf("threshold sweep: frame or write not seen (delay %0d)", delay));
+      end else begin
+        offset = int'(decide_edges) + 3 - accepted_edge;
+        offsets[offset] = offsets.exists(offset) ? offsets[offset] + 1 : 1;
+        reached[offset] = 1;
+      end
+      u_ctl.write_reg(ADDR_TOTAL_THRESHOLD, 32'(old_threshold));
+    end
+    u_ctl.drain();
+    u_ctl.check_reg(ADDR_TOTAL_THRESHOLD);
+
+    // The write lands between the event's stage-3 and stage-4 edges when the
+    // node performs it at E0+3, which is offset 3 if it takes the third core
+    // edge after the decision and offset 2 if it takes the fourth
+    if (!reached.exists(2) || !reached.exists(3))
+      fail($sformatf("threshold sweep with STEP_LOG2 %0d never wrote at the event's stage-3 edge", step));
+  endtask
+
+  task automatic threshold_write();
+    int    offsets [int];
+    string seen;
+
+    u_ctl.open_port(0, 1);
+
+    // Spurious step change, then lost crossing
+    threshold_sweep(0, 0, 2, 2342, 0, 1, 0, offsets);
+    threshold_sweep(1, 0, 2, 639, 255, 1, 0, offsets);
+    threshold_sweep(2, 4, 0, 400, 392, 120, 1, offsets);
+
+    seen = "";
+    foreach (offsets[k])
+      seen = {seen, $sformatf(" %0d:%0d", k, offsets[k])};
+    $display("threshold_write: write edge minus acceptance edge (count):%s", seen);
+    u_ctl.drain();
+    u_ctl.check_all_regs();
+  endtask
+
 endmodule

@@ -190,6 +190,7 @@ module sdd_port_group_tb;
       "same_row":      u_traffic.same_row();
       "totals_row":    u_traffic.totals_row();
       "candidates":    u_traffic.candidates();
+      "threshold_write": u_traffic.threshold_write();
       "alarms_credit": u_control.alarms_credit();
       "charge_queue":  u_control.charge_queue();
       "reset_core":    u_control.reset_core();
