@@ -72,7 +72,9 @@
    "+test=four_ports",
    "+test=rank_sum",
    "+test=long_interval",
-   "+test=merge_order"
+   "+test=merge_order",
+   "+test=master_reset",
+   "+test=reset_pair"
   ]
  },
  "spec": "doc/interface.rst",

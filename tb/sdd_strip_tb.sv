@@ -2289,6 +2289,223 @@ module sdd_strip_tb;
   endtask
 
   // ==========================================================================
+  // Core reset in a master core access
+  // ==========================================================================
+
+  real    core_release_time = -1.0;
+  longint core_release_ring_edge = 0;
+  int     late_error_cycles = -1;
+
+  // The core logic leaves reset at the second core edge after rst_n rises
+  task automatic mark_core_release();
+    @(posedge pc_clk[0]);
+    @(posedge pc_clk[0]);
+    core_release_time = $realtime;
+    core_release_ring_edge = ring_edges;
+  endtask
+
+  // A capture or a LIST_CAPTURES read is accepted at ring edge R, and rst_n
+  // falls offset ns after R for width ns. An access cut by the reset answers
+  // status 1 and never acts later, so LIST_CAPTURES reads 0 afterwards in
+  // every case, and a read answers status 1 or the count before the reset.
+  task automatic master_access_reset(bit capture, real offset, real width);
+    logic [1:0]  status;
+    logic [31:0] data;
+    int          tries;
+    longint      decided;
+
+    repeat (capture ? 2 : 1)
+      reg_write(HOP_MASTER, REG_LIST_COMMAND, COMMAND_CAPTURE, STATUS_DONE, "capture before a core reset");
+    reg_check(HOP_MASTER, REG_LIST_CAPTURES, capture ? 32'd2 : 32'd1, "LIST_CAPTURES before a core reset");
+
+    core_release_time = -1.0;
+    fork
+      reg_op(capture, HOP_MASTER, capture ? REG_LIST_COMMAND : REG_LIST_CAPTURES,
+             capture ? COMMAND_CAPTURE : 32'd0, 32'd0, 0, STATUS_DONE, 0, "master access met by a core reset", 0);
+      begin
+        wait (ring_outstanding);
+        @(posedge ring_clk);
+        #(offset);
+        sb.core_state = CORE_RESET;
+        rst_n = 1'b0;
+        #(width);
+        rst_n = 1'b1;
+        sb.reset_models();
+        sb.grants_from = core_cycle + 258;
+        sb.core_state = CORE_ACTIVE;
+        fork
+          mark_core_release();
+        join_none
+      end
+    join
+    status = got_status;
+    data = got_data;
+
+    if (capture && status !== STATUS_DONE && status !== STATUS_ERROR)
+      fail($sformatf("capture met by a core reset %0.1f ns after acceptance for %0.1f ns: status %0d",
+                     offset, width, status));
+    if (!capture && !(status === STATUS_ERROR || (status === STATUS_DONE && data === 32'd1)))
+      fail($sformatf("LIST_CAPTURES read met by a core reset %0.1f ns after acceptance for %0.1f ns: status %0d, data %0d",
+                     offset, width, status, data));
+
+    // Polled from the release on; status 1 answers are timed against the
+    // core's release, one ring edge after acceptance. Each poll is driven
+    // after the protocol check of the cycle, which clears the outstanding
+    // flag on the previous response.
+    tries = 0;
+    do begin
+      #(1.5);
+      reg_op(0, HOP_MASTER, REG_LIST_CAPTURES, 32'd0, 32'd0, 0, STATUS_DONE, 0, "LIST_CAPTURES after a core reset", 1);
+      decided = ring_accept_edge + 1;
+      if (got_status === STATUS_ERROR && core_release_time >= 0.0 && int'(decided - core_release_ring_edge) > late_error_cycles)
+        late_error_cycles = int'(decided - core_release_ring_edge);
+      tries++;
+    end while (got_status === STATUS_ERROR && tries < 40);
+    if (got_status !== STATUS_DONE || got_data !== 32'd0)
+      fail($sformatf("%s met by a core reset %0.1f ns after acceptance for %0.1f ns (status %0d): LIST_CAPTURES then reads %0d with status %0d",
+                     capture ? "capture" : "LIST_CAPTURES read", offset, width, status, got_data, got_status));
+  endtask
+
+  task automatic run_master_reset();
+    real widths [3];
+    power_up();
+    first_access_after_power_up();
+    bring_up_pll(32, 300);
+    widths = '{0.5, 3.0 * core_period, 35.0 * core_period};
+    for (int kind = 0; kind < 2; kind++)
+      foreach (widths[w])
+        for (real offset = 0.3; offset < 45.0; offset += 0.9)
+          master_access_reset(kind == 0, offset, widths[w]);
+    note($sformatf("master access answered status 1 at most %0d ring edges after the core left reset", late_error_cycles));
+    wait_partitions_cleared();
+    check_list_counters();
+  endtask
+
+  // ==========================================================================
+  // Both resets close together with the core on the PLL
+  // ==========================================================================
+
+  // A change of clock source shows on pc_clk as a change of period class.
+  // The core must be held in reset across the change, so the partition's
+  // reset synchronizer sees its release no earlier than the first edge of
+  // the new source, and fev_ready of a waiting port cannot rise before the
+  // 258th edge of that source (two synchronizer edges and a 256-cycle clear).
+  localparam int SOURCE_READY_EDGE = 258;
+  localparam int SOURCE_PORT       = 5;
+
+  bit  source_watch = 0;
+  int  source_changes = 0;
+  int  source_changes_before = 0;
+  int  source_edges = 0;
+  int  source_ready_edge = -1;
+  real source_last_rise = -1.0;
+  int  source_class = -1;
+
+  always @(posedge pc_clk[0]) begin
+    int edge_class;
+    if (source_watch) begin
+      if (source_changes > source_changes_before && source_ready_edge < 0 && fev_ready[SOURCE_PORT] === 1'b1) begin
+        source_ready_edge = source_edges;
+        if (source_edges < SOURCE_READY_EDGE)
+          fail($sformatf("fev_ready[%0d] rose at edge %0d of the new core clock source, so the core ran across the source change",
+                         SOURCE_PORT, source_edges));
+      end
+      if (source_last_rise >= 0.0) begin
+        edge_class = ($realtime - source_last_rise > 3.0) ? 1 : 0;
+        if (source_class >= 0 && edge_class != source_class) begin
+          source_changes++;
+          source_edges = 0;
+          source_ready_edge = -1;
+          note($sformatf("core clock source changed to %s", edge_class ? "ref_clk" : "the PLL"));
+        end
+        source_class = edge_class;
+      end
+      source_edges++;
+      source_last_rise = $realtime;
+    end
+  end
+
+  // Frames wait on the port from the fall of rst_n on
+  function automatic void present_waiting_frames();
+    for (int k = 0; k < 4; k++)
+      sb.present_unreported(SOURCE_PORT, sb.frame_of(24'h5A_0000 + 24'(k), 24'h00_A5A5, 16'(k)));
+  endfunction
+
+  // One trial: rst_n_first gives rst_n low for 30 ns and ring_rst_n
+  // asserted gap ns after its release, otherwise ring_rst_n low for 30 ns
+  // and a pulse of rst_n gap ns after its release
+  task automatic reset_pair(bit rst_n_first, real gap, real pulse);
+    logic [1:0]  status;
+    logic [31:0] control;
+    int          changes;
+
+    sb.core_state = CORE_UNKNOWN;
+    clock_window = 1;
+    source_class = -1;
+    source_last_rise = -1.0;
+    changes = source_changes;
+    source_changes_before = source_changes;
+    source_ready_edge = -1;
+    source_watch = 1;
+    @(posedge ring_clk);
+    #(2.0);
+    if (rst_n_first) begin
+      rst_n = 1'b0;
+      present_waiting_frames();
+      #(30.0);
+      rst_n = 1'b1;
+      #(gap);
+      ring_rst_n = 1'b0;
+      #(pulse);
+      ring_rst_n = 1'b1;
+    end else begin
+      ring_rst_n = 1'b0;
+      #(30.0);
+      ring_rst_n = 1'b1;
+      #(gap);
+      rst_n = 1'b0;
+      present_waiting_frames();
+      #(pulse);
+      rst_n = 1'b1;
+    end
+
+    // A clock switch clears on the reference clock in about 2.5 us
+    core_wait(20);
+    wait_partitions_cleared();
+    core_wait(300);
+    if (source_changes != changes && source_ready_edge < 0)
+      fail($sformatf("fev_ready[%0d] never rose after the core clock source changed", SOURCE_PORT));
+    source_watch = 0;
+    reg_read(HOP_MASTER, REG_PLL_CTRL, control, status);
+    note($sformatf("%s released, other reset %0.1f ns later: %0d source changes, fev_ready at edge %0d, PLL_CTRL %08h",
+                   rst_n_first ? "rst_n" : "ring_rst_n", gap, source_changes - changes, source_ready_edge, control));
+    sb.drivers[SOURCE_PORT].clear();
+    core_period = (source_class == 1) ? ref_period : ref_period / 10.0;
+    sb.reset_models();
+    sb.grants_from = core_cycle;
+    sb.core_state = CORE_ACTIVE;
+    ring_wait(4);
+    clock_window = 0;
+    if (control !== 32'h0000_0A00) begin
+      reg_write(HOP_MASTER, REG_PLL_CTRL, 32'h0000_0A03, STATUS_DONE, "PLL_CTRL back to reset");
+      bring_up_pll(32, 300);
+    end
+  endtask
+
+  task automatic run_reset_pair();
+    real gaps [6];
+    power_up();
+    first_access_after_power_up();
+    bring_up_pll(32, 300);
+    gaps = '{1.0, 3.0, 5.0, 8.0, 12.0, 16.0};
+    foreach (gaps[k])
+      reset_pair(1, gaps[k], 30.0);
+    reset_pair(0, 3.0, 2.0);
+    reset_pair(0, 6.0, 2.0);
+    reg_check(HOP_MASTER, REG_PLL_CTRL, 32'h0000_0A00, "PLL_CTRL after the reset pairs");
+  endtask
+
+  // ==========================================================================
   // Run selection, watchdog and verdict
   // ==========================================================================
 
@@ -2318,6 +2535,8 @@ module sdd_strip_tb;
       "ring_reset":    run_ring_reset();
       "core_reset":    run_core_reset();
       "merge_order":   run_merge_order();
+      "master_reset":  run_master_reset();
+      "reset_pair":    run_reset_pair();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE event_to_rank_cycles %0d", sb.max_latency);
