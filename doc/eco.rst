@@ -21,8 +21,12 @@ Register                        Release 1.3   Release 1.4
 ``ID``                          0x53440001    0x53440002
 ==============================  ============  ===============================================
 
-Release 1.3's RTL, model, bench and scripts stay as they are, so that
-``make`` rebuilds its layout. The RTL, model and bench changes are the
+The ECO's base is R41's layout, which the sources of commit ``10563e8``
+build. Later sources repair four defects of the RTL and build a different
+layout, so the ECO's rules run at that commit only, outside ``make
+signoff``, ``make handoff`` and CI. At that commit release 1.3's RTL, model,
+bench and scripts are as the ECO expects, so that ``make`` rebuilds its
+layout. The RTL, model and bench changes are the
 patches ``eco/eco1_rtl.patch``, ``eco/eco1_model.patch`` and
 ``eco/eco1_tb.patch``, which ``scripts/eco_source.py`` applies to a copy of
 the sources in ``build/eco1/src`` (``make eco1-source``). The copy's design

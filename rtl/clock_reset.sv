@@ -112,4 +112,17 @@ module clock_reset (
     end
   end
 
+  // Outside test mode the bypass pin changes only with the core held in
+  // reset on both sides of the change, in ring reset as well
+  logic check_known;
+  logic check_core_reset;
+
+  always @(posedge ring_clk) begin
+    check_known      <= ~test_mode & ((bypass_pin === 1'b0) | (bypass_pin === 1'b1));
+    check_core_reset <= ~partition_rst_n;
+    if (check_known && !test_mode && bypass_pin != check_bypass) begin
+      assert (check_core_reset && !partition_rst_n);
+    end
+  end
+
 endmodule

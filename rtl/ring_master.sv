@@ -679,4 +679,19 @@ module ring_master (
   assign access_index   = core_index;
   assign access_address = core_addr;
 
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // The crossing fields are loaded at least one ring cycle before the request
+  // rises and hold while it is high
+  logic [15:0] check_fields;
+
+  always @(posedge ring_clk) begin
+    check_fields <= {cross_addr, cross_index, cross_write, cross_command};
+    if (cross_rst_n && cross_req) begin
+      assert ({cross_addr, cross_index, cross_write, cross_command} == check_fields);
+    end
+  end
+
 endmodule
