@@ -55,9 +55,15 @@ testbench that holds them (``pg`` for ``sdd_port_group_tb``, ``strip`` for
      - Four-phase handshake on levels. Each end is reset by its own reset and
        held idle while the other side's synchronized reset is asserted. The
        core accepts a request only after it has seen the request low since
-       its reset.
+       its reset. The master's ring side is reset by ``rst_n`` as well,
+       through the ring domain's view of the pin, and its core side comes up
+       only after that release, so a core reset cannot let the core take a
+       request that the ring side abandoned. The master loads the crossing
+       fields one ring cycle before the request rises and keeps its read data
+       through a core reset.
      - ``pg:reset_ring``, ``pg:reset_core``, ``strip:ring_reset``,
-       ``strip:core_reset``
+       ``strip:core_reset``, ``strip:master_reset``, the crossing assertion
+       in ``ring_master.sv``
    * - R4
      - The PLL control register leaves bypass before lock, changes the
        multiplier and bypass on one edge, is reset by a ring reset alone and
@@ -65,9 +71,11 @@ testbench that holds them (``pg`` for ``sdd_port_group_tb``, ``strip`` for
      - High
      - Bypass clears only with lock and power-down 0, by a write that changes
        nothing else. The register is reset only while both resets are
-       asserted. ``test_mode`` holds the configuration pins, and both resets
-       follow scan test.
-     - ``strip:pll_bringup``, ``strip:ring_reset``
+       asserted, and a reset that finds the core running on the PLL holds it
+       in the switch reset until the bypass pin has changed. ``test_mode``
+       holds the configuration pins, and both resets follow scan test.
+     - ``strip:pll_bringup``, ``strip:ring_reset``, ``strip:reset_pair``,
+       the bypass assertion in ``clock_reset.sv``
    * - R5
      - BB_Credit 8 with 8 frames outstanding. A core reset reloads 8, the
        R_RDYs take it to 16 and the port never reaches zero credit again.

@@ -132,6 +132,10 @@ occupancy         Release 1.4 only. Random traffic on four       Count, flag and
                   queues on two ports emptied one event at a     held, occupancy kept by the ring reset, 0 at the
                   time, a ring reset, then a core reset with a   first access answered after the core reset, ID
                   full queue
+threshold_write   A TOTAL_THRESHOLD write swept over 17 frame    No candidate where both values give none and a    5.4, 6.3, 8.1
+                  delays from two ring edges, for a crossing     candidate where both give one, and a write that
+                  that either value spares (STEP_LOG2 0 and 1)   lands between the event's stage-3 and stage-4
+                  and one that either value sends (STEP_LOG2 2)  edges in every case
 ================  =============================================  ================================================  ==============
 
 Release 1.4 adds the occupancy of each charge queue to ``PORT_STATUS`` bits
@@ -355,6 +359,14 @@ merge_order      A totals row worn down by a newcomer, then      ``DROPPED_CHARG
                  frames in partition 0 in the same way           complementary S_IDs and none dropped; the
                                                                  seventh dropped and counted in
                                                                  ``DROPPED_CANDIDATES``, the others written
+master_reset     A capture and a LIST_CAPTURES read of the       A capture answered with status 1 never counts,    7.4, 8.2, 9.1
+                 master, each met by a core reset of 0.5 ns, 3   LIST_CAPTURES reads 0 after every reset, a read
+                 and 35 core cycles starting 0.3 to 44.4 ns      answers status 1 or status 0 with the count from
+                 after acceptance in steps of 0.9 ns, core on    before the reset
+                 the PLL
+reset_pair       rst_n released 1 to 16 ns before ring_rst_n is  No core clock source change while the core runs:  8.3, 9.1
+                 asserted, and 2 ns pulses of rst_n 3 and 6 ns   fev_ready of a waiting port rises no earlier
+                 after ring_rst_n is released, core on the PLL   than the 258th edge of the new source
 ===============  ==============================================  ================================================  ==============
 
 The figures that the runs print are given in the following table.
@@ -666,7 +678,33 @@ failed the same two faults in chain 0. The check needs the chain description
 that the stitch stage writes, because tracing the chains through the netlist
 stops at the reset gate in front of each synchronizer's second stage.
 
-3.6 Not Run
+3.6 Limits of the Newest Runs
+-----------------------------
+
+The runs ``threshold_write``, ``master_reset`` and ``reset_pair`` and the
+two RTL assertions of the crossing fields and of the bypass pin were added
+for four defects of the RTL. Each failed on the RTL of commit ``10563e8``
+and passes on the repaired RTL (R43). Their limits are the following.
+
+* ``threshold_write`` places the write's landing edge at the third core
+  edge after the node's decision, which holds in RTL simulation. It uses
+  port 0 only and writes no ``STEP_LOG2`` during an event.
+* ``reset_pair`` judges the clock source change at the ports, from the
+  period of ``pc_clk[0]`` and the rise of ``fev_ready``. The repaired RTL
+  gives 259 and 260 edges of the new source against the bound of 258. One
+  of its eight timings (``rst_n`` pulsed 6 ns after ``ring_rst_n`` is
+  released) gives 258 edges with the old RTL as well, so only the bypass
+  assertion catches that case. Power-down and multiplier are not seen at
+  the ports; their assertion judges them only while the ring is out of
+  reset.
+* With the master of ``10563e8`` the crossing assertion failed in all 11
+  strip runs, and the bypass assertion in ``reset_pair``.
+* In ``master_reset`` the latest core access answered with status 1 was
+  decided at the fourth ring edge after the core logic left reset. Interface
+  section 9.1 gives seven ring cycles, which allows for synchronizer misses
+  and the slower reference clock.
+
+3.7 Not Run
 -----------
 
 The following were not run for this revision:
