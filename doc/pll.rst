@@ -213,13 +213,15 @@ dropped. In shift mode ``test_mode`` holds ``bypass`` and ``pd`` at 1 and
 
 The bound is a crossing between two clocks, not a multicycle or false path
 inside one clock, and ``signoff/sdd_strip.toml`` lists it as a static
-crossing with the same reason. The rule that it rests on is covered three
-ways. The
-assertion of section 5 fires in RTL simulation when ``pd`` or ``mult``
+crossing with the same reason. The rule that it rests on is covered in
+RTL simulation. The assertion of section 5 fires in RTL simulation when ``pd`` or ``mult``
 moves while ``bypass`` is 0. The testbench checks that every refused
-``PLL_CTRL`` write answers status 1, and that the switch reset starts at
-least 8 ring cycles before the clock switch and ends no sooner than 16 ring
-cycles after it.
+``PLL_CTRL`` write answers status 1, and that the switch reset of a write
+starts at least 8 ring cycles before the clock switch and ends no sooner
+than 16 ring cycles after it. A reset of ``PLL_CTRL`` that finds the core on
+the PLL changes the pins one ring edge into its switch reset, which ends one
+ring edge later (interface, section 8.3), and an assertion in the RTL
+fails if the bypass pin changes while the core reset is released.
 
 The pins were timed on R27's layout with its extracted parasitics. The
 bound was read by the sign-off command's slack, constraints and exceptions
