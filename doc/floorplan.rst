@@ -18,12 +18,15 @@ the five SRAMs stand upright (R0 or MY) on the spine edge (plan, section
 4.2), so in the mirrored copies they appear as MX or R180.
 
 The main sizes are given in the following table. The partition's outline
-comes from its own floorplan and the rest is derived from it below.
+is the size that its floorplan's sizing (cell area at 52% utilization, at
+the strip's aspect) gave at RTL freeze, and it is frozen there, so that a
+later change of the netlist leaves the strip's floorplan as it is. The rest
+is derived from it below.
 
 ============================================  ======================
 Item                                          Size
 ============================================  ======================
-Partition (abstract of the current build)     209.952 x 94.770 um
+Partition (frozen outline)                    209.952 x 94.770 um
 Spine between the partitions' edges           56.700 um
 Port buffer band on each outer edge           0.810 um
 Channel between partitions in a row           3.888 um

@@ -70,10 +70,17 @@ while {$high - $low > 0.01} {
 
 # Width on a common multiple of the site (0.054) and the M5 pitch (0.048),
 # height on the row pitch.
-set width  [expr {ceil($high / 0.432) * 0.432}]
-set height [expr {ceil([outline_height $width] / 0.270) * 0.270}]
-puts [format "Outline: cells %.0f um2, scan growth %.0f um2, SRAMs %.0f um2, %.3f x %.3f um" \
-  $cell_area $scan_growth $macro_area $width $height]
+set sized_width  [expr {ceil($high / 0.432) * 0.432}]
+set sized_height [expr {ceil([outline_height $sized_width] / 0.270) * 0.270}]
+
+# The outline is frozen at the size that the sizing gave at RTL freeze,
+# because the strip's floorplan and power grid are built around it: 32 more
+# flops once grew it by 0.4 um and left the strip's grid a channel too
+# narrow for its M7 straps. The floorplan check judges the utilization.
+set width  209.952
+set height 94.770
+puts [format "Outline: cells %.0f um2, scan growth %.0f um2, SRAMs %.0f um2, sized %.3f x %.3f um, frozen %.3f x %.3f um" \
+  $cell_area $scan_growth $macro_area $sized_width $sized_height $width $height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $width $height] \
