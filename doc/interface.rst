@@ -763,9 +763,9 @@ clock after the pin rises, and the core logic in the same way after a switch
 reset ends. Inputs sampled at those first two edges are ignored, among them
 credit events. A partition answers core accesses with status 1 until its
 SRAMs are cleared. The ring side sees the core's state through synchronizers
-on ``ring_clk``, so a core access that is decided within seven ring cycles
-after the core logic leaves reset (for a partition, within three after its
-clear) can still answer status 1. Such an access never takes effect. Counters
+on ``ring_clk``, so a core access that is decided within nine ring cycles
+after the core logic leaves reset (seven with the core on the PLL; for a
+partition, within three after its clear) can still answer status 1. Such an access never takes effect. Counters
 and status bits may trail the event that changes them by up to two edges,
 which no ring read can resolve.
 

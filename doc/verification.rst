@@ -700,9 +700,10 @@ and passes on the repaired RTL (R43). Their limits are the following.
 * With the master of ``10563e8`` the crossing assertion failed in all 11
   strip runs, and the bypass assertion in ``reset_pair``.
 * In ``master_reset`` the latest core access answered with status 1 was
-  decided at the fourth ring edge after the core logic left reset. Interface
-  section 9.1 gives seven ring cycles, which allows for synchronizer misses
-  and the slower reference clock.
+  decided at the fourth ring edge after the core logic left reset, with the
+  core on the PLL. Interface section 9.1 gives seven ring cycles there, and
+  nine on ``ref_clk``, which allow for a missed stage in each synchronizer.
+  No run resets the master's core on ``ref_clk`` in an access.
 
 3.7 Not Run
 -----------

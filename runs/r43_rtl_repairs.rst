@@ -75,6 +75,8 @@ are listed in ``doc/verification.rst``, section 3.6.
 
 In ``master_reset`` the latest master core access answered with status 1
 was decided at the fourth ring edge after the core logic left reset (the
-third with the old RTL). Interface section 9.1 gives seven ring cycles,
-which allows for a missed synchronizer stage on each side and the core on
-``ref_clk``.
+third with the old RTL), with the core on the PLL. Interface section 9.1
+gives seven ring cycles with the core on the PLL and nine on ``ref_clk``,
+which allow for a missed stage in each of the three synchronizers on the
+way (the ring domain's view of ``rst_n``, the core side's ring-up
+synchronizer and the ring side's view of the core).
