@@ -206,6 +206,90 @@ dict for {root buffers} $leaf_buffers {
 puts "Flops far from their leaf: $far_moved moved"
 
 # ----------------------------------------------------------------------------
+# Flops across an SRAM from their leaf
+# ----------------------------------------------------------------------------
+# A leaf net whose flops stand across an SRAM from its buffer is routed round
+# the SRAM. All of ring_clk's leaves stood west of way 1's SRAM while six of
+# its flops stood east of it, and that net broke the slew limit (66 ps at TT
+# in R44). Such flops get a new leaf buffer of the same size at their centre,
+# fed from their leaf's input net, so that they stay at the same depth of the
+# tree. Any tree buffer that clocks a flop counts as a leaf here, because
+# ring_clk's third level clocks its flops directly.
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend sram_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc across_sram {x1 y1 x2 y2} {
+  global sram_boxes
+  set low_x  [expr {min($x1, $x2)}]
+  set high_x [expr {max($x1, $x2)}]
+  set low_y  [expr {min($y1, $y2)}]
+  set high_y [expr {max($y1, $y2)}]
+  foreach box $sram_boxes {
+    lassign $box left bottom right top
+    if {$left > $low_x && $right < $high_x && $bottom < $high_y && $top > $low_y} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The tree's buffers are legalized first, because the builder can leave one
+# over an SRAM's edge.
+detailed_placement
+set far_leaves 0
+foreach buffer [$block getInsts] {
+  if {![regexp {^clkbuf_(?:leaf_)?[0-9_]+(?:f_)?(.*)$} [$buffer getName] -> root]
+      || ![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  lassign [centre_of [$buffer getBBox]] bx by
+  set net [[$buffer findITerm Y] getNet]
+  set far {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match SDFH* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    lassign [centre_of [$inst getBBox]] fx fy
+    if {double(abs($fx - $bx) + abs($fy - $by)) / $dbu > $leaf_reach && [across_sram $bx $by $fx $fy]} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [centre_of [[$iterm getInst] getBBox]] fx fy
+    incr sum_x $fx
+    incr sum_y $fy
+  }
+  set name "clkbuf_far_${far_leaves}_$root"
+  set leaf [odb::dbInst_create $block [$buffer getMaster] $name]
+  set output [odb::dbNet_create $block "clknet_far_${far_leaves}_$root"]
+  $output setSigType CLOCK
+  [$leaf findITerm A] connect [[$buffer findITerm A] getNet]
+  [$leaf findITerm Y] connect $output
+  $leaf setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $leaf setPlacementStatus PLACED
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  incr far_leaves
+  puts [format "Leaf %s added for %d flops across an SRAM from %s, more than %.0f um away" \
+    $name [llength $far] [$buffer getName] $leaf_reach]
+}
+puts "Leaves added for far flops: $far_leaves"
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Leaves of the register tree
 # ----------------------------------------------------------------------------
 # A leaf is a net from a tree buffer that clocks scan flops of clk_core with
