@@ -8,77 +8,68 @@ exchange-table SRAMs and one 256x64 totals SRAM) sit around a spine top level
 initiators, holds the register-ring master and carries the core PLL. It is
 built in ASAP7 at 1.0625 GHz (941 ps).
 
-![Routed strip, R36 (release 1.2): four partitions north and four mirrored south of the spine, PLL keep-out at the centre](runs/sdd_strip_routed_r36.png)
+![Routed strip, R44: four partitions north and four mirrored south of the spine, PLL keep-out at the centre](runs/sdd_strip_routed_r44.png)
 
-![Routed partition sdd_port_group, R36 (release 1.2): five upright SRAMs, port pins on the north edge](runs/sdd_port_group_routed_r36.png)
+![Routed partition sdd_port_group, R44: five upright SRAMs, port pins on the north edge](runs/sdd_port_group_routed_r44.png)
 
-**Release 1.2 is the current release**: the layout of R36, built by one
-`make signoff` and one `make handoff` from an empty build folder in a clean
-clone at commit `52a09cd` (record `runs/r36_release_1_2.rst`). Release 1.1
-(R27, R28) is the one before it.
+**The present layout is R44**, built by `make signoff` from an empty build
+folder in a clean clone. Its last attempt ran at commit `2d30463` and reused
+the stages of four earlier attempts whose inputs had not changed; each
+earlier attempt stopped on a miss that was then fixed in the flow (record
+`runs/r44_repaired_chain.rst`). Its sources repair four defects of the RTL
+of release 1.3's candidate (record `runs/r43_rtl_repairs.rst`): a
+`TOTAL_THRESHOLD` write that met an event in the totals pipeline, a master
+core access met by a core reset, the master's crossing fields changing with
+its request, and the PLL's bypass pin changing under a running core when the
+two resets came close together. R44 also carries release 1.3's spare cells.
+R44 is not declared a release. **Release 1.2** (R36, commit `52a09cd`,
+`runs/r36_release_1_2.rst`) is the last declared release, and releases 1.3
+and 1.4 were not declared.
 
-Release 1.3 adds spare cells at both levels and nothing else in function
-(`doc/floorplan.rst`, section 8). Its candidate is R41 (`make signoff` from
-an empty build folder at `5862ce8`, resumed to GDS at `c646b04` after fixes
-in the strip's routed ECO; record `runs/r41_release_1_3_chain.rst`): the
-partition passes sign-off and its release bars, and the strip was built to
-GDS, but its sign-off run and `make handoff` have not run, and its own
-checks found a flat hold miss of 3.1 ps at FF on a spine input path.
-Release 1.3 is **not declared**: four chains (R38 to R41) each stopped on a
-miss that the spares and the tree change uncovered, and each miss was fixed
-at its cause in the flow.
+ECO 1, the metal-only change of release 1.4 (`doc/eco.rst`), is built on
+R41's layout, which only the sources of commit `10563e8` build. Its
+patches, scripts, configurations and digest stay in the tree and run at
+that commit only, outside `make signoff`, `make handoff` and CI.
 
-Release 1.4 is ECO 1, a metal-only change on release 1.3 that adds each
-port's charge-queue occupancy to `PORT_STATUS` and raises `ID` to
-0x53440002 (`doc/eco.rst`, `doc/interface.rst` section 8.1). It is built by
-`flow/eco1.tcl` on release 1.3's routed partition from 43 spare cells, with
-its RTL, model and bench changes as patches in `eco/`. R42 ran it on R41's
-partition. Release 1.4 is **not declared**: its make rules hold the rebuilt
-base to a committed digest of release 1.3 (`eco/release_1_3.digest`), and
-the one `make signoff` from a clean checkout that rebuilds release 1.3 and
-applies the ECO has not run yet.
-
-The design is **not signed off**. In release 1.2 the partition passes
-`signoff`, while the strip passes every check but the latency goal, which the plan cannot
-meet and which stays listed in `signoff/pending`. Power through the SRAMs
-rests on the kit's SRAM views and on the specification's 1.5 mW estimate
-added for each macro (`power.macro_mw`); it is an estimate, not a silicon
-figure.
+The design is **not signed off**. In R44 the partition passes `signoff`
+(29 checks), and the strip passes every check but the latency goal, which
+the plan cannot meet and which stays listed in `signoff/pending`. Of the
+own checks only flat timing fails, by 3.8 ps of hold at SS in shift on one
+spine input path (open items).
 
 ## Targets and results
 
-Each figure names the run that gave it (`runs/`): R41 is the release 1.3
-candidate at `5862ce8`, R42 ECO 1 on R41's partition, R36 release 1.2 at
-`52a09cd`. Slack is at SS with 5% OCV unless a row says otherwise. Figures
-on paths through the SRAMs rest on their typical-only views and are
-estimates.
+Each figure names the run that gave it (`runs/`): R44 is the repaired
+layout at `2d30463`, R36 release 1.2 at `52a09cd`. Slack is at SS with 5%
+OCV unless a row says otherwise. Figures on paths through the SRAMs rest on
+their typical-only views and are estimates. Power through the SRAMs rests on
+the kit's SRAM views and on the specification's 1.5 mW estimate added for
+each macro (`power.macro_mw`); it is an estimate, not a silicon figure.
 
-| Target | Limit | Release 1.3 candidate (R41) | ECO 1, release 1.4 trial (R42) | Release 1.2 (R36) |
-|---|---|---|---|---|
-| Partition, `signoff` | SIGNOFF PASS | SIGNOFF PASS (29 passed; `--release` 30, SIGNOFF PASS) | SIGNOFF PASS (30 passed, `frozen` and `faults` among them) | SIGNOFF PASS (29 passed; `--release` 30) |
-| Partition power, workload, SS | 27.0 mW | 23.05 mW | 23.06 mW | 23.02 mW |
-| Setup / hold, partition, `signoff`, both modes | no negative slack | +6.2 ps SS / +8.0 ps FF | +6.2 ps SS / +8.0 ps FF; new paths +139.8 ps setup SS, +96.6 ps hold FF | +6.1 ps SS / +7.7 ps FF |
-| Clock skew / port skew, partition, `signoff` | port window 47.05 ps | 56.4 / 35.2 ps | 56.7 / 35.5 ps | 42.2 / 16.0 ps |
-| Clock slew, partition, TT, `signoff` | 60 ps | 42.1 ps | 42.1 ps | 58.0 ps |
-| Static IR, partition | 0.8% | 0.54% VDD | 0.54% VDD | 0.47% VDD |
-| Utilization, partition (floorplan check) | 52% (band 50 to 56%) | 52.8% with spares, 52.5% without | unchanged | 52.5% |
-| Spare cells, partition / spine | about 2% of cells | 564 (2.0%) in 47 islands / 324 (2.0%) in 27 islands | 43 used | none |
-| Frozen start, cells added, removed, resized, moved | 0 | | 0, 0, 0, 0 | |
-| Nets rerouted by the ECO | recorded | | 110 (43 of them new) | |
-| Strip, `signoff` | SIGNOFF PASS | not run: the chain stopped in the strip's routed ECO (DRT-1231) and was resumed to GDS, with no sign-off run | not run | SIGNOFF OPEN, 29 passed, `goals` open (listed); `--release`: SIGNOFF FAIL, 30 passed, only `goals` failed |
-| Strip power, workload, SS | 221 mW | not run | | 189.11 mW |
-| Setup / hold, strip, `signoff`, func and shift | no negative slack | not run (global route +6.5 ps, detailed route -64.7 ps before the routed ECO) | | +6.6 ps setup (func SS), +5.2 ps hold (shift FF) |
-| Strip global-route stage, setup at SS | gate -15 ps | +6.5 ps (R37's fix) | | -8.8 ps |
-| Static IR, strip | 1.2% | not run | | 0.87% VDD, 0.85% VSS |
-| Own checks (flat timing, insertion, skew across partitions, keep-out, PLL drop, SLVT, scan shift, four-state) | pass | **flat hold -3.1 ps at FF** (func and shift, the spine's `ring_req_write` input path); insertion 446.6 ps, skew 64.2 ps, keep-out clear, PLL drop 0.0075%, SLVT 5.31%, scan shift and four-state pass | **flat hold -3.0 ps at FF** on the same spine path; insertion 448.4 ps, skew 64.5 ps, keep-out, scan shift and four-state pass | pass (flat +6.1 / +5.4 ps, insertion 450.6 ps, skew 61.5 ps) |
-| Event to ranked-list update | 14 cycles, every event | the same as R36 | the same | 9 uncontended, 23 for eight at once, 103 in the overload burst (listed) |
-| Die area | 20,400 / 215,000 um2 | 19,897 / 211,795 um2 | unchanged | 19,897 / 211,795 um2 |
-| Hand-off read-backs (`make handoff`) | every view read back | not run | not run | pass, 0 misses |
-| CI on a clean clone | about 20 minutes | 9 min 16 s, 15 passed (at `af97b7b`) | | 8 min 35 s, 11 passed |
+| Target | Limit | R44 (repaired RTL) | Release 1.2 (R36) |
+|---|---|---|---|
+| Partition, `signoff` | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed; `--release` 30) |
+| Partition power, workload, SS | 27.0 mW | 23.00 mW | 23.02 mW |
+| Setup / hold, partition, `signoff`, both modes | no negative slack | +5.1 ps SS / +7.1 ps FF | +6.1 ps SS / +7.7 ps FF |
+| Clock skew / port skew, partition, `signoff` | port window 47.05 ps | 38.6 / 12.6 ps | 42.2 / 16.0 ps |
+| Clock slew, partition, TT, `signoff` | 60 ps | 29.7 ps | 58.0 ps |
+| Static IR, partition | 0.8% | 0.47% VDD, 0.35% VSS | 0.47% VDD |
+| Utilization, partition (floorplan check) | 52% (band 50 to 56%) | 53.0% with spares, 52.7% without | 52.5% |
+| Spare cells, partition / spine | about 2% of cells | 564 (2.0%) in 47 islands / 324 (2.0%) in 27 islands | none |
+| Strip, `signoff` | SIGNOFF PASS | SIGNOFF OPEN, 29 passed, only `goals` open on the listed latency goal | SIGNOFF OPEN, 29 passed, `goals` open (listed); `--release`: SIGNOFF FAIL, 30 passed, only `goals` failed |
+| Strip power, workload, SS | 221 mW | 188.98 mW | 189.11 mW |
+| Setup / hold, strip, `signoff`, func and shift | no negative slack | +10.1 ps setup (func SS), +5.3 ps hold (shift FF), +5.5 ps hold (func FF) | +6.6 ps setup (func SS), +5.2 ps hold (shift FF) |
+| Strip global-route stage, setup at SS | gate -15 ps | +6.7 ps (detailed route -1.0 ps before the routed ECO) | -8.8 ps |
+| Static IR, strip | 1.2% | 0.87% VDD, 0.85% VSS | 0.87% VDD, 0.85% VSS |
+| Own checks (flat timing, insertion, skew across partitions, keep-out, PLL drop, SLVT, scan shift, four-state) | pass | **flat hold -3.8 ps at SS in shift** (one endpoint, the spine's `scan_in[8]` input path); func flat +5.1 ps setup SS, +5.5 ps hold FF; insertion 455.0 ps, skew 48.7 ps, keep-out clear, PLL drop 0.0075%, SLVT 5.04%, scan shift and four-state pass | pass (flat +6.1 / +5.4 ps, insertion 450.6 ps, skew 61.5 ps) |
+| Bench, both levels, RTL | every run passes | partition 11 runs, strip 11 runs, all pass; the three new runs fail on the RTL of `10563e8` (R43) | partition 10, strip 9, all pass |
+| Event to ranked-list update | 14 cycles, every event | 9 uncontended, 23 for eight at once, 103 in the overload burst (listed) | the same |
+| Die area | 20,400 / 215,000 um2 | 19,897 / 211,795 um2 | 19,897 / 211,795 um2 |
+| CI on a clean clone | about 20 minutes | 10 min 37 s, 11 passed (at `2d30463`) | 8 min 35 s, 11 passed |
 
 The locked cell counts are ceilings at twice the estimates.
 
-## Spare cells (release 1.3)
+## Spare cells
 
 Each island holds twelve RVT spares (two NAND2, two NOR2, two inverters, a
 buffer, AO22, OA22, XOR2, a hold buffer as delay cell and a scan flop) and
@@ -86,23 +77,21 @@ two tie cells, placed by `flow/spares.tcl` on a regular grid after global
 placement and fixed (`doc/floorplan.rst`, section 8). The partition has 47
 islands at a pitch of 12.96 um, clear of the SRAMs, the lookup channels and
 the port band, and the spine 27 on one line, 29.7 um apart, clear of the
-keep-out by 4 um. Every partition cell outside the channels and the port
-band is within 9.1 um of an island, but the channels and the band hold
-11,308 of its 25,852 cells and no island, so cells there are up to 41.4 um
-away; the plan's reach of about 20 um holds only outside them. In the
-spine the reach is 31.1 um (45.8 um beside the keep-out). Sign-off needed
-no structure exception for the spares. The same rebuild moved the ring
-reset synchronizer to its registers (clock slew at TT 58.0 to 9.9 ps, R38)
-and took up the strip's global-route loss at its cause (R37).
+keep-out by 4 um. In R44 every partition cell outside the channels and the
+port band is within 9.0 um of an island, but the channels and the band hold
+11,491 of its 26,084 cells and no island, so cells there are up to 41.8 um
+away; the plan's reach of about 20 um holds only outside them. In
+the spine the reach is 31.4 um (44.3 um beside the keep-out).
+Sign-off needed no structure exception for the spares.
 
 ![Spare islands of the partition (green) over its placed cells, R41](runs/sdd_port_group_spares_r41.png)
 
 ## ECO 1 (release 1.4)
 
-The ECO's RTL, model and bench changes are `eco/eco1_rtl.patch`,
-`eco/eco1_model.patch` and `eco/eco1_tb.patch`, applied to a copy of the
-sources by `make eco1-source`; CI runs both ECO configurations' bench on
-that copy. The gate change finds release 1.3's registers by name, rewires
+The ECO runs at commit `10563e8` only, whose sources build R41's layout,
+the base that its digest names. Its RTL, model and bench changes are
+`eco/eco1_rtl.patch`, `eco/eco1_model.patch` and `eco/eco1_tb.patch`,
+applied to a copy of the sources by `make eco1-source`. The gate change finds release 1.3's registers by name, rewires
 43 spares (14 NAND2, 10 NOR2, 6 inverters, 2 buffers, 7 OA22, 4 AO22),
 routes only the nets whose pins changed and writes the database, GDS,
 parasitics and views (`make eco1`). The make rule of each level compares
@@ -185,40 +174,42 @@ hand-off read-back passed.
 
 ## Open items
 
-- Release 1.3 is not declared: R41's strip release bars (`signoff run
-  --release`), `make handoff` and the run with `--record` that renews
-  `runs/signoff.csv` for release 1.3 are still to run on one chain.
-- Release 1.4 is not declared: the one `make signoff` from a clean checkout
-  that rebuilds release 1.3, holds it to `eco/release_1_3.digest` and
-  applies ECO 1 has not run, nor the ECO's `--release` runs, and the strip
-  has not been judged with the ECO's partition in a whole run. The digest
-  of release 1.3 is committed from R41's layout.
-- Flat timing of R41's layout misses hold by 3.1 ps at FF, in func and in
-  shift, on the spine's path from the input `ring_req_write` to
-  `u_ring_master.request_write` (R42's ECO layout: 3.0 ps on the same path).
-  It was found at the end of the session and not traced; no sign-off run
-  has judged R41's strip.
-- Detailed routing undid R37's fix at the strip: global route ended at
-  +6.5 ps of setup, the extracted detailed routes at -64.7 ps (R36:
-  -16.4 ps), and the routed ECO repaired it (+13.7 ps estimated).
 - The latency limit of 14 cycles is missed whenever four or more candidates
   meet at the merge (23 cycles for eight, 103 in the overload burst),
   because the list takes one candidate every second cycle. This is listed
   in `signoff/pending`, and with it the strip's release bars cannot pass.
+- Flat timing of R44 misses hold by 3.8 ps at SS in shift on one endpoint,
+  the spine's path from `scan_in[8]` to the first flop of chain 8. The
+  input counts from the mean clock arrival of the strip's registers, which
+  in flat timing takes in the partitions' flops and in the strip's own
+  sessions does not; the capture flop is clocked 93 ps after the flat
+  mean. The strip's hold repair does not see that reference, and neither
+  the repair at that cause nor an ECO on the routed strip ran
+  (`runs/r44_repaired_chain.rst`, section 7). R41's flat miss on
+  `ring_req_write` had the same form.
+- R44 is not declared a release: `signoff run --release` at either level,
+  `make handoff` and the release record were not run on it. Release 1.2
+  (R36) stays the hand-off.
+- ECO 1 is not rebuilt on R44's layout: its base digest names R41's layout,
+  and its rules run at commit `10563e8` only. Release 1.4 is not declared.
+- The bench runs added for the four RTL defects have limits of their own
+  (`doc/verification.rst`, section 3.6): `reset_pair` judges the clock
+  switch at the ports with one edge of margin, and one of its timings is
+  caught by the bypass assertion alone; `threshold_write` uses one port and
+  writes no `STEP_LOG2` during an event; no run resets the master's core on
+  `ref_clk` in an access.
+- The partition's outline is frozen at the size of RTL freeze, so further
+  RTL growth raises its utilization (53.0% in R44, 52.7% without spares,
+  band 50 to 56%).
 - The spares' reach in the partition is about 20 um only outside the lookup
   channels and the port band, which hold 44% of its cells and, by the plan,
-  no island; there the nearest island is up to 41.4 um away.
-- The partition's global-route stage needs a full route after its first
-  repair round since the spares and the tree change (R39, R40), and took
-  24 min in R41 against 7 min in R36.
+  no island; there the nearest island is up to 41.8 um away.
 - The detailed router of an ECO stops on a pin without an access point on a
   net that the change did not touch (DRT-1231). At the partition the make
   rule routes those nets again in a new attempt; in the strip's routed ECO
-  the next attempt also routes every signal net near the changed nets again,
-  which in R41 rerouted 22,664 nets of the spine. It also rewrites the clock nets' wires with
-  the same shapes, without their taper marks.
-- The partition's worst static drop rose to 0.54% (R41, 0.47% in R36),
-  within its 0.8%.
+  the next attempt also routes every signal net near the changed nets again.
+  It also rewrites the clock nets' wires with the same shapes, without their
+  taper marks.
 - In OpenROAD 26Q2 the resizer builds a routed net's buffer tree from the
   global router's route map, which holds no route for a net that already
   has detailed wires (R30, `runs/r30_resizer_route_map.rst`); the strip's
@@ -265,13 +256,11 @@ design off.
 make ci                  # the checks of every landing (the test command)
 make all                 # partition: synthesis to GDS, views and picture
 make gds-strip           # strip: synthesis to GDS, on the partition's views
-make signoff             # both levels to GDS, signoff run at each level, own checks, then ECO 1 and its sign-off
+make signoff             # both levels to GDS, signoff run at each level, own checks
 make handoff             # strip views for chip integration, each read back
 make eco-strip           # routed timing ECO of the strip (in the chain to GDS; STRIP_FINAL_INPUT=6_2_route leaves it out)
-make eco1-source         # sources with ECO 1's patches in build/eco1/src
-make eco1                # ECO 1 on release 1.3's routed partition, held to its digest
-make checks-eco1         # own checks on the ECO's layout
-make image-spares image-eco1   # pictures of the spare islands and of ECO 1's rewired cells
+make image-spares        # picture of the spare islands
+make eco1-source eco1 checks-eco1   # ECO 1 at commit 10563e8 only: patched sources, the ECO held to its base digest, own checks
 make model-test          # reference model tests
 make power-breakdown RUN=R29 SIGNOFF_RUN=R28 POWER_BUILD=build   # workload power by group, unit and cause (a report)
 ```
@@ -280,7 +269,6 @@ make power-breakdown RUN=R29 SIGNOFF_RUN=R28 POWER_BUILD=build   # workload powe
 lock,design,bench,mutants,coverage` at both levels, the partition flow
 through placement with its floorplan check, the own checks that need no
 routed layout and their self-tests, `signoff run --early` at both
-levels, and `signoff run --only lock,design,bench` on ECO 1's configurations
-on the patched copy of the sources. `make signoff` writes each level's verdict under `build/signoff/`
+levels. `make signoff` writes each level's verdict under `build/signoff/`
 and records the figures in `runs/signoff.csv`. Build results go to
 `build/`, which is never committed.
