@@ -94,20 +94,21 @@ module clock_reset (
   // Assertions
   // ==========================================================================
 
-  // Power-down and multiplier pins move only while bypass is held
+  // Outside test mode, power-down and multiplier pins move only while bypass
+  // is held, in ring reset as well, once the pins have a value
   logic       check_armed;
   logic       check_bypass;
   logic       check_power_down;
   logic [5:0] check_mult;
 
   always @(posedge ring_clk) begin
-    check_armed      <= ring_sync_rst_n & ~test_mode;
+    check_armed      <= ~test_mode & ((^{bypass_pin, power_down_pin, mult_pin}) !== 1'bx);
     check_bypass     <= bypass_pin;
     check_power_down <= power_down_pin;
     check_mult       <= mult_pin;
-    if (check_armed && ring_sync_rst_n && !test_mode) begin
-      if (power_down_pin != check_power_down || mult_pin != check_mult) begin
-        assert (bypass_pin && check_bypass);
+    if (check_armed && !test_mode) begin
+      if (power_down_pin !== check_power_down || mult_pin !== check_mult) begin
+        assert (bypass_pin === 1'b1 && check_bypass === 1'b1);
       end
     end
   end

@@ -133,6 +133,15 @@ module ring_master (
 
   assign pll_clear = pll_reset & pll_reset_seen;
 
+  // Power-down and multiplier take their reset values one edge after each
+  // edge of the reset, when the bypass pin is already 1, so that they change
+  // only while it is 1 before and after.
+  logic pll_config_clear;
+
+  always_ff @(posedge ring_clk) begin
+    pll_config_clear <= pll_clear;
+  end
+
   // Ring-domain settings
   logic [15:0] settle_cycles;
   logic [4:0]  list_select;
@@ -194,11 +203,17 @@ module ring_master (
 
   always_ff @(posedge ring_clk) begin
     if (pll_clear) begin
-      bypass_bit     <= 1'b1;
+      bypass_bit <= 1'b1;
+    end else if (pll_write) begin
+      bypass_bit <= new_bypass;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (pll_config_clear) begin
       power_down_bit <= 1'b1;
       mult_bits      <= 6'd10;
-    end else if (pll_write) begin
-      bypass_bit     <= new_bypass;
+    end else if (pll_write && !pll_clear) begin
       power_down_bit <= new_power_down;
       mult_bits      <= new_mult;
     end
@@ -216,9 +231,11 @@ module ring_master (
   end
 
   // Switch reset: asserted from the accepted write, bypass pin changed 8
-  // cycles later, released 16 cycles after that. The reset of PLL_CTRL holds
-  // it while both resets are seen and the bypass pin is 0, and one edge after
-  // the pin has returned to 1.
+  // cycles later, released 16 cycles after that. A reset of PLL_CTRL that
+  // finds the bypass pin at 0 asserts it at the first edge at which both
+  // resets are seen, sets the pin at the next, and holds it through the
+  // edges that set power-down and multiplier, so that it ends two edges
+  // after the reset's last edge.
   logic [4:0] switch_next;
 
   always_comb begin
@@ -236,7 +253,8 @@ module ring_master (
     end else begin
       switch_count <= switch_next;
     end
-    switch_reset <= (pll_reset & ~pll_bypass) | (~pll_clear & (switch_next != 5'd0));
+    switch_reset <= (pll_reset & ~pll_bypass) | (pll_config_clear & switch_reset) |
+                    (~pll_clear & (switch_next != 5'd0));
   end
 
   always_ff @(posedge ring_clk) begin
@@ -691,6 +709,14 @@ module ring_master (
     check_fields <= {cross_addr, cross_index, cross_write, cross_command};
     if (cross_rst_n && cross_req) begin
       assert ({cross_addr, cross_index, cross_write, cross_command} == check_fields);
+    end
+  end
+
+  // No PLL_CTRL write is accepted at an edge that resets the register or
+  // its power-down and multiplier
+  always @(posedge ring_clk) begin
+    if (pll_write) begin
+      assert (!pll_clear && !pll_config_clear);
     end
   end
 
