@@ -334,12 +334,14 @@ Ring read of a counter in the cycle it changes          Either value may be retu
 -------------------
 
 Each partition's candidate stream ends in a two-entry input buffer of the
-spine beside its column. The merge takes the oldest waiting candidate, by the
-edge at which it entered its input buffer, ties going to the lowest partition
-index, and adds the partition index. It hands one candidate to the ranked list every second
-cycle. ``cand_ready`` is high after every edge that leaves the second entry
-of the input buffer empty. An entry that the merge selects leaves it at the
-next edge.
+spine beside its column. The merge selects at every edge at which its
+selection register is empty or the list takes the candidate in it. It takes
+the oldest candidate that entered its input buffer at an earlier edge, ties
+going to the lowest partition index, and adds the partition index. If that
+candidate's buffer gives up an entry at the same edge, nothing is selected
+then. The selected entry leaves its buffer at the next edge. The merge hands
+one candidate to the ranked list every second cycle. ``cand_ready`` is high
+after every edge that leaves the second entry of the input buffer empty.
 
 6.2 Ranked list
 ---------------
@@ -746,8 +748,9 @@ asserted              flight is abandoned without a partial write; the    includ
                       PLL is not touched                                  sees status 1 if a request was accepted;
                                                                           ``ring_req_ready`` stays low until release and
                                                                           until the master sees its core side up (about
-                                                                          five ring cycles, at most 15, also while the
-                                                                          core is in reset)
+                                                                          five ring cycles after the ring logic leaves
+                                                                          reset, at most 15, also while the core is in
+                                                                          reset)
 ====================  ==================================================  ==================================================
 
 The spine's core logic behaves as the partitions' on ``rst_n`` and on a
