@@ -145,7 +145,8 @@ $(PG_BUILD)/6_final.gds: $(PG_BUILD)/gds.md5
 # One session a corner, so that each view has its own corner's delays. The
 # slow session also writes the abstract. The timing views are targets too,
 # so that the strip's stages that read them can be made from an empty build.
-PG_VIEW_LIBS := $(foreach corner,ss tt ff,$(PG_BUILD)/views/$(PG)_$(corner).lib)
+PG_VIEW_LIBS := $(foreach corner,ss tt ff,$(PG_BUILD)/views/$(PG)_$(corner).lib \
+                  $(PG_BUILD)/views/$(PG)_$(corner).arrivals)
 
 $(PG_BUILD)/views/$(PG).lef $(PG_VIEW_LIBS) &: $(PG_BUILD)/views.md5
 	@mkdir -p $(@D)

@@ -706,12 +706,14 @@ switch reset runs, a write that would change any field is refused with status
 reset alone leaves the clock running. Both are judged at ring edges, and each
 counts as asserted until the second ``ring_clk`` edge after its pin rises.
 The reset acts from the second of consecutive ring edges at which both are
-seen asserted.
+seen asserted. At each edge at which it acts, bypass is set, and power-down
+and multiplier return to 1 and 10 at the next ring edge, so that they change
+only while the bypass pin is 1.
 
 One reset can end while the other is still seen, so the core may be running
 when both are first seen together. If the bypass pin is 0 at that edge, the
-switch reset is asserted there, and it lasts until one ring edge after the
-bypass pin has returned to 1, so the pin never changes while the core logic
+switch reset is asserted there, and it lasts until two ring edges after the
+last edge at which the reset acts, so no pin changes while the core logic
 runs. The core is then reset again and comes out of reset as after
 ``rst_n``. If both are seen at one edge only, the register keeps its value
 and the core has had a switch reset of one ring cycle.

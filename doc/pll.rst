@@ -62,7 +62,9 @@ Pin          Dir    Layer  x (um)  Function                                     
 ``VSSPLL``   inout  M9             PLL ground, pad at x 22 to 38 um, y 2 to 26 um   No
 ===========  =====  =====  ======  ===============================================  ==============
 
-``pd`` and ``mult`` change only while ``bypass`` is 1. Outside test mode
+``pd`` and ``mult`` change only while ``bypass`` is 1. A reset of
+``PLL_CTRL`` sets ``bypass`` first and returns ``pd`` and ``mult`` one ring
+cycle later. Outside test mode
 ``bypass`` itself changes only inside the switch reset, which holds the whole
 core in reset while the output changes source, because the macro's output
 mux is not assumed to switch cleanly. The ring master's ``PLL_CTRL`` register enforces both
@@ -191,8 +193,9 @@ The two lock times are variables of ``tb/core_pll_sim_pkg.sv``, so a
 testbench may change them. The model applies ``pd`` and ``mult`` as soon as
 they change, without sampling them on any clock, so the setup and hold
 checks of section 4 have no counterpart in simulation. The model checks
-nothing itself. The assertion in ``rtl/clock_reset.sv`` fires when ``pd``
-or ``mult`` changes while ``bypass`` is 0, in simulation of the RTL.
+nothing itself. The assertion in ``rtl/clock_reset.sv`` fires in
+simulation of the RTL when ``pd`` or ``mult`` changes outside test mode
+with ``bypass`` at 0 before or after the change, in ring reset as well.
 
 6 Constraints at the PLL
 ========================
@@ -204,11 +207,14 @@ The configuration pins ``bypass``, ``pd`` and ``mult`` are driven from
 clocks are asynchronous. The rule of ``doc/interface.rst``, section 8.3, lets
 ``pd`` and ``mult`` change only while bypass is 1 and stays 1, so the core
 runs on the reference itself while they settle, and lock is ignored until
-the settle timer ends. ``bypass`` changes 8 ring cycles after the switch
-reset is asserted, and the reset holds the core for 16 ring cycles more. In
-functional mode every path from ``ring_clk`` to these pins is therefore
-bounded to one ring period, and the hold check against ``ref_clk`` is
-dropped. In shift mode ``test_mode`` holds ``bypass`` and ``pd`` at 1 and
+the settle timer ends. A written ``bypass`` change moves the pin 8 ring
+cycles after the switch reset is asserted, and the reset holds the core for
+16 ring cycles more. A reset of ``PLL_CTRL`` sets ``bypass`` one ring cycle
+after the switch reset is asserted and ``pd`` and ``mult`` one ring cycle
+after ``bypass``, and releases the switch reset two ring cycles after its
+last edge. In functional mode every path from ``ring_clk`` to these pins is
+therefore bounded to one ring period, so ``bypass`` reaches the macro before
+``pd`` and ``mult`` move, and the hold check against ``ref_clk`` is dropped. In shift mode ``test_mode`` holds ``bypass`` and ``pd`` at 1 and
 ``mult`` at 10, so the checks see constants and no exception is set.
 
 The bound is a crossing between two clocks, not a multicycle or false path
@@ -219,9 +225,10 @@ moves while ``bypass`` is 0. The testbench checks that every refused
 ``PLL_CTRL`` write answers status 1, and that the switch reset of a write
 starts at least 8 ring cycles before the clock switch and ends no sooner
 than 16 ring cycles after it. A reset of ``PLL_CTRL`` that finds the core on
-the PLL changes the pins one ring edge into its switch reset, which ends one
-ring edge later (interface, section 8.3), and an assertion in the RTL
-fails if the bypass pin changes while the core reset is released.
+the PLL changes ``bypass`` one ring edge into its switch reset, ``pd`` and
+``mult`` one edge later, and the switch reset ends two ring edges after the
+reset's last edge (interface, section 8.3). An assertion in the RTL fails if
+the bypass pin changes while the core reset is released.
 
 The pins were timed on R27's layout with its extracted parasitics. The
 bound was read by the sign-off command's slack, constraints and exceptions

@@ -22,7 +22,8 @@ STRIP_FINAL_INPUT ?= 6_3_eco
 PARTITION_VIEWS ?= $(PG_BUILD)/views
 PARTITION_ODB   ?= $(PG_BUILD)/4_place.odb
 PARTITION_ENV   := PARTITION_LEF=$(PARTITION_VIEWS)/$(PG).lef \
-                   PARTITION_LIB=$(PARTITION_VIEWS)/$(PG)_CORNER.lib
+                   PARTITION_LIB=$(PARTITION_VIEWS)/$(PG)_CORNER.lib \
+                   PARTITION_ARRIVALS=$(PARTITION_VIEWS)/$(PG)_CORNER.arrivals
 
 # The partition's chain description, which the top's chain file repeats
 PARTITION_CHAINS ?= $(PG_BUILD)/chains.txt
@@ -123,7 +124,8 @@ $(STRIP_BUILD)/check_keepout.rpt: $(STRIP_BUILD)/keepout.md5
 # These stages read the routed partition's views, whose clock tree latency
 # the top's tree is balanced against.
 STRIP_TIMING := flow/strip/corners.tcl sdc/$(STRIP).func.sdc \
-                $(foreach corner,ss tt ff,$(PARTITION_VIEWS)/$(PG)_$(corner).lib views/core_pll_$(corner).lib)
+                $(foreach corner,ss tt ff,$(PARTITION_VIEWS)/$(PG)_$(corner).lib views/core_pll_$(corner).lib) \
+                $(foreach corner,ss ff,$(PARTITION_VIEWS)/$(PG)_$(corner).arrivals)
 
 $(eval $(call stamp,$(STRIP_BUILD)/cts.md5,$(STRIP_BUILD)/4_place.odb flow/strip/cts.tcl \
   $(STRIP_TIMING) $(STRIP_COMMON)))

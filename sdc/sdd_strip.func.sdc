@@ -138,9 +138,13 @@ set_false_path -hold -from [get_pins $pll/lock]
 # view checks them on ref_clk, which is asynchronous to ring_clk. pd and mult
 # change only while bypass is 1 and stays 1 (doc/interface.rst, section 8.3),
 # so clk_out is the reference itself and lock is ignored while they settle.
-# bypass changes 8 ring cycles after the switch reset is asserted and 16 ring
-# cycles before it is released. One ring period therefore bounds every path
-# to these pins, and the hold check against ref_clk is dropped.
+# A written bypass change moves the pin 8 ring cycles after the switch reset
+# is asserted and 16 ring cycles before it is released. A reset of PLL_CTRL
+# sets bypass one ring cycle after the switch reset is asserted, pd and mult
+# one ring cycle after bypass, and releases the switch reset two ring cycles
+# after its last edge. One ring period therefore bounds every path to these
+# pins, so bypass reaches the PLL before pd and mult move, and the hold check
+# against ref_clk is dropped.
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_pins "$pll/bypass $pll/pd $pll/mult\[*\]"] $ring_period
 set_false_path -hold -from [get_clocks ring_clk] -to [get_pins "$pll/bypass $pll/pd $pll/mult\[*\]"]
 

@@ -160,7 +160,7 @@ reason = "PLL lock, the master's four-phase handshake levels and the core side's
 scheme = "static"
 from   = ["u_ring_master.pll_bypass", "u_ring_master.power_down_bit", "u_ring_master.mult_bits"]
 to     = ["u_clock_reset.u_pll.bypass", "u_clock_reset.u_pll.pd", "u_clock_reset.u_pll.mult"]
-reason = "PLL_CTRL into the PLL's configuration pins, checked on ref_clk: power-down and multiplier change only while bypass is 1 and stays 1, so the core runs on the reference while they settle, and the bypass pin changes 8 ring cycles into the switch reset, which holds the core 16 ring cycles more (interface 8.3); each path is bounded to one ring period"
+reason = "PLL_CTRL into the PLL's configuration pins, checked on ref_clk: power-down and multiplier change only while bypass is 1 and stays 1, so the core runs on the reference while they settle; a written bypass change moves the pin 8 ring cycles into the switch reset, which holds the core 16 ring cycles more, and a reset of PLL_CTRL sets bypass one ring cycle into the switch reset, power-down and multiplier one ring cycle after bypass, and ends the switch reset two ring cycles after its last edge (interface 8.3); each path is bounded to one ring period, so bypass reaches the PLL before power-down and multiplier move"
 
 [[crossing]]
 scheme = "qualified"

@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] corners.tcl]
 read_db $build_dir/4_place.odb
 read_strip_corners {SS FF}
 set ::flow_scan_timed 1
-read_sdc $::env(STRIP_SDC)
+read_strip_sdc $::env(STRIP_SDC)
 
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -400,7 +400,7 @@ utl::info FLW 114 "Trunk nets with double spacing on M4 to M7: $spaced."
 # The forwarded pc_clk clocks find no path through the partition's model,
 # and its ring_rst_n pins have no check, so check_setup is written to a
 # report for the constraint owners rather than stopping the tree.
-read_sdc $::env(STRIP_SDC)
+read_strip_sdc $::env(STRIP_SDC)
 check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay \
   -no_clock -multiple_clock -loops -generated_clocks > $build_dir/5_cts_check_setup.rpt
 estimate_parasitics -placement

@@ -36,7 +36,7 @@ foreach corner {ss ff} {
 # reference pin, which OpenSTA can neither replace nor hold in two modes at
 # once (a second mode crashed in the arrival search).
 set ::clock_tree_built 1
-read_sdc $project_dir/sdc/$design.[expr {$mode eq "shift" ? "shift" : "func"}].sdc
+read_strip_sdc $project_dir/sdc/$design.[expr {$mode eq "shift" ? "shift" : "func"}].sdc
 set_propagated_clock [all_clocks]
 
 source $platform_dir/setRC.tcl

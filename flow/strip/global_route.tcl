@@ -9,7 +9,7 @@ read_db $build_dir/5_cts.odb
 read_strip_corners {SS FF}
 set ::clock_tree_built 1
 set ::flow_scan_timed 1
-read_sdc $::env(STRIP_SDC)
+read_strip_sdc $::env(STRIP_SDC)
 set_propagated_clock [all_clocks]
 
 source $platform_dir/setRC.tcl

@@ -14,7 +14,7 @@ read_strip_corners {SS FF} 1
 # past which the timer credits no common path, so the functional repair
 # leaves the chains short of hold by tens of ps.
 set ::clock_tree_built 1
-read_sdc $project_dir/sdc/$design.shift.sdc
+read_strip_sdc $project_dir/sdc/$design.shift.sdc
 set_propagated_clock [all_clocks]
 
 source $platform_dir/setRC.tcl
