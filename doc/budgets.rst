@@ -178,6 +178,22 @@ partition whose ``ring_clk`` pin sees more than the mean starts its ring
 registers later than its view says, which makes hold at its ring inputs
 worse; flat timing judges those paths.
 
+The model session also writes the number of registers behind each clock pin
+and their mean clock arrival (``sdd_port_group_CORNER.arrivals``). On R44's
+partition at SS these are 3,743 registers at 174.5 ps behind ``clk`` and 72
+at 93.8 ps behind ``ring_clk``. Flat timing counts them into the mean clock
+arrival that the strip's port budgets count from, and the strip's own
+sessions, which see only the model, count the spine's registers alone. On
+R44 in shift mode at SS the flat mean was therefore 17 ps earlier than the
+strip's, and an input repaired for hold against the strip's mean missed in
+flat timing. The strip's clock tree, global route and ECO sessions estimate
+the flat mean from these figures and the partitions' clock pin arrivals
+(``read_strip_sdc`` in ``flow/strip/corners.tcl``). They time the ports from
+the spine register nearest the earlier of the two means at each corner, and
+move each budget by the spread to the later one, with a 4 ps guard for the
+estimate, which came within 3.2 ps of flat timing on R44. Their repairs then
+hold against both means. Sign-off and flat timing read the SDC unchanged.
+
 6 Slack at the Ports
 ====================
 
