@@ -74,7 +74,8 @@
    "+test=long_interval",
    "+test=merge_order",
    "+test=master_reset",
-   "+test=reset_pair"
+   "+test=reset_pair",
+   "+test=pll_reset_pins"
   ]
  },
  "spec": "doc/interface.rst",

@@ -367,6 +367,12 @@ master_reset     A capture and a LIST_CAPTURES read of the       A capture answe
 reset_pair       rst_n released 1 to 16 ns before ring_rst_n is  No core clock source change while the core runs:  8.3, 9.1
                  asserted, and 2 ns pulses of rst_n 3 and 6 ns   fev_ready of a waiting port rises no earlier
                  after ring_rst_n is released, core on the PLL   than the 258th edge of the new source
+pll_reset_pins   Core on the PLL at multiplier 10 or 8, then     ``pd`` and ``mult`` at the PLL macro's pins       8.3, 9.1
+                 both resets together for three ring cycles,     change only with ``bypass`` 1 in the time step
+                 ring_rst_n asserted 1, 5 and 7 ns after rst_n   before and 1 ps after, in every run outside test
+                 is released, and 2 ns pulses of rst_n 3 and 6   mode; ``PLL_CTRL`` reads 0x0A03 after the
+                 ns after ring_rst_n is released, with a         resets, and the pins show bypass 1, power-down 1
+                 bring-up before each trial                      and multiplier 10
 ===============  ==============================================  ================================================  ==============
 
 The figures that the runs print are given in the following table.
@@ -704,6 +710,25 @@ and passes on the repaired RTL (R43). Their limits are the following.
   core on the PLL. Interface section 9.1 gives seven ring cycles there, and
   nine on ``ref_clk``, which allow for a missed stage in each synchronizer.
   No run resets the master's core on ``ref_clk`` in an access.
+
+``pll_reset_pins`` and the pin monitor were added for the ``PLL_CTRL`` reset
+of commit ``dc8aec3``, which set power-down to 1 and the multiplier to 10 at
+the ring edge that set the bypass pin. On that RTL the run failed in all
+seven trials and ``reset_pair`` failed through the same monitor, while the
+RTL's own bypass assertion stayed silent. Both pass on the repaired RTL
+(``6130528``). The limits of the run are the following.
+
+* The monitor reads the pins of ``u_clock_reset.u_pll`` through hierarchical
+  references, the only place where the bench looks inside the strip. The
+  sign-off design check reports them (``bench/inside``), and a netlist that
+  renames the instance will not elaborate with them.
+* Bypass is judged in the time step before each change of ``pd`` or
+  ``mult`` and 1 ps after it. The monitor is armed in every run from the end
+  of the power-up reset, and it skips a change in a time step in which
+  ``test_mode`` is 1 or changes.
+* The trials start from the PLL at multipliers 10 and 8 only. Timings in
+  which both resets are seen at one ring edge only, so that the register
+  keeps its value, are not run.
 
 3.7 Not Run
 -----------

@@ -239,6 +239,74 @@ module sdd_strip_tb;
   end
 
   // ==========================================================================
+  // PLL configuration pins
+  // ==========================================================================
+
+  wire       pll_pin_bypass = dut.u_clock_reset.u_pll.bypass;
+  wire       pll_pin_pd     = dut.u_clock_reset.u_pll.pd;
+  wire [5:0] pll_pin_mult   = dut.u_clock_reset.u_pll.mult;
+
+  bit         pin_watch = 0;
+  int         pin_changes = 0;
+  logic       bypass_seen = 1'bx;
+  logic       bypass_before = 1'bx;
+  realtime    bypass_step = -1.0;
+  realtime    test_mode_step = -1.0;
+  realtime    pin_step = -1.0;
+  logic       pd_seen = 1'bx;
+  logic [5:0] mult_seen = 6'bx;
+
+  // Value of bypass before the time step of its latest change
+  always @(pll_pin_bypass) begin
+    if ($realtime != bypass_step) begin
+      bypass_before = bypass_seen;
+      bypass_step = $realtime;
+    end
+    bypass_seen = pll_pin_bypass;
+  end
+
+  always @(test_mode)
+    test_mode_step = $realtime;
+
+  // Every change of pd or mult is judged 1 ps later, once all changes of its
+  // time step are in, so the order of events within the step cannot hide one
+  always @(pll_pin_pd or pll_pin_mult)
+    if ($realtime != pin_step) begin
+      pin_step = $realtime;
+      fork
+        judge_pin_change($realtime, test_mode);
+      join_none
+    end
+
+  task automatic judge_pin_change(realtime changed, logic mode_at_change);
+    logic  earlier;
+    logic  later;
+    string moved;
+    #0.001;
+    earlier = (bypass_step >= changed) ? bypass_before : bypass_seen;
+    later = pll_pin_bypass;
+    moved = "";
+    if (pll_pin_pd !== pd_seen)
+      moved = "pd";
+    if (pll_pin_mult !== mult_seen)
+      moved = (moved == "") ? "mult" : "pd and mult";
+    if (pin_watch && !finished && moved != "" && mode_at_change === 1'b0 && test_mode === 1'b0 && test_mode_step != changed) begin
+      pin_changes++;
+      if (earlier !== 1'b1 || later !== 1'b1)
+        fail($sformatf("PLL %s changed at %0.3f ns with bypass %b before and %b after (pd %b to %b, mult %0d to %0d)",
+                       moved, changed, earlier, later, pd_seen, pll_pin_pd, mult_seen, pll_pin_mult));
+    end
+    pd_seen = pll_pin_pd;
+    mult_seen = pll_pin_mult;
+  endtask
+
+  task automatic check_pins(logic bypass, logic pd, logic [5:0] mult, string what);
+    if (pll_pin_bypass !== bypass || pll_pin_pd !== pd || pll_pin_mult !== mult)
+      fail($sformatf("%s: PLL pins bypass %b, pd %b, mult %0d, expected %b, %b, %0d",
+                     what, pll_pin_bypass, pll_pin_pd, pll_pin_mult, bypass, pd, mult));
+  endtask
+
+  // ==========================================================================
   // Host side of the register ring
   // ==========================================================================
 
@@ -464,6 +532,7 @@ module sdd_strip_tb;
     #(100.0);
     if (!assertions_armed)
       fail("assertions still held off at the end of the power-up reset");
+    pin_watch = 1;
     ring_rst_n = 1'b1;
     #(13.3);
     rst_n = 1'b1;
@@ -548,6 +617,16 @@ module sdd_strip_tb;
 
   task automatic switch_to_pll(bit probe = 0);
     switch_clock(32'h0000_0A00, ref_period / 10.0, "PLL_CTRL clear bypass", probe);
+  endtask
+
+  task automatic bring_up_pll_at(int multiplier);
+    logic [31:0] control;
+    control = {18'd0, 6'(multiplier), 8'h00};
+    core_pll_sim_pkg::lock_time_ns = 300;
+    reg_write(HOP_MASTER, REG_PLL_SETTLE, 32'd32, STATUS_DONE, "PLL_SETTLE");
+    reg_write(HOP_MASTER, REG_PLL_CTRL, control | 32'h1, STATUS_DONE, "PLL_CTRL power up");
+    wait_lock(20000.0);
+    switch_clock(control, ref_period / multiplier, $sformatf("PLL_CTRL clear bypass at multiplier %0d", multiplier));
   endtask
 
   task automatic bring_up_pll(int settle, int lock_ns);
@@ -2506,6 +2585,94 @@ module sdd_strip_tb;
   endtask
 
   // ==========================================================================
+  // PLL_CTRL reset with the core on the PLL
+  // ==========================================================================
+
+  // Order 0 asserts both resets together for three ring cycles, order 1
+  // asserts ring_rst_n for 30 ns gap ns after a 30 ns rst_n, and order 2
+  // pulses rst_n for 2 ns gap ns after a 30 ns ring_rst_n
+  task automatic pin_reset_trial(int order, real gap, int multiplier);
+    int    judged;
+    string what;
+    what = $sformatf("order %0d, gap %0.1f ns, multiplier %0d", order, gap, multiplier);
+    bring_up_pll_at(multiplier);
+    reg_check(HOP_MASTER, REG_PLL_CTRL, {18'd0, 6'(multiplier), 8'h00}, "PLL_CTRL on the PLL");
+    check_pins(1'b0, 1'b0, 6'(multiplier), {"on the PLL, ", what});
+    judged = pin_changes;
+
+    sb.core_state = CORE_UNKNOWN;
+    clock_window = 1;
+    @(posedge ring_clk);
+    #(2.0);
+    case (order)
+      0: begin
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        #(3.0 * RING_PERIOD);
+        rst_n = 1'b1;
+        ring_rst_n = 1'b1;
+      end
+      1: begin
+        rst_n = 1'b0;
+        #(30.0);
+        rst_n = 1'b1;
+        #(gap);
+        ring_rst_n = 1'b0;
+        #(30.0);
+        ring_rst_n = 1'b1;
+      end
+      default: begin
+        ring_rst_n = 1'b0;
+        #(30.0);
+        ring_rst_n = 1'b1;
+        #(gap);
+        rst_n = 1'b0;
+        #(2.0);
+        rst_n = 1'b1;
+      end
+    endcase
+
+    // Core restarts on ref_clk
+    core_wait(20);
+    wait_partitions_cleared();
+    core_period = ref_period;
+    sb.reset_models();
+    sb.grants_from = core_cycle;
+    sb.core_state = CORE_ACTIVE;
+    ring_wait(4);
+    clock_window = 0;
+
+    reg_check(HOP_MASTER, REG_PLL_CTRL, RESET_PLL_CTRL, {"PLL_CTRL after the resets, ", what});
+    check_pins(1'b1, 1'b1, 6'd10, {"after the resets, ", what});
+    if (pin_changes == judged)
+      fail({"no change of pd or mult seen at the PLL pins, ", what});
+    note($sformatf("%s: %0d pin changes judged", what, pin_changes - judged));
+  endtask
+
+  task automatic run_pll_reset_pins();
+    power_up();
+    first_access_after_power_up();
+
+    // Both resets together
+    pin_reset_trial(0, 0.0, 10);
+    pin_reset_trial(0, 0.0, 8);
+
+    // ring_rst_n after rst_n. A gap of 4 ns is avoided because ring_rst_n
+    // would then fall at the instant at which the host samples ring_req_ready.
+    pin_reset_trial(1, 1.0, 8);
+    pin_reset_trial(1, 5.0, 10);
+    pin_reset_trial(1, 7.0, 8);
+
+    // rst_n pulse after ring_rst_n
+    pin_reset_trial(2, 3.0, 10);
+    pin_reset_trial(2, 6.0, 8);
+
+    core_wait(20);
+    check_pins(1'b1, 1'b1, 6'd10, "end of run");
+    note($sformatf("%0d changes of pd or mult judged in the run", pin_changes));
+  endtask
+
+  // ==========================================================================
   // Run selection, watchdog and verdict
   // ==========================================================================
 
@@ -2526,18 +2693,19 @@ module sdd_strip_tb;
     core_period = ref_period;
     wait (models_ready);
     case (test_name)
-      "workload":      run_workload();
-      "burst8":        run_burst8();
-      "four_ports":    run_four_ports();
-      "rank_sum":      run_rank_sum();
-      "long_interval": run_long_interval();
-      "pll_bringup":   run_pll_bringup();
-      "ring_reset":    run_ring_reset();
-      "core_reset":    run_core_reset();
-      "merge_order":   run_merge_order();
-      "master_reset":  run_master_reset();
-      "reset_pair":    run_reset_pair();
-      default:         fail($sformatf("unknown test %s", test_name));
+      "workload":       run_workload();
+      "burst8":         run_burst8();
+      "four_ports":     run_four_ports();
+      "rank_sum":       run_rank_sum();
+      "long_interval":  run_long_interval();
+      "pll_bringup":    run_pll_bringup();
+      "ring_reset":     run_ring_reset();
+      "core_reset":     run_core_reset();
+      "merge_order":    run_merge_order();
+      "master_reset":   run_master_reset();
+      "reset_pair":     run_reset_pair();
+      "pll_reset_pins": run_pll_reset_pins();
+      default:          fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE event_to_rank_cycles %0d", sb.max_latency);
     finished = 1;
