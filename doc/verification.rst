@@ -183,7 +183,9 @@ frame count of a row is not visible at the ports, so neither is checked.
 -------------
 
 ``sdd_strip_tb`` holds the strip as instance ``dut``, with the behavioural
-model of the PLL, and reaches it through its ports only. The inputs of each
+model of the PLL, and reaches it through its ports only. The model shows the
+PLL's configuration pins to the bench through its settings package
+(``tb/core_pll_sim_pkg.sv``). The inputs of each
 partition's port controllers change at the falling edge of that partition's
 ``pc_clk``, where its outputs are also sampled. The register host drives
 ``ring_req_*`` at the falling edge of ``ring_clk``, which runs at 10 ns with
@@ -265,11 +267,11 @@ candidate is in flight. The list is read through a capture and a sweep of
 the snapshot, which must equal the model's list in every field, entry
 ``RANK_DEPTH`` reading 0, and ``LIST_CAPTURES`` must count the capture. A
 capture while the list moves is judged against every state that the model's
-list held between the request and its response, and must equal one of them. Since the PLL's configuration
-pins are not ports, their rule is checked through ``pc_clk``: a change of
-multiplier or power-down while the PLL clocks the core would change or stop
-``pc_clk`` outside a change of bypass, and ``PLL_STATUS`` must keep its raw
-lock after every refused write.
+list held between the request and its response, and must equal one of them.
+``PLL_STATUS`` must keep its raw lock after every refused write. From the end
+of the power-up reset, outside test mode, every change of ``pd`` or ``mult``
+at the PLL model's pins must find ``bypass`` at 1 in the time step before it
+and 1 ps after it.
 
 2.3 Runs
 --------
@@ -714,14 +716,15 @@ and passes on the repaired RTL (R43). Their limits are the following.
 ``pll_reset_pins`` and the pin monitor were added for the ``PLL_CTRL`` reset
 of commit ``dc8aec3``, which set power-down to 1 and the multiplier to 10 at
 the ring edge that set the bypass pin. On that RTL the run failed in all
-seven trials and ``reset_pair`` failed through the same monitor, while the
-RTL's own bypass assertion stayed silent. Both pass on the repaired RTL
-(``6130528``). The limits of the run are the following.
+seven trials and ``reset_pair`` failed through the same monitor. The RTL
+assertion on the same rule, then armed only out of ring reset, stayed
+silent there. Armed through ring reset, it fails every run of that RTL at
+the power-up reset. Both pass on the repaired RTL (``6130528``). The limits
+of the run are the following.
 
-* The monitor reads the pins of ``u_clock_reset.u_pll`` through hierarchical
-  references, the only place where the bench looks inside the strip. The
-  sign-off design check reports them (``bench/inside``), and a netlist that
-  renames the instance will not elaborate with them.
+* The monitor reads the pins as the PLL model receives them, through the
+  model's settings package, so it depends on that model being the one
+  simulated.
 * Bypass is judged in the time step before each change of ``pd`` or
   ``mult`` and 1 ps after it. The monitor is armed in every run from the end
   of the power-up reset, and it skips a change in a time step in which

@@ -10,4 +10,9 @@ package core_pll_sim_pkg;
   // Delay from a change of pd or mult to the fall of lock
   real unlock_delay_ns = 200.0;
 
+  // Configuration pins as the model sees them, for a testbench's monitor
+  logic       pin_bypass;
+  logic       pin_pd;
+  logic [5:0] pin_mult;
+
 endpackage

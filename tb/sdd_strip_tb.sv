@@ -242,9 +242,10 @@ module sdd_strip_tb;
   // PLL configuration pins
   // ==========================================================================
 
-  wire       pll_pin_bypass = dut.u_clock_reset.u_pll.bypass;
-  wire       pll_pin_pd     = dut.u_clock_reset.u_pll.pd;
-  wire [5:0] pll_pin_mult   = dut.u_clock_reset.u_pll.mult;
+  // The PLL model shows its pins through its settings package
+  wire       pll_pin_bypass = core_pll_sim_pkg::pin_bypass;
+  wire       pll_pin_pd     = core_pll_sim_pkg::pin_pd;
+  wire [5:0] pll_pin_mult   = core_pll_sim_pkg::pin_mult;
 
   bit         pin_watch = 0;
   int         pin_changes = 0;

@@ -51,6 +51,13 @@ module core_pll (
   // The bypass mux is a plain mux, so a switch can give a short pulse
   assign clk_out = bypass ? ref_clk : vco;
 
+  // Pins shown to the testbench
+  always @(bypass or pd or mult) begin
+    core_pll_sim_pkg::pin_bypass = bypass;
+    core_pll_sim_pkg::pin_pd     = pd;
+    core_pll_sim_pkg::pin_mult   = mult;
+  end
+
   // ==========================================================================
   // Lock
   // ==========================================================================
