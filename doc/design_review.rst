@@ -72,10 +72,13 @@ testbench that holds them (``pg`` for ``sdd_port_group_tb``, ``strip`` for
      - Bypass clears only with lock and power-down 0, by a write that changes
        nothing else. The register is reset only while both resets are
        asserted, and a reset that finds the core running on the PLL holds it
-       in the switch reset until the bypass pin has changed. ``test_mode``
-       holds the configuration pins, and both resets follow scan test.
+       in the switch reset until the bypass pin has changed. The reset sets
+       bypass first and power-down and multiplier one ring edge later.
+       ``test_mode`` holds the configuration pins, and both resets follow
+       scan test.
      - ``strip:pll_bringup``, ``strip:ring_reset``, ``strip:reset_pair``,
-       the bypass assertion in ``clock_reset.sv``
+       ``strip:pll_reset_pins`` and the bench's pin monitor, the bypass and
+       configuration pin assertions in ``clock_reset.sv``
    * - R5
      - BB_Credit 8 with 8 frames outstanding. A core reset reloads 8, the
        R_RDYs take it to 16 and the port never reaches zero credit again.
