@@ -15,4 +15,10 @@ package core_pll_sim_pkg;
   logic       pin_pd;
   logic [5:0] pin_mult;
 
+  function automatic void show_pins(logic bypass, logic pd, logic [5:0] mult);
+    pin_bypass = bypass;
+    pin_pd     = pd;
+    pin_mult   = mult;
+  endfunction
+
 endpackage

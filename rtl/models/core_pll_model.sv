@@ -52,10 +52,10 @@ module core_pll (
   assign clk_out = bypass ? ref_clk : vco;
 
   // Pins shown to the testbench
+  import core_pll_sim_pkg::show_pins;
+
   always @(bypass or pd or mult) begin
-    core_pll_sim_pkg::pin_bypass = bypass;
-    core_pll_sim_pkg::pin_pd     = pd;
-    core_pll_sim_pkg::pin_mult   = mult;
+    show_pins(bypass, pd, mult);
   end
 
   // ==========================================================================
