@@ -14,7 +14,7 @@ STRIP_OPENROAD := $(OPENROAD) -no_init -no_splash -threads $(STRIP_THREADS) -exi
 STRIP_COMMON   := flow/strip/common.tcl $(SETTINGS) views/core_pll.lef
 
 # The database that the final stage fills and writes out
-STRIP_FINAL_INPUT ?= 6_3_eco
+STRIP_FINAL_INPUT ?= 6_4_closing
 
 # The top reads the routed partition's views (views-pg). Before those exist,
 # views-strip writes the same views from the placed partition, and
@@ -30,7 +30,7 @@ PARTITION_CHAINS ?= $(PG_BUILD)/chains.txt
 
 .PHONY: views-strip synth-strip floorplan-strip pdn-strip place-strip check-keepout-strip \
         pins-strip clean-strip cts-strip grt-strip route-strip eco-strip final-strip gds-strip \
-        image-strip reports-strip
+        image-strip reports-strip closing-strip
 
 views-strip:         $(STRIP_VIEWS)/$(PG).lef
 synth-strip:         $(STRIP_BUILD)/synth.v
@@ -45,6 +45,7 @@ final-strip:         $(STRIP_BUILD)/6_final.odb
 gds-strip:           $(STRIP_BUILD)/6_final.gds
 image-strip:         $(STRIP_BUILD)/routed.png
 eco-strip:           $(STRIP_BUILD)/6_3_eco.odb
+closing-strip:       $(STRIP_BUILD)/6_4_closing.odb
 
 # ----------------------------------------------------------------------------
 # Stamps
@@ -166,8 +167,8 @@ $(STRIP_BUILD)/6_final.odb $(STRIP_BUILD)/6_final.def $(STRIP_BUILD)/6_final.v $
 # which the shift round reads. The rounds repair the setup, hold and slew
 # misses that the estimates of global routing did not show. Most hold misses
 # are repaired by the shift session after global routing, so few reach this
-# stage. The final stage reads its result; STRIP_FINAL_INPUT=6_2_route
-# leaves it out.
+# stage. The closing stage and then the final stage read its result;
+# STRIP_FINAL_INPUT=6_2_route leaves both out.
 $(eval $(call stamp,$(STRIP_BUILD)/eco.md5,$(STRIP_BUILD)/6_2_route.odb flow/extract.tcl \
   flow/strip/eco.tcl sdc/$(STRIP).shift.sdc $(STRIP_TIMING) $(STRIP_COMMON)))
 
@@ -210,6 +211,19 @@ $(STRIP_BUILD)/6_3_eco.odb: $(STRIP_BUILD)/eco.md5
 	  fi; \
 	done; \
 	echo "eco: the closing round stopped in four attempts"; exit 1
+
+# The closing stage resizes the drivers listed in closing_resizes.txt and
+# routes a foreign net that the router took into the PLL's pin corridor
+# again, with the corridor closed to it. With neither, it copies the
+# database.
+$(eval $(call stamp,$(STRIP_BUILD)/closing.md5,$(STRIP_BUILD)/6_3_eco.odb flow/strip/closing.py \
+  flow/strip/closing_resizes.txt $(STRIP_COMMON)))
+
+$(STRIP_BUILD)/6_4_closing.odb: $(STRIP_BUILD)/closing.md5
+	$(STRIP_ENV) $(PARTITION_ENV) CLOSING_INPUT=6_3_eco CLOSING_OUTPUT=6_4_closing \
+	  CLOSING_RESIZES=flow/strip/closing_resizes.txt \
+	  $(OPENROAD) -python -threads $(STRIP_THREADS) -exit flow/strip/closing.py \
+	  > $(STRIP_BUILD)/6_4_closing.log 2>&1 || { tail -20 $(STRIP_BUILD)/6_4_closing.log; exit 1; }
 
 # The partitions are streamed from their own GDS, the PLL as its outline.
 $(STRIP_BUILD)/6_final.gds: $(STRIP_BUILD)/gds.md5
