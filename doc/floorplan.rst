@@ -91,8 +91,12 @@ follows:
 - On M5, the PLL's pin layer, and on M4 below it, the band between the PLL's
   north edge and the keep-out's edge is left open over the span of the eleven
   signal pins and 0.6 um beyond the outer pins' centres. This is the
-  corridor. It is closed on every other layer and ends at the PLL, so a net
-  can enter it only to reach a PLL pin. With M5 alone open, the detailed
+  corridor. It is closed on every other layer and ends at the PLL, so it
+  leads nowhere but to a PLL pin. The detailed router can still take a
+  foreign net into a free track of it when the channels are full (R45: one
+  net down M5 and along the M4 band). The strip's closing stage
+  (``flow/strip/closing.py``) routes such a net again along the keep-out's
+  edge with the free corridor closed to it. With M5 alone open, the detailed
   router switched the lock net's track by an M4 jog 0.45 um above its pin,
   inside the M4 blockage, although the global route had given the net M5 in
   that column (one short, R12). The PLL's abstract keeps its own M5 obstruction 0.096 um from
