@@ -191,9 +191,26 @@ next to its port pins, and the port controllers clock their event, credit and
 alarm registers from it. The latency of its rising edge at the strip's pins,
 counted from the PLL's ``clk_out`` with the 5% derates, is given in the
 following table. It was measured in flat timing of both levels by their
-netlists and parasitics, one corner a session, on the final database of R36
-(release 1.2, ``make handoff``, ``build/handoff/reports/pc_clk_ss.rpt`` and
+netlists and parasitics, one corner a session, on the final database of R45
+(the hand-off, ``make handoff``, ``build/handoff/reports/pc_clk_ss.rpt`` and
 ``_ff.rpt``).
+
+=============  ======================  ======================
+Pin            SS early to late (ps)   FF early to late (ps)
+=============  ======================  ======================
+``pc_clk[0]``  375.8 to 425.7          252.5 to 285.6
+``pc_clk[1]``  379.2 to 429.6          255.4 to 289.0
+``pc_clk[2]``  378.4 to 429.7          251.5 to 285.1
+``pc_clk[3]``  377.8 to 429.0          250.1 to 283.4
+``pc_clk[4]``  375.7 to 425.6          252.4 to 285.5
+``pc_clk[5]``  378.8 to 429.1          255.1 to 288.6
+``pc_clk[6]``  378.9 to 430.3          252.1 to 285.7
+``pc_clk[7]``  377.9 to 429.1          250.2 to 283.6
+All pins       375.7 to 430.3          250.1 to 289.0
+=============  ======================  ======================
+
+The hand-off run of R45 reads the mean register arrival of the flat design
+as 390.1 ps at SS and 266.8 ps at FF. Release 1.2 (R36) read the following.
 
 =============  ======================  ======================
 Pin            SS early to late (ps)   FF early to late (ps)
@@ -241,7 +258,20 @@ arrival, and naming the one register that lies nearest the mean at all three
 corners as a fixed ``-reference_pin``. The helper's other effect, propagating
 every clock once the tree is built, is written out as
 ``set_propagated_clock [all_clocks]``. Each file states its register's and
-the mean's arrival at each corner. The registers chosen on R36's layout
+the mean's arrival at each corner. The registers chosen on R45's layout
+(``build/handoff/reports/sdc_func_pins.rpt`` and ``sdc_shift_pins.rpt``)
+are given in the following table.
+
+=====  ============  ===========================================================  ==========================
+Mode   Clock         Reference pin                                                Off the mean, worst corner
+=====  ============  ===========================================================  ==========================
+func   ``clk_core``  ``u_merge.g_stream[0].u_input.head_sid[13]$_DFF_P_/CLK``     0.2 ps
+func   ``ring_clk``  ``u_clock_reset.u_lock_sync.stages[0]$_SDFF_PN0_/CLK``       0.9 ps
+shift  ``scan_clk``  ``u_merge.g_stream[0].u_input.head_sid[13]$_DFF_P_/CLK``     0.2 ps
+shift  ``ring_clk``  ``u_clock_reset.u_lock_sync.stages[0]$_SDFF_PN0_/CLK``       0.9 ps
+=====  ============  ===========================================================  ==========================
+
+The registers chosen on R36's layout
 (``build/handoff/reports/sdc_func_pins.rpt`` and ``sdc_shift_pins.rpt``)
 are given in the following table; in shift mode the register is now picked
 over every register (see below).
@@ -538,14 +568,17 @@ Port-controller pin order                              Assumed west to east on b
 10 Open Items
 =============
 
-Release 1.2 is R36's layout (release 1.1 was R27's). The strip's sign-off
-run (R36) passed every check but the latency goal, and every own check
-passed on it, flat timing across both levels at SS and FF in both modes
-among them. The items that the chip team meets are the following.
+The hand-off is R45's layout (release 1.2 was R36's, release 1.1 R27's).
+The strip's sign-off run (R45) passed every check but the latency goal, and
+every own check passed on it, flat timing across both levels at SS and FF in
+both modes among them. The items that the chip team meets are the following.
 
 - The event-to-list latency exceeds 14 cycles when four or more candidates
   meet at the merge (``doc/interface.rst``, section 6.3).
-- Flat timing on R36 passes with +6.1 ps of setup at SS in func (inside
+- Flat timing on R45 passes with +5.1 ps of setup at SS in func and +7.1
+  ps of hold at FF in both modes. The port slack that follows was read on
+  R36 and not again on R45.
+- Flat timing on R36 passed with +6.1 ps of setup at SS in func (inside
   the spine) and +5.4 ps of hold at FF in both modes; across the partition
   boundary the worst setup is +22.0 ps (``fev_valid[11]`` into ``u_pg2``)
   and the worst hold at FF in shift +5.7 ps (``fev_data[1016]`` into

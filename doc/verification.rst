@@ -703,8 +703,8 @@ and passes on the repaired RTL (R43). Their limits are the following.
   of its eight timings (``rst_n`` pulsed 6 ns after ``ring_rst_n`` is
   released) gives 258 edges with the old RTL as well, so only the bypass
   assertion catches that case. Power-down and multiplier are not seen at
-  the ports; their assertion judges them only while the ring is out of
-  reset.
+  the ports. The pin monitor and their assertion, armed through ring reset,
+  judge them.
 * With the master of ``10563e8`` the crossing assertion failed in all 11
   strip runs, and the bypass assertion in ``reset_pair``.
 * In ``master_reset`` the latest core access answered with status 1 was

@@ -57,6 +57,7 @@ R41    Release 1.3 candidate chain       GDS, signoff pg  +6.2       0          
 R42    ECO 1 on R41's partition          GDS, signoff pg  +6.2       0          +8.0       0         0      19,897 (pg die)
 R43    Four RTL defects, bench runs      RTL simulation
 R44    Both levels, repaired RTL         GDS, signoff     +10.1      0          +5.3       0         0      211,795 (strip die)
+R45    PLL_CTRL reset, flat reference    GDS, hand-off    +8.4       0          +7.1       0         0      211,795 (strip die)
 =====  ================================  ===============  =========  =========  =========  ========  =====  ===============
 
 The pictures in this folder are written by the flow (``flow/image.py``) from

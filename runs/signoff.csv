@@ -17,24 +17,24 @@ sdd_port_group,wire_length_um,237835
 sdd_strip,bench_burst_list_drops,20
 sdd_strip,bench_burst_partition_drops,13
 sdd_strip,bench_eight_at_once_event_to_rank_cycles,23
-sdd_strip,bench_event_to_rank_cycles,11
+sdd_strip,bench_event_to_rank_cycles,13
 sdd_strip,bench_events_per_kcycle,500
 sdd_strip,bench_overload_event_to_rank_cycles,103
 sdd_strip,bench_rank_depth,17
 sdd_strip,bench_uncontended_event_to_rank_east,9
 sdd_strip,bench_uncontended_event_to_rank_west,9
-sdd_strip,bench_workload_event_to_rank_max,11
+sdd_strip,bench_workload_event_to_rank_max,13
 sdd_strip,bench_workload_event_to_rank_median,9
-sdd_strip,cell_area_um2,3102.57
+sdd_strip,cell_area_um2,3159.43
 sdd_strip,core_area_um2,47988.5
 sdd_strip,die_area_um2,211795
-sdd_strip,excepted_endpoints,1686
+sdd_strip,excepted_endpoints,1690
 sdd_strip,exceptions,27
-sdd_strip,hold_slack_ns,0.005269
+sdd_strip,hold_slack_ns,0.007127
 sdd_strip,max_delays_ns,10.941
 sdd_strip,period_ns,9.412
-sdd_strip,power_mw,188.981
-sdd_strip,setup_slack_ns,0.010082
-sdd_strip,synth_cells,16115
-sdd_strip,timed_endpoints,20575
-sdd_strip,wire_length_um,271292
+sdd_strip,power_mw,188.959
+sdd_strip,setup_slack_ns,0.008359
+sdd_strip,synth_cells,16325
+sdd_strip,timed_endpoints,20579
+sdd_strip,wire_length_um,264811

@@ -8,64 +8,67 @@ exchange-table SRAMs and one 256x64 totals SRAM) sit around a spine top level
 initiators, holds the register-ring master and carries the core PLL. It is
 built in ASAP7 at 1.0625 GHz (941 ps).
 
-![Routed strip, R44: four partitions north and four mirrored south of the spine, PLL keep-out at the centre](runs/sdd_strip_routed_r44.png)
+![Routed strip, R45: four partitions north and four mirrored south of the spine, PLL keep-out at the centre](runs/sdd_strip_routed_r45.png)
 
-![Routed partition sdd_port_group, R44: five upright SRAMs, port pins on the north edge](runs/sdd_port_group_routed_r44.png)
+![Routed partition sdd_port_group, R44's layout, which R45 reuses: five upright SRAMs, port pins on the north edge](runs/sdd_port_group_routed_r44.png)
 
-**The present layout is R44**, built by `make signoff` from an empty build
-folder in a clean clone. Its last attempt ran at commit `2d30463` and reused
-the stages of four earlier attempts whose inputs had not changed; each
-earlier attempt stopped on a miss that was then fixed in the flow (record
-`runs/r44_repaired_chain.rst`). Its sources repair four defects of the RTL
-of release 1.3's candidate (record `runs/r43_rtl_repairs.rst`): a
+**The hand-off is R45**, built by `make signoff` in a clean clone (record
+`runs/r45_flat_reference.rst`) and handed off by `make handoff`, whose
+read-backs all pass. Its strip was rebuilt from synthesis at commit
+`0864887`; the last attempt, at `bbde12b`, reused every stage up to the
+routed ECO and added the closing stage. The partition is R44's layout,
+reused from R44's build folder with its views written again. R45's RTL
+repairs five defects of release 1.3's candidate: the four of R43 (a
 `TOTAL_THRESHOLD` write that met an event in the totals pipeline, a master
 core access met by a core reset, the master's crossing fields changing with
 its request, and the PLL's bypass pin changing under a running core when the
-two resets came close together. R44 also carries release 1.3's spare cells.
-R44 is not declared a release. **Release 1.2** (R36, commit `52a09cd`,
-`runs/r36_release_1_2.rst`) is the last declared release, and releases 1.3
-and 1.4 were not declared.
+two resets came close together) and a reset of `PLL_CTRL` that moved
+power-down and multiplier at the edge that set bypass. The strip's stages
+now also time its ports against the flat mean clock arrival
+(`doc/budgets.rst`, section 5). R45 takes no release number. Release 1.2
+(R36, commit `52a09cd`, `runs/r36_release_1_2.rst`) was the previous
+hand-off.
 
 ECO 1, the metal-only change of release 1.4 (`doc/eco.rst`), is built on
 R41's layout, which only the sources of commit `10563e8` build. Its
 patches, scripts, configurations and digest stay in the tree and run at
 that commit only, outside `make signoff`, `make handoff` and CI.
 
-The design is **not signed off**. In R44 the partition passes `signoff`
-(29 checks), and the strip passes every check but the latency goal, which
-the plan cannot meet and which stays listed in `signoff/pending`. Of the
-own checks only flat timing fails, by 3.8 ps of hold at SS in shift on one
-spine input path (open items).
+The design is **not signed off**. In R45 the partition passes `signoff`
+(29 checks, and its release bars with 30), and the strip passes every check but the latency goal, which
+the plan cannot meet and which stays listed in `signoff/pending`.
+Every own check passes, flat timing across both levels among them.
 
 ## Targets and results
 
-Each figure names the run that gave it (`runs/`): R44 is the repaired
-layout at `2d30463`, R36 release 1.2 at `52a09cd`. Slack is at SS with 5%
-OCV unless a row says otherwise. Figures on paths through the SRAMs rest on
-their typical-only views and are estimates. Power through the SRAMs rests on
-the kit's SRAM views and on the specification's 1.5 mW estimate added for
-each macro (`power.macro_mw`); it is an estimate, not a silicon figure.
+Each figure names the run that gave it (`runs/`): R45 is the hand-off at
+`bbde12b`, R36 release 1.2 at `52a09cd`. Slack is at SS with 5% OCV unless
+a row says otherwise. Figures on paths through the SRAMs rest on their
+typical-only views and are estimates. Power through the SRAMs rests on the
+kit's SRAM views and on the specification's 1.5 mW estimate added for each
+macro (`power.macro_mw`); it is an estimate, not a silicon figure.
 
-| Target | Limit | R44 (repaired RTL) | Release 1.2 (R36) |
+| Target | Limit | R45 (hand-off) | Release 1.2 (R36) |
 |---|---|---|---|
-| Partition, `signoff` | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed; `--release` 30) |
+| Partition, `signoff` | SIGNOFF PASS | SIGNOFF PASS (29 passed; `--release` 30) | SIGNOFF PASS (29 passed; `--release` 30) |
 | Partition power, workload, SS | 27.0 mW | 23.00 mW | 23.02 mW |
 | Setup / hold, partition, `signoff`, both modes | no negative slack | +5.1 ps SS / +7.1 ps FF | +6.1 ps SS / +7.7 ps FF |
 | Clock skew / port skew, partition, `signoff` | port window 47.05 ps | 38.6 / 12.6 ps | 42.2 / 16.0 ps |
 | Clock slew, partition, TT, `signoff` | 60 ps | 29.7 ps | 58.0 ps |
-| Static IR, partition | 0.8% | 0.47% VDD, 0.35% VSS | 0.47% VDD |
-| Utilization, partition (floorplan check) | 52% (band 50 to 56%) | 53.0% with spares, 52.7% without | 52.5% |
+| Static IR, partition | 0.8% | 0.47% VDD | 0.47% VDD |
+| Utilization, partition (floorplan check) | 52% (band 50 to 56%) | 53.0% with spares, 52.7% without (R44's layout) | 52.5% |
 | Spare cells, partition / spine | about 2% of cells | 564 (2.0%) in 47 islands / 324 (2.0%) in 27 islands | none |
-| Strip, `signoff` | SIGNOFF PASS | SIGNOFF OPEN, 29 passed, only `goals` open on the listed latency goal | SIGNOFF OPEN, 29 passed, `goals` open (listed); `--release`: SIGNOFF FAIL, 30 passed, only `goals` failed |
-| Strip power, workload, SS | 221 mW | 188.98 mW | 189.11 mW |
-| Setup / hold, strip, `signoff`, func and shift | no negative slack | +10.1 ps setup (func SS), +5.3 ps hold (shift FF), +5.5 ps hold (func FF) | +6.6 ps setup (func SS), +5.2 ps hold (shift FF) |
-| Strip global-route stage, setup at SS | gate -15 ps | +6.7 ps (detailed route -1.0 ps before the routed ECO) | -8.8 ps |
+| Strip, `signoff` | SIGNOFF PASS | SIGNOFF OPEN, 29 passed, only `goals` open on the listed latency goal; `--release` not run | SIGNOFF OPEN, 29 passed, `goals` open (listed); `--release`: SIGNOFF FAIL, 30 passed, only `goals` failed |
+| Strip power, workload, SS | 221 mW | 188.96 mW | 189.11 mW |
+| Setup / hold, strip, `signoff`, func and shift | no negative slack | +8.4 ps setup (func SS), +7.1 ps hold (FF, func and shift) | +6.6 ps setup (func SS), +5.2 ps hold (shift FF) |
+| Strip global-route stage, setup at SS | gate -15 ps | +0.5 ps (detailed route -23.3 ps before the routed ECO) | -8.8 ps |
 | Static IR, strip | 1.2% | 0.87% VDD, 0.85% VSS | 0.87% VDD, 0.85% VSS |
-| Own checks (flat timing, insertion, skew across partitions, keep-out, PLL drop, SLVT, scan shift, four-state) | pass | **flat hold -3.8 ps at SS in shift** (one endpoint, the spine's `scan_in[8]` input path); func flat +5.1 ps setup SS, +5.5 ps hold FF; insertion 455.0 ps, skew 48.7 ps, keep-out clear, PLL drop 0.0075%, SLVT 5.04%, scan shift and four-state pass | pass (flat +6.1 / +5.4 ps, insertion 450.6 ps, skew 61.5 ps) |
-| Bench, both levels, RTL | every run passes | partition 11 runs, strip 11 runs, all pass; the three new runs fail on the RTL of `10563e8` (R43) | partition 10, strip 9, all pass |
+| Own checks (flat timing, insertion, skew across partitions, keep-out, PLL drop, SLVT, scan shift, four-state) | pass | pass: flat +5.1 ps setup (func SS), +7.1 ps hold (FF, both modes), +27.3 ps hold (SS); insertion 451.4 ps, skew 47.0 ps, keep-out clear, PLL drop 0.0075%, SLVT 4.91% / 4.98%, scan shift and four-state pass | pass (flat +6.1 / +5.4 ps, insertion 450.6 ps, skew 61.5 ps) |
+| Bench, both levels, RTL | every run passes | partition 11 runs, strip 12 runs, all pass; `pll_reset_pins` fails on the RTL of `dc8aec3` | partition 10, strip 9, all pass |
 | Event to ranked-list update | 14 cycles, every event | 9 uncontended, 23 for eight at once, 103 in the overload burst (listed) | the same |
 | Die area | 20,400 / 215,000 um2 | 19,897 / 211,795 um2 | 19,897 / 211,795 um2 |
-| CI on a clean clone | about 20 minutes | 10 min 37 s, 11 passed (at `2d30463`) | 8 min 35 s, 11 passed |
+| Hand-off views, `make handoff` | every read-back passes | every read-back passes (00:38 to 00:55) | pass |
+| CI on a clean clone | about 20 minutes | 11 min 45 s, 11 passed (at `150f2a5`) | 8 min 35 s, 11 passed |
 
 The locked cell counts are ceilings at twice the estimates.
 
@@ -144,33 +147,25 @@ the routed views do (`doc/budgets.rst`, section 5); the flow's comments give
 actions and reasons without run history; the resizer stop is traced to its
 cause (R30); and the table above has the partition's utilization.
 
-## Release 1.2
+## Hand-off
 
-Release 1.2 is the hand-off of R36's layout, built by the flow of commit
-`52a09cd` in a clean clone from an empty build folder by one `make
-signoff` (2 h 18 min) and one `make handoff`. The views that `make handoff`
-builds (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, one SDC
-a mode, PLL views) were built from R36's final databases (21:20 to 21:34 on
-2026-12-25), and every read-back passes (`PASS: 0 misses` in ten reports).
-The partition's release bars (`signoff run --release`) gave SIGNOFF PASS
-with 30 checks passed; the strip's gave SIGNOFF FAIL with 30 checks
-passed and only the latency goal failed, which with `--release` fails as a
-listed item (record, section 6). The strip is handed off as
-routed and not signed off; what stays open is listed below and in
-`signoff/pending`. The release record (`runs/r36_release_1_2.rst`) gives
-the figures against release 1.1 by group and by unit at both levels, and
-explains each figure that moved. Integration notes are in
-`doc/integration.rst` (currents and bump figures follow R36), the partition
-budgets and the slack at each partition port in `doc/budgets.rst` and
-`doc/port_slack.rst` (R36's layout, `make port-slack-strip RUN=R36`:
-every partition port has non-negative flat slack in both modes, the least
-+5.7 ps of hold at FF in shift on `fev_data`).
+The hand-off is R45's layout. `make handoff` built its views (GDS, LEF
+abstract, Liberty at SS, TT and FF, netlist, SPEF, one SDC a mode, PLL
+views) from R45's final databases, and every read-back passes (`PASS: 0 misses` in each report). The strip is
+handed off routed and not signed off; what stays open is listed below and
+in `signoff/pending`. Integration notes are in
+`doc/integration.rst`: the forwarded clock's latency and the SDC's
+reference registers follow R45, and the currents, bump figures and static
+drop follow R36, whose power and drop R45 matches within 0.2 mW and 0.01
+points. The partition budgets and the slack at each partition port are in
+`doc/budgets.rst` and `doc/port_slack.rst` (R36's layout; `make
+port-slack-strip` was not run on R45).
 
-Release 1.1, the previous release, is the hand-off of R27's layout (flow of
-`26148a0`), rebuilt equal by R28 (`runs/r27_clean_chain.rst`,
-`runs/r28_uninterrupted_chain.rst`): partition SIGNOFF PASS and release
-bars passed, strip SIGNOFF OPEN on the listed latency goal alone, every
-hand-off read-back passed.
+Release 1.2, the previous hand-off, is R36's layout (flow of `52a09cd`,
+record `runs/r36_release_1_2.rst`): partition SIGNOFF PASS with its release
+bars passed, strip SIGNOFF OPEN on the listed latency goal alone, and its
+`--release` run failing on that goal alone. Release 1.1 was R27's layout
+(flow of `26148a0`, rebuilt equal by R28).
 
 ## Open items
 
@@ -178,20 +173,24 @@ hand-off read-back passed.
   meet at the merge (23 cycles for eight, 103 in the overload burst),
   because the list takes one candidate every second cycle. This is listed
   in `signoff/pending`, and with it the strip's release bars cannot pass.
-- Flat timing of R44 misses hold by 3.8 ps at SS in shift on one endpoint,
-  the spine's path from `scan_in[8]` to the first flop of chain 8. The
-  input counts from the mean clock arrival of the strip's registers, which
-  in flat timing takes in the partitions' flops and in the strip's own
-  sessions does not; the capture flop is clocked 93 ps after the flat
-  mean. The strip's hold repair does not see that reference, and neither
-  the repair at that cause nor an ECO on the routed strip ran
-  (`runs/r44_repaired_chain.rst`, section 7). R41's flat miss on
-  `ring_req_write` had the same form.
-- R44 is not declared a release: `signoff run --release` at either level,
-  `make handoff` and the release record were not run on it. Release 1.2
-  (R36) stays the hand-off.
-- ECO 1 is not rebuilt on R44's layout: its base digest names R41's layout,
+- The strip's release bars (`signoff run --release`) were not run on R45,
+  for lack of session time after its last attempt; R36's failed only on
+  the listed latency goal. The partition's passed on R45 (30 checks).
+- The strip's stages give each port budget one value for both corners,
+  counted from the spine register nearest the earlier mean at every corner
+  (4.1 to 5.4 ps off it in R45's sessions) with a 4 ps guard, so the
+  budgets are up to about 9 ps stricter than either reference needs. This
+  cost R45 271 more `HB4xp67` port delay cells at global routing than R44,
+  and 308 at the ECO's shift round (R44: 2).
+- The closing stage's resize list (`flow/strip/closing_resizes.txt`) names
+  one of R45's inverters, found by sign-off's slew check, which the ECO's
+  rounds had not repaired. On another layout the stage stops on it.
+- ECO 1 is not rebuilt on R45's layout: its base digest names R41's layout,
   and its rules run at commit `10563e8` only. Release 1.4 is not declared.
+- `pll_reset_pins` starts from multipliers 10 and 8 only, does not run the
+  timings in which both resets are seen at one ring edge only, and reads
+  the PLL's pins through the PLL model's package (`doc/verification.rst`,
+  section 3.6).
 - The bench runs added for the four RTL defects have limits of their own
   (`doc/verification.rst`, section 3.6): `reset_pair` judges the clock
   switch at the ports with one edge of margin, and one of its timings is
@@ -258,7 +257,8 @@ make all                 # partition: synthesis to GDS, views and picture
 make gds-strip           # strip: synthesis to GDS, on the partition's views
 make signoff             # both levels to GDS, signoff run at each level, own checks
 make handoff             # strip views for chip integration, each read back
-make eco-strip           # routed timing ECO of the strip (in the chain to GDS; STRIP_FINAL_INPUT=6_2_route leaves it out)
+make eco-strip           # routed timing ECO of the strip (in the chain to GDS; STRIP_FINAL_INPUT=6_2_route leaves it and the closing stage out)
+make closing-strip       # listed resizes and foreign nets out of the PLL corridor, on the routed strip (in the chain to GDS)
 make image-spares        # picture of the spare islands
 make eco1-source eco1 checks-eco1   # ECO 1 at commit 10563e8 only: patched sources, the ECO held to its base digest, own checks
 make model-test          # reference model tests
