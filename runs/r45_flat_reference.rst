@@ -30,7 +30,7 @@ Command                                                           Commit       T
                                                                                                 listed latency goal open); own checks
                                                                                                 stopped (see below)
 ``make handoff HANDOFF_THREADS=4 STRIP_THREADS=4``                ``bbde12b``  00:38 to 00:55   every read-back passes
-``make -k checks checks-selftest checks-strip-selftest``          ``bbde12b``  00:59            every own check passed
+``make -k checks checks-selftest checks-strip-selftest``          ``bbde12b``  00:59 to 01:55   every own check and self-test passed
 ================================================================  ===========  ===============  ========================================
 
 The clone was brought to ``b69986b`` at 21:06 and to ``bbde12b`` before the

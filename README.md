@@ -68,7 +68,7 @@ macro (`power.macro_mw`); it is an estimate, not a silicon figure.
 | Event to ranked-list update | 14 cycles, every event | 9 uncontended, 23 for eight at once, 103 in the overload burst (listed) | the same |
 | Die area | 20,400 / 215,000 um2 | 19,897 / 211,795 um2 | 19,897 / 211,795 um2 |
 | Hand-off views, `make handoff` | every read-back passes | every read-back passes (00:38 to 00:55) | pass |
-| CI on a clean clone | about 20 minutes | 11 min 45 s, 11 passed (at `150f2a5`) | 8 min 35 s, 11 passed |
+| CI on a clean clone | about 20 minutes | 10 min 52 s, 11 passed (at `2469ee2`) | 8 min 35 s, 11 passed |
 
 The locked cell counts are ceilings at twice the estimates.
 
